@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# test_model.py
+# Self-test of the reference model
+# ----------------------------------------------------------------------------
+
+import math
+import os
+import random
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+
+from model import otdr_model as om
+
+CORDIC_GAIN = 1.646760258
+GAP = 1280
+FRAME_SAMPLES = 32 * 17
+
+
+def to_complex(values):
+    return np.array([complex(i, q) for i, q in values])
+
+
+def fft_error(inverse, table=None, seed=1):
+    rng = random.Random(seed)
+    worst = 0.0
+    for _ in range(40):
+        samples = [(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(64)]
+        got = to_complex(om.fft64_bins(samples, inverse, table))
+        z = to_complex(samples)
+        want = np.fft.ifft(z) if inverse else np.fft.fft(z) / 64
+        worst = max(worst, float(np.max(np.abs(got - want))))
+    return worst
+
+
+def direct_correlation(received, reference, blocks):
+    """Lag 32p+m summed over blocks p+1..F'-1, as the specification defines it."""
+    e = to_complex(received)
+    x = to_complex(reference)
+    result = np.zeros(om.RANGE_BINS, dtype=complex)
+    for p in range(om.PARTITIONS):
+        for b in range(p + 1, blocks):
+            ref = x[32 * (b - p - 1):32 * (b - p)]
+            for m in range(32):
+                start = 32 * (b - 1) + m
+                result[32 * p + m] += np.sum(e[start:start + 32] * np.conj(ref))
+    return result
+
+
+def port_lines(length):
+    return [[0, 0, 0, 0, 0, 0, 0] for _ in range(length)]
+
+
+def add_frame(lines, start, samples, step=4):
+    for n in range(samples):
+        lines[start + step * n][0:7] = [1, 1, 1, 1, 1 if n == 0 else 0, 8, 8]
+    return start + step * (samples - 1)
+
+
+def run_lines(lines, config=()):
+    model = om.Otdr(config)
+    model.run([tuple(line) for line in lines], [], drain=3000)
+    return model
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_fft_forward(self):
+        self.assertLess(fft_error(False), 4.0)
+
+    def test_fft_inverse(self):
+        self.assertLess(fft_error(True), 4.0)
+
+    def test_fft_wrong_twiddle_sign_is_caught(self):
+        wrong = [(c, -s) for c, s in om.TWIDDLE[False]]
+        self.assertGreater(fft_error(False, wrong), 100.0)
+
+    def test_cordic(self):
+        rng = random.Random(2)
+        for _ in range(3000):
+            i, q = rng.randint(-32768, 32767), rng.randint(-32768, 32767)
+            self.assertLess(abs(om.cordic_mag(i, q) - CORDIC_GAIN * math.hypot(i, q)), 4.0)
+        self.assertEqual(om.cordic_mag(0, 0), 0)
+
+    def test_rounding_and_saturation(self):
+        self.assertEqual(om.rnd(3, 1), 2)
+        self.assertEqual(om.rnd(-3, 1), -1)
+        self.assertEqual(om.rnd(-5, 2), -1)
+        self.assertEqual(om.sat(40000, 16), 32767)
+        self.assertEqual(om.sat(-40000, 16), -32768)
+        self.assertEqual(om.usat(-1, 32), 0)
+
+
+class Correlation(unittest.TestCase):
+
+    def test_reflector(self):
+        rng = random.Random(3)
+        blocks = 17
+        lag = 75
+        gain = complex(5, -3)
+        history = [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(32 * blocks + lag)]
+        reference = history[lag:]
+        received = []
+        for n in range(32 * blocks):
+            past = history[n]
+            value = gain * complex(*past)
+            received.append((om.sat(int(round(value.real)), 12), om.sat(int(round(value.imag)), 12)))
+        shift = 2
+        magnitudes, _ = om.frame_magnitudes(received, reference, blocks, shift)
+        predicted = CORDIC_GAIN * np.abs(direct_correlation(received, reference, blocks)) / (8192 * 2 ** shift)
+        got = np.array(magnitudes, dtype=float)
+        self.assertEqual(int(np.argmax(got)), lag)
+        peak = float(predicted[lag])
+        self.assertGreater(peak, 500.0)
+        self.assertLess(float(np.max(np.abs(got - predicted))), 0.005 * peak + 8.0)
+
+
+class FrameRules(unittest.TestCase):
+    def test_gap_rule(self):
+        lines = port_lines(12000)
+        last = add_frame(lines, 100, FRAME_SAMPLES)
+        add_frame(lines, last + GAP - 1, 1)
+        last = add_frame(lines, last + GAP, FRAME_SAMPLES)
+        model = run_lines(lines, [(0x01, 0)])
+        self.assertEqual(model.counters["frames_dropped"], 1)
+        self.assertEqual(model.counters["frames_done"], 2)
+        self.assertEqual(len(model.words), 1024)
+
+    def test_abort_rules(self):
+        lines = port_lines(12000)
+        last = add_frame(lines, 100, 40)
+        last = add_frame(lines, last + 4, 1)
+        last = add_frame(lines, last + GAP, 50)
+        lines[last + 2][0:7] = [1, 1, 1, 1, 0, 8, 8]
+        last = add_frame(lines, last + 2 + GAP, 60)
+        model = run_lines(lines, [(0x01, 0)])
+        self.assertEqual(model.counters["frames_aborted"], 3)
+        self.assertEqual(model.counters["frames_dropped"], 1)
+        self.assertEqual(model.counters["frames_done"], 0)
+        self.assertEqual(model.counters["acc_writes"], 1024 * (2 + 2 + 2))
+
+    def test_samples_beyond_frame_ignored(self):
+        lines = port_lines(12000)
+        last = add_frame(lines, 100, FRAME_SAMPLES + 100)
+        model = run_lines(lines, [(0x01, 0)])
+        self.assertEqual(model.counters["frames_aborted"], 0)
+        self.assertEqual(model.counters["frames_done"], 1)
+
+    def test_disabled_frame_dropped(self):
+        lines = port_lines(4000)
+        add_frame(lines, 100, FRAME_SAMPLES)
+        model = run_lines(lines, [(0x00, 0x06)])
+        self.assertEqual(model.counters["frames_dropped"], 1)
+        self.assertEqual(model.counters["acc_writes"], 0)
+
+    def test_pairing_slips(self):
+        model = om.Otdr()
+        model.base_holding = om.Config(om.DEFAULT_CONFIG)
+        for cycle in range(6):
+            model.cycle(cycle, (1, cycle, 0, 0, 0, 0, 0))
+        self.assertEqual(model.counters["slips"], 2)
+        model.cycle(6, (0, 0, 0, 1, 0, 0, 0))
+        self.assertEqual(model.fifo[0], (1, 0))
+        for cycle in range(7, 12):
+            model.cycle(cycle, (0, 0, 0, 1, 0, 0, 0))
+        self.assertEqual(model.counters["slips"], 4)
+
+
+class CaseFiles(unittest.TestCase):
+    ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "cases")
+
+    def read(self, name, file):
+        with open(os.path.join(self.ROOT, name, file)) as handle:
+            lines = handle.read().splitlines()
+        self.assertTrue(lines[0].startswith("// generated by model/gen_cases.py"))
+        return [int(line, 16) for line in lines[1:]]
+
+    def signed(self, value, bits):
+        value &= (1 << bits) - 1
+        return value - (1 << bits) if value >> (bits - 1) else value
+
+    def test_cases_match_model(self):
+        names = [n for n in sorted(os.listdir(self.ROOT)) if not n.startswith("unit_")]
+        self.assertEqual(len(names), 11)
+        for name in names:
+            info = self.read(name, "info.hex")
+            stim = self.read(name, "stim.hex")
+            config = [(w >> 8, w & 0xFF) for w in self.read(name, "config.hex")]
+            events = [(w >> 32, (w >> 24) & 0xFF, (w >> 16) & 0xFF, w & 0xFFFF)
+                      for w in self.read(name, "events.hex")]
+            self.assertEqual(info[0], len(stim))
+            self.assertEqual(info[3], len(events))
+            self.assertEqual(info[4], len(config))
+            lines = [((w >> 42) & 1, self.signed(w >> 34, 8), self.signed(w >> 26, 8),
+                      (w >> 25) & 1, (w >> 24) & 1, self.signed(w >> 12, 12), self.signed(w, 12))
+                     for w in stim]
+            outcomes = []
+            for delay in ((om.CONFIG_DELAY,) if not info[8] else (2 * om.CONFIG_GUARD, 0)):
+                model = om.Otdr(config, boundary_delay=delay)
+                model.run(lines, events, info[1], boundary=bool(info[8]))
+                outcomes.append((model.words, model.status()))
+            self.assertEqual(outcomes[0], (self.read(name, "expect.hex"), self.read(name, "status.hex")),
+                             name)
+            self.assertEqual(info[2], len(outcomes[0][0]))
+            if info[8]:
+                alternative = (self.read(name, "expect_alt.hex"), self.read(name, "status_alt.hex"))
+                self.assertEqual(outcomes[1], alternative, name)
+                self.assertNotEqual(outcomes[0][0], outcomes[1][0], name)
+
+
+if __name__ == "__main__":
+    unittest.main()
