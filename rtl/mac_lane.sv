@@ -1,0 +1,359 @@
+// ============================================================================
+// mac_lane.sv    Correlation lane with its accumulator SRAM
+// ============================================================================
+
+module mac_lane #(
+  parameter int LANE = 0
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  // Command in the read cycle
+  input  logic               cmd_acc,
+  input  logic               cmd_pass,
+  input  logic               cmd_odd,
+  input  logic [5:0]         cmd_bin,
+  input  logic [4:0]         cmd_block,
+
+  // Partition-0 reference one cycle, received bin two cycles after the command
+  input  logic [15:0]        xref,
+  input  logic signed [15:0] bin_i,
+  input  logic signed [15:0] bin_q,
+
+  // Reference hop between neighbours
+  input  logic [15:0]        hop_in,
+  output logic [15:0]        hop_out,
+
+  output logic [47:0]        pass_data,
+  output logic               acc_write,
+  output logic [6:0]         acc_write_addr
+);
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  logic        gclk;
+  logic        read_en;
+  logic        gate_en;
+
+  logic        acc_2;
+  logic        acc_3;
+  logic        acc_4;
+  logic        acc_5;
+  logic        pass_2;
+  logic        pass_3;
+  logic        pass_4;
+  logic        write_en;
+
+  assign read_en = cmd_acc | cmd_pass;
+  assign gate_en = rst | read_en | acc_2 | acc_3 | acc_4 | acc_5 | pass_2 | pass_3 | pass_4 | write_en;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (gate_en),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Accumulator SRAM
+  // --------------------------------------------------------------------------
+
+  logic [6:0]  write_addr;
+  logic [63:0] write_data;
+  logic [63:0] read_data;
+
+  sram_2p_128x64 u_ram (
+    .clk   (gclk),
+    .wen   (write_en),
+    .waddr (write_addr),
+    .wdata (write_data),
+    .ren   (read_en),
+    .raddr ({cmd_odd, cmd_bin}),
+    .rdata (read_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read
+  // --------------------------------------------------------------------------
+
+  // Register suffixes give the cycle after the bin-buffer read in which the
+  // register is valid. The lane reads in cycle 1, multiplies from cycle 3 and
+  // writes its SRAM in cycle 6.
+
+  logic [4:0]  partition;
+  logic        odd_2;
+  logic [5:0]  bin_2;
+  logic        load_2;
+  logic        zero_2;
+
+  assign partition = {4'(LANE), cmd_odd};
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      acc_2  <= 1'b0;
+      pass_2 <= 1'b0;
+    end else begin
+      acc_2  <= cmd_acc;
+      pass_2 <= cmd_pass;
+    end
+  end
+
+  // Partition p uses a zero reference while the block index is below p
+  always_ff @(posedge gclk) begin
+    odd_2  <= cmd_odd;
+    bin_2  <= cmd_bin;
+    load_2 <= (cmd_block == 5'd0);
+    zero_2 <= (cmd_block < partition);
+  end
+
+  // --------------------------------------------------------------------------
+  // Operands
+  // --------------------------------------------------------------------------
+
+  logic signed [23:0] read_acc_i;
+  logic signed [23:0] read_acc_q;
+  logic [15:0]        read_ref;
+  logic [15:0]        xref_3;
+  logic signed [7:0]  op_ref_i;
+  logic signed [7:0]  op_ref_q;
+  logic               odd_3;
+  logic [5:0]         bin_3;
+  logic               load_3;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      acc_3  <= 1'b0;
+      pass_3 <= 1'b0;
+    end else begin
+      acc_3  <= acc_2;
+      pass_3 <= pass_2;
+    end
+  end
+
+  // Partition 0 takes X_b from the reference-bin FIFO
+  logic [15:0] next_op_ref;
+
+  always_comb begin
+    if (zero_2) begin
+      next_op_ref = 16'd0;
+    end else if (LANE == 0 && !odd_2) begin
+      next_op_ref = xref;
+    end else begin
+      next_op_ref = read_data[63:48];
+    end
+  end
+
+  // The multiplier operand is registered after the selection, to keep the
+  // selection out of the multiply cycle
+  always_ff @(posedge gclk) begin
+    read_acc_i <= read_data[23:0];
+    read_acc_q <= read_data[47:24];
+    read_ref   <= read_data[63:48];
+    xref_3     <= xref;
+    op_ref_i   <= next_op_ref[7:0];
+    op_ref_q   <= next_op_ref[15:8];
+    odd_3      <= odd_2;
+    bin_3      <= bin_2;
+    load_3     <= load_2;
+  end
+
+  logic [15:0] used_ref;
+
+  always_comb begin
+    if (LANE == 0 && !odd_3) begin
+      used_ref = xref_3;
+    end else begin
+      used_ref = read_ref;
+    end
+  end
+
+  assign hop_out = read_ref;
+
+  // --------------------------------------------------------------------------
+  // Partial products
+  // --------------------------------------------------------------------------
+
+  logic signed [23:0] prod_ii;
+  logic signed [23:0] prod_qq;
+  logic signed [23:0] prod_qi;
+  logic signed [23:0] prod_iq;
+  logic signed [23:0] acc_4_i;
+  logic signed [23:0] acc_4_q;
+  logic [15:0]        ref_4;
+  logic               odd_4;
+  logic [5:0]         bin_4;
+  logic               load_4;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      acc_4  <= 1'b0;
+      pass_4 <= 1'b0;
+    end else begin
+      acc_4  <= acc_3;
+      pass_4 <= pass_3;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    prod_ii <= bin_i * op_ref_i;
+    prod_qq <= bin_q * op_ref_q;
+    prod_qi <= bin_q * op_ref_i;
+    prod_iq <= bin_i * op_ref_q;
+    acc_4_i <= read_acc_i;
+    acc_4_q <= read_acc_q;
+    ref_4   <= used_ref;
+    odd_4   <= odd_3;
+    bin_4   <= bin_3;
+    load_4  <= load_3;
+  end
+
+  // Pass data is zero outside this lane's reads, so the sequencer can OR the lanes
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      pass_data <= 48'd0;
+    end else if (pass_3) begin
+      pass_data <= {read_acc_q, read_acc_i};
+    end else begin
+      pass_data <= 48'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Product R * conj(ref)
+  // --------------------------------------------------------------------------
+
+  logic signed [24:0] full_i;
+  logic signed [24:0] full_q;
+  logic signed [19:0] prod_i;
+  logic signed [19:0] prod_q;
+  logic signed [23:0] acc_5_i;
+  logic signed [23:0] acc_5_q;
+  logic [15:0]        ref_5;
+  logic [15:0]        hop_5;
+  logic               odd_5;
+  logic [5:0]         bin_5;
+  logic               load_5;
+
+  // Bits below 5 do not reach the rounded product
+  assign full_i = prod_ii + prod_qq;
+  assign full_q = prod_qi - prod_iq;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      acc_5 <= 1'b0;
+    end else begin
+      acc_5 <= acc_4;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    prod_i  <= full_i[24:5];
+    prod_q  <= full_q[24:5];
+    acc_5_i <= acc_4_i;
+    acc_5_q <= acc_4_q;
+    ref_5   <= ref_4;
+    hop_5   <= hop_in;
+    odd_5   <= odd_4;
+    bin_5   <= bin_4;
+    load_5  <= load_4;
+  end
+
+  // --------------------------------------------------------------------------
+  // Round, accumulate, saturate
+  // --------------------------------------------------------------------------
+
+  localparam logic signed [24:0] ACC_MAX = 25'sd8388607;
+  localparam logic signed [24:0] ACC_MIN = -25'sd8388608;
+
+  logic signed [23:0] base_i;
+  logic signed [23:0] base_q;
+  logic signed [18:0] scaled_i;
+  logic signed [18:0] scaled_q;
+  logic signed [1:0]  carry_i;
+  logic signed [1:0]  carry_q;
+  logic signed [24:0] sum_i;
+  logic signed [24:0] sum_q;
+  logic signed [23:0] new_i;
+  logic signed [23:0] new_q;
+  logic [15:0]        even_ref;
+  logic [15:0]        next_ref;
+
+  assign base_i = load_5 ? 24'sd0 : acc_5_i;
+  assign base_q = load_5 ? 24'sd0 : acc_5_q;
+
+  // rnd(P, 6) is P >>> 6 plus bit 5, taken as the carry in
+  assign scaled_i = prod_i[19:1];
+  assign scaled_q = prod_q[19:1];
+  assign carry_i  = {1'b0, prod_i[0]};
+  assign carry_q  = {1'b0, prod_q[0]};
+  assign sum_i    = base_i + scaled_i + carry_i;
+  assign sum_q    = base_q + scaled_q + carry_q;
+
+  always_comb begin
+    if (sum_i > ACC_MAX) begin
+      new_i = 24'h7fffff;
+    end else if (sum_i < ACC_MIN) begin
+      new_i = 24'h800000;
+    end else begin
+      new_i = sum_i[23:0];
+    end
+    if (sum_q > ACC_MAX) begin
+      new_q = 24'h7fffff;
+    end else if (sum_q < ACC_MIN) begin
+      new_q = 24'h800000;
+    end else begin
+      new_q = sum_q[23:0];
+    end
+  end
+
+  // The even slot stores the reference of the previous lane's odd slot, whose
+  // read register holds it in cycle 4, and the odd slot stores the even one's
+  always_ff @(posedge gclk) begin
+    even_ref <= ref_5;
+  end
+
+  always_comb begin
+    if (odd_5) begin
+      next_ref = even_ref;
+    end else if (LANE == 0) begin
+      next_ref = ref_5;
+    end else begin
+      next_ref = hop_5;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      write_en <= 1'b0;
+    end else begin
+      write_en <= acc_5;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    write_addr <= {odd_5, bin_5};
+    write_data <= {next_ref, new_q, new_i};
+  end
+
+  assign acc_write      = write_en;
+  assign acc_write_addr = write_addr;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Checks start after the first reset, since rst itself is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(cmd_acc && cmd_pass));
+
+endmodule

@@ -1,0 +1,247 @@
+// ============================================================================
+// range_sum.sv    Range-bin sums over frames and result readout
+// ============================================================================
+
+module range_sum (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        in_valid,
+  input  logic [8:0]  in_bin,
+  input  logic [17:0] in_mag,
+  input  logic        pass_first,
+  input  logic        pass_last,
+  output logic        pass_written,
+  output logic        set_unread,
+  output logic        set_streamed,
+  output logic        res_valid,
+  output logic        res_last,
+  output logic [31:0] res_data,
+  input  logic        res_ready
+);
+
+  localparam logic [7:0] LAST_WORD = 8'd255;
+  localparam logic [8:0] LAST_BIN  = 9'd511;
+
+  logic        acc_valid;
+  logic [8:0]  acc_bin;
+  logic [17:0] acc_mag;
+  logic        acc_first;
+  logic        acc_last;
+  logic        acc_read;
+  logic        acc_write;
+  logic [7:0]  acc_addr;
+  logic [17:0] low_mag;
+  logic [7:0]  word_addr;
+  logic        word_first;
+  logic        capture;
+  logic [63:0] old_word;
+  logic [31:0] old_low;
+  logic [31:0] old_high;
+  logic [32:0] sum_low;
+  logic [32:0] sum_high;
+  logic [63:0] new_word;
+  logic        write_valid;
+  logic        write_last;
+  logic [7:0]  write_addr;
+  logic [63:0] write_word;
+  logic [8:0]  read_bin;
+  logic        read_done;
+  logic        read_issue;
+  logic        read_inflight;
+  logic        read_high;
+  logic        read_last;
+  logic [1:0]  held;
+  logic        last_taken;
+  logic        ram_ce;
+  logic        ram_we;
+  logic [7:0]  ram_addr;
+  logic [63:0] ram_rdata;
+  logic        work;
+  logic        gclk;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  assign work = rst | in_valid | acc_valid | capture | write_valid | pass_written | set_unread | read_inflight;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (work),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // ==========================================================================
+  // Accumulation
+  // ==========================================================================
+
+  // Input register
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      acc_valid <= 1'b0;
+    end
+    else begin
+      acc_valid <= in_valid;
+    end
+    acc_bin   <= in_bin;
+    acc_mag   <= in_mag;
+    acc_first <= pass_first;
+    acc_last  <= pass_last;
+  end
+
+  // Range bins 32p+m and 32p+m+16 share word 16p+m, low half first
+  assign acc_addr  = {acc_bin[8:5], acc_bin[3:0]};
+  assign acc_read  = acc_valid & ~acc_bin[4] & ~acc_first;
+  assign acc_write = acc_valid & acc_bin[4];
+
+  always_ff @(posedge gclk) begin
+    if (acc_valid && !acc_bin[4]) begin
+      low_mag    <= acc_mag;
+      word_addr  <= acc_addr;
+      word_first <= acc_first;
+    end
+  end
+
+  // Old word, taken the cycle after its read
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      capture <= 1'b0;
+    end
+    else begin
+      capture <= acc_read;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (capture) begin
+      old_word <= ram_rdata;
+    end
+  end
+
+  // The first frame of a set starts from zero
+  assign old_low  = word_first ? 32'd0 : old_word[31:0];
+  assign old_high = word_first ? 32'd0 : old_word[63:32];
+  assign sum_low  = {1'b0, old_low} + {15'd0, low_mag};
+  assign sum_high = {1'b0, old_high} + {15'd0, acc_mag};
+
+  assign new_word[31:0]  = sum_low[32] ? 32'hffff_ffff : sum_low[31:0];
+  assign new_word[63:32] = sum_high[32] ? 32'hffff_ffff : sum_high[31:0];
+
+  // Write register. The write lands one cycle after the high half, which is
+  // still before the next word's read because magnitudes come every other cycle.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end
+    else begin
+      write_valid <= acc_write;
+    end
+    if (acc_write) begin
+      write_addr <= word_addr;
+      write_word <= new_word;
+      write_last <= acc_last;
+    end
+  end
+
+  // Pass and set state
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      pass_written <= 1'b0;
+      set_unread   <= 1'b0;
+    end
+    else begin
+      pass_written <= write_valid & (write_addr == LAST_WORD);
+      if (write_valid && (write_addr == LAST_WORD) && write_last) begin
+        set_unread <= 1'b1;
+      end
+      else if (last_taken) begin
+        set_unread <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Readout
+  // ==========================================================================
+
+  // Read only while the stream can take every word in flight
+  assign read_issue = set_unread & ~read_done & ({1'b0, held} + {2'b0, read_inflight} <= 3'd2);
+
+  always_ff @(posedge gclk) begin
+    if (rst || last_taken) begin
+      read_bin  <= 9'd0;
+      read_done <= 1'b0;
+    end
+    else if (read_issue) begin
+      read_bin  <= read_bin + 9'd1;
+      read_done <= (read_bin == LAST_BIN);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      read_inflight <= 1'b0;
+    end
+    else begin
+      read_inflight <= read_issue;
+    end
+    read_high <= read_bin[4];
+    read_last <= (read_bin == LAST_BIN);
+  end
+
+  res_stream u_res_stream (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .in_valid   (read_inflight),
+    .in_data    (read_high ? ram_rdata[63:32] : ram_rdata[31:0]),
+    .in_last    (read_last),
+    .held       (held),
+    .last_taken (last_taken),
+    .res_valid  (res_valid),
+    .res_last   (res_last),
+    .res_data   (res_data),
+    .res_ready  (res_ready)
+  );
+
+  assign set_streamed = last_taken;
+
+  // ==========================================================================
+  // SRAM port
+  // ==========================================================================
+
+  // The readout owns the SRAM while a set is unread, so the two never meet
+  assign ram_ce   = acc_read | write_valid | read_issue;
+  assign ram_we   = write_valid;
+  assign ram_addr = write_valid ? write_addr : (acc_read ? acc_addr : {read_bin[8:5], read_bin[3:0]});
+
+  sram_1p_256x64 u_ram (
+    .clk   (gclk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (write_word),
+    .rdata (ram_rdata)
+  );
+
+  // Checks start after the first reset, since rst itself is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Magnitudes come at most every other cycle, and never during readout
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
+      assert (!(in_valid && acc_valid));
+      assert (!(acc_valid && set_unread));
+      assert (!(acc_read && write_valid));
+    end
+  end
+
+endmodule
