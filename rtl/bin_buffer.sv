@@ -109,8 +109,8 @@ module bin_buffer (
     end else if (start) begin
       cmd_valid <= 1'b1;
       count     <= 7'd0;
-    end else if (cmd_valid) begin
-      cmd_valid <= (count != 7'd127);
+    end else begin
+      cmd_valid <= cmd_valid && (count != 7'd127);
       count     <= count + 7'd1;
     end
   end

@@ -130,7 +130,6 @@ module otdr_seq #(
   logic       set_open;
   logic [7:0] set_frames;
   logic [7:0] set_count;
-  logic [2:0] pass_shift;
   logic [9:0] pass_count;
 
   always_ff @(posedge gclk) begin
@@ -155,12 +154,10 @@ module otdr_seq #(
       pass_busy  <= 1'b0;
       pass_first <= 1'b0;
       pass_last  <= 1'b0;
-      pass_shift <= 3'd0;
     end else if (decide && !set_unread) begin
       pass_busy  <= 1'b1;
       pass_first <= !set_open;
       pass_last  <= set_open ? (set_count + 8'd1 == set_frames) : (frame_sets == 8'd1);
-      pass_shift <= frame_inv_shift;
     end else if (pass_written) begin
       pass_busy <= 1'b0;
     end
@@ -208,6 +205,8 @@ module otdr_seq #(
 
   logic [47:0]        gathered;
   logic [47:0]        gathered_q;
+
+  // Every pass feeds exactly 1,024 inputs, so the count is back at 0 for the next
   logic [9:0]         feed_count;
   logic signed [23:0] acc_i;
   logic signed [23:0] acc_q;
@@ -241,19 +240,19 @@ module otdr_seq #(
       feed_count <= 10'd0;
     end else begin
       inv_valid <= feed_delay[FEED_DELAY-1];
-      if (decide) begin
-        feed_count <= 10'd0;
-      end else if (feed_delay[FEED_DELAY-1]) begin
+      if (feed_delay[FEED_DELAY-1]) begin
         feed_count <= feed_count + 10'd1;
       end
     end
   end
 
+  // The frame's INV_SHIFT holds until the next accepted marker, which comes
+  // after the pass input has ended
   always_ff @(posedge gclk) begin
     inv_first <= (feed_count[5:0] == 6'd0);
     inv_tag   <= feed_count[9:6];
-    inv_re    <= convert(acc_i, pass_shift);
-    inv_im    <= convert(acc_q, pass_shift);
+    inv_re    <= convert(acc_i, frame_inv_shift);
+    inv_im    <= convert(acc_q, frame_inv_shift);
   end
 
   // --------------------------------------------------------------------------
@@ -327,6 +326,22 @@ module otdr_seq #(
   end
 
   assign st_flags = {pass_busy, set_unread, frame_open, cfg_valid};
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Checks start after the first reset, since rst itself is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // No marker may change the frame settings while the pass reads them
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(frame_start && (pass_valid || (|feed_delay))));
 
   // --------------------------------------------------------------------------
   // Helpers

@@ -63,28 +63,52 @@ module res_stream (
     end
   end
 
+  // Data words
   always_ff @(posedge gclk) begin
     if (in_valid && (remaining == 2'd0)) begin
       res_data <= in_data;
-      res_last <= in_last;
     end
     else if (pop) begin
       res_data <= skid_data[1];
-      res_last <= skid_last[1];
     end
 
     if (in_valid && (remaining == 2'd1)) begin
       skid_data[1] <= in_data;
-      skid_last[1] <= in_last;
     end
     else if (pop) begin
       skid_data[1] <= skid_data[2];
-      skid_last[1] <= skid_last[2];
     end
 
     if (in_valid && (remaining == 2'd2)) begin
       skid_data[2] <= in_data;
-      skid_last[2] <= in_last;
+    end
+  end
+
+  // Last flags, reset because res_last is a control output
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      res_last     <= 1'b0;
+      skid_last[1] <= 1'b0;
+      skid_last[2] <= 1'b0;
+    end
+    else begin
+      if (in_valid && (remaining == 2'd0)) begin
+        res_last <= in_last;
+      end
+      else if (pop) begin
+        res_last <= skid_last[1];
+      end
+
+      if (in_valid && (remaining == 2'd1)) begin
+        skid_last[1] <= in_last;
+      end
+      else if (pop) begin
+        skid_last[1] <= skid_last[2];
+      end
+
+      if (in_valid && (remaining == 2'd2)) begin
+        skid_last[2] <= in_last;
+      end
     end
   end
 
