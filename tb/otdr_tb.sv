@@ -1043,6 +1043,20 @@ module otdr_tb;
     slips(1);
     check_counters("pairing FIFO");
 
+    // A SNAPSHOT write while BUSY. Whether it is ignored does not show at the ports,
+    // because a second handshake would end inside the same BUSY period.
+    @(posedge ring_clk);
+    ring_send(HEAD_WRITE, REG_SNAPSHOT, 8'h01);
+    ring_send(HEAD_WRITE, REG_SNAPSHOT, 8'h01);
+    ring_wait_idle();
+    for (int poll = 0; poll < BUSY_POLLS; poll++) begin
+      ring_read(REG_SNAPSHOT, data);
+      if (data[0] === 1'b0) break;
+    end
+    if (data[0] !== 1'b0)
+      fail("BUSY stuck after a SNAPSHOT write while busy");
+    check_counters("after a SNAPSHOT write while busy");
+
     // Configuration reaches frame acceptance
     ring_write(REG_CONTROL, 8'h06);
     ring_wait_idle();
@@ -1226,6 +1240,87 @@ module otdr_tb;
     end
 
     // --------------------------------------------------------------------------
+    // CFG_VALID after a core reset
+    // --------------------------------------------------------------------------
+    // With the ring quiet, markers at e+2 to e+7 are dropped and the one at e+8 is
+    // accepted, e being the first edge that samples rst_n high.
+    core_reset_pulse(CORE_RESET_CYCLES);
+    @(negedge clk);
+    for (int edge_index = 2; edge_index <= 8; edge_index++) begin
+      @(negedge clk);
+      ref_valid = 1'b1;
+      bs_valid = 1'b1;
+      bs_frame = 1'b1;
+    end
+    @(negedge clk);
+    core_idle();
+    counters_after_core_reset();
+    expect_dropped = 6;
+    core_wait(8);
+    expect_aborted = 1;
+    acc_writes_known = 1'b0;
+    check_counters("markers from e+2 to e+8");
+
+    // A write, or the flip at a ring reset's release, stored at ring edge r while
+    // CFG_VALID is 0 gives CFG_VALID by r + 10 core cycles, or by e+8 if later. The
+    // marker comes at the first edge of that bound, with r moved across e in 1 ns steps.
+    // Rows 0 to 3 write, rows 4 and 5 reset the ring; r - e runs from -24 to +15 ns.
+    for (int row = 0; row < 6; row++) begin
+      for (int core_delay = 0; core_delay < 10; core_delay++) begin
+        realtime reset_release;
+        realtime stored;
+        realtime bound;
+        bit      ring_reset;
+        logic [7:0] count;
+        ring_reset = row >= 4;
+        @(posedge ring_clk);
+        fork
+          begin
+            core_wait(core_delay + (row == 5 ? 10 : 0));
+            core_reset_pulse(CORE_RESET_CYCLES);
+            reset_release = $realtime + period_ns / 2.0;
+          end
+          begin
+            if (ring_reset) begin
+              @(negedge ring_clk);
+              ring_reset_pulse(RING_RESET_CYCLES);
+              stored = $realtime + RING_PERIOD_NS / 2.0 + 2.0 * RING_PERIOD_NS;
+            end else begin
+              repeat (1 + row) @(posedge ring_clk);
+              ring_send(HEAD_WRITE, REG_CONTROL, 8'h07);
+              stored = $realtime + 4.0 * RING_PERIOD_NS;
+            end
+          end
+        join
+        bound = reset_release + 8.0 * period_ns;
+        if (stored + 10.0 * period_ns > bound) bound = stored + 10.0 * period_ns;
+        do @(negedge clk);
+        while ($realtime + period_ns / 2.0 < bound);
+        ref_valid = 1'b1;
+        bs_valid = 1'b1;
+        bs_frame = 1'b1;
+        @(negedge clk);
+        core_idle();
+        core_wait(8);
+        ring_wait_idle();
+        snapshot("marker at the CFG_VALID bound");
+        ring_read(REG_FRAMES_ABORTED, count);
+        if (count !== 8'd1 && ring_reset)
+          fail($sformatf("marker at the CFG_VALID bound, ring reset flip %0.1f ns after e: not accepted",
+                         stored - reset_release));
+        if (count !== 8'd1 && !ring_reset)
+          fail($sformatf("marker at the CFG_VALID bound, write stored %0.1f ns after e: not accepted",
+                         stored - reset_release));
+      end
+    end
+    counters_after_core_reset();
+    expect_dropped = 0;
+    expect_aborted = 1;
+    core_wait(SLOT_SETTLE_CYCLES);
+    expect_acc_writes = 1024;
+    check_counters("after the CFG_VALID bounds");
+
+    // --------------------------------------------------------------------------
     // Configuration write in each cycle around a marker
     // --------------------------------------------------------------------------
     // FRAME_BLOCKS goes from 24 to 23 or back while a frame of 24 blocks of samples
@@ -1312,6 +1407,26 @@ module otdr_tb;
         core_wait(2);
       end
       last_accept_cycle = core_cycle;
+      if (frame == 0) begin
+        // The pass needs 1,024 input cycles and must end its input within the
+        // 1,280-cycle gap, so it is running 600 cycles after the last sample.
+        core_wait(600);
+        ring_send(HEAD_WRITE, REG_SNAPSHOT, 8'h01);
+        core_wait(2000);
+        ring_wait_idle();
+        ring_expect(REG_FLAGS, 8'h09, "600 cycles after a frame's last sample");
+      end else if (frame == 1) begin
+        // A finished set stays unread while res_ready is low.
+        @(negedge clk);
+        res_ready = 1'b0;
+        core_wait(2600);
+        snapshot("set unread");
+        ring_expect(REG_FLAGS, 8'h05, "a finished set with res_ready low");
+        ring_expect(REG_FRAMES_DONE, 8'(expect_frames_done + 1), "a finished set with res_ready low");
+        ring_expect(REG_SETS_DONE, 8'(expect_frames_done), "a finished set with res_ready low");
+        @(negedge clk);
+        res_ready = 1'b1;
+      end
       core_wait(2600);
       expect_frames_done++;
       expect_words += SET_WORDS;
