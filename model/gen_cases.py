@@ -277,6 +277,11 @@ def model_run(stimulus, config, events, drain, boundary=False, boundary_delay=No
 def write_case(name, stimulus, config=(), events=(), drain=3000, boundary=False, check_status=1):
     events = sorted(events)
     model = model_run(stimulus, config, events, drain, boundary, om.CONFIG_DELAY)
+
+    # flags probes carry the model's value, which must be the one the case aims at
+    for (cycle, mask, value), event in zip(model.probes, [e for e in events if e[1] == 5]):
+        if value != event[3]:
+            raise om.AmbiguousStimulus("%s: probe at %d reads 0x%02x, not 0x%02x" % (name, cycle, value, event[3]))
     alternative = None
     if boundary:
         early = model_run(stimulus, config, events, drain, boundary, 0)
@@ -321,20 +326,79 @@ def case_workload():
     for start in starts:
         stimulus.mark(start)
     config = [(0x01, blocks), (0x02, 2), (0x03, 2)]
-    return write_case("workload", stimulus, config)
+
+    # PASS_BUSY in every gap, FRAME_OPEN in the frames that follow, the first
+    # set streamed out by the middle of the third frame
+    events = []
+    for start in starts[:3]:
+        events.append(probe(frame_end(start, blocks) + 700, 0x09))
+    for start in starts[1:]:
+        events.append(probe(start + 1000, 0x03))
+    return write_case("workload", stimulus, config, events)
 
 
-class FullScaleScene:
-    """Full-scale constant samples with one changed sample in every 32."""
+class RailScene:
+    """Full-scale constant reference with a received value that drives one
+    accumulator component of bin 0 to a rail: (1, 0) real up, (0, 1) imaginary
+    up, (0, -1) imaginary down, (-1, 0) real down. One received sample in 32
+    has its other component inverted."""
 
-    def __init__(self):
+    RECEIVED = {(1, 0): (2047, 2047), (0, 1): (-2047, 2047), (0, -1): (2047, -2048), (-1, 0): (-2048, -2048)}
+
+    def __init__(self, direction):
+        self.received = self.RECEIVED[direction]
+        i, q = self.received
+        self.changed = (i, -1 - q) if direction[0] else (-1 - i, q)
         self.index = 0
 
     def next(self):
         phase = self.index % om.BLOCK
         self.index += 1
         ref = (-128, 127) if phase == 9 else (127, 127)
-        rx = (2047, -2048) if phase == 5 else (2047, 2047)
+        rx = self.changed if phase == 5 else self.received
+        return ref, rx
+
+
+class ClampScene:
+    """A chirp of one block period, received turned by +j and moved half a block.
+    Every even bin then accumulates about 1,900 per block on the imaginary side,
+    positive for bins 0 mod 4 and negative for bins 2 mod 4. At INV_SHIFT 0 these
+    reach both 16-bit rails, and the first butterfly of the last inverse stage
+    adds 32767 and -32768."""
+
+    def __init__(self):
+        self.chirp = [(int(round(127 * math.cos(math.pi * n * n / 32))),
+                       int(round(127 * math.sin(math.pi * n * n / 32)))) for n in range(om.BLOCK)]
+        self.index = 0
+
+    def next(self):
+        n = self.index
+        self.index += 1
+        ref = self.chirp[n % om.BLOCK]
+        late = self.chirp[(n - 16) % om.BLOCK]
+        return ref, (om.sat(-16 * late[1], 12), om.sat(16 * late[0], 12))
+
+
+class TapRailScene:
+    """A reference of (1, 0) under a full-scale echo that no tap can cancel, so
+    sign-sign adaptation drives the real taps up and the imaginary taps down."""
+
+    def next(self):
+        return (1, 0), (2047, -2048)
+
+
+class EchoScene:
+    """Reference of random full-scale signs received 16 times stronger one sample
+    later, so range bin 1 of a frame at INV_SHIFT 0 reaches about 48,000."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.previous = (0, 0)
+
+    def next(self):
+        ref = (self.rng.choice((-127, 127)), self.rng.choice((-127, 127)))
+        rx = (16 * self.previous[0], 16 * self.previous[1])
+        self.previous = ref
         return ref, rx
 
 
@@ -346,6 +410,22 @@ def plain_case(seed, starts, blocks, scene=None, length=None):
     return stimulus
 
 
+def probe(cycle, flags, mask=0x0F):
+    return (cycle, 5, mask, flags)
+
+
+def first_cycle_after_reset(stimulus, seed, reset, length):
+    # A lone reference in the last ignored cycle must not pair. The marker in the
+    # first accepted cycle meets CFG_VALID = 0, so it is dropped and counted.
+    scene = Scene(seed, FIBRE, noise=6)
+    release = reset + length
+    ref, rx = scene.next()
+    stimulus.sample(release + 1, ref, rx, bs_valid=False)
+    ref, rx = scene.next()
+    stimulus.sample(release + 2, ref, rx)
+    stimulus.mark(release + 2)
+
+
 def case_reset_core():
     blocks = 17
     first = FIRST
@@ -354,6 +434,7 @@ def case_reset_core():
     third = reset + 400
     fourth = next_start(third, blocks)
     stimulus = plain_case(102, [first, second, third, fourth], blocks)
+    first_cycle_after_reset(stimulus, 202, reset, 64)
     config = [(0x01, blocks), (0x03, 2)]
     events = [(reset, 2, 0, 64)]
     return write_case("reset_core", stimulus, config, events)
@@ -362,17 +443,36 @@ def case_reset_core():
 def case_reset_ring():
     # The first frame saturates the 24-bit accumulators of partitions 0 and 1
     # (F' = 136 with nearly constant full-scale inputs) before the ring reset.
+    # The second uses the defaults. Three more long frames take the real side
+    # down and the imaginary side up and down, and a last frame at INV_SHIFT 0
+    # hits the inverse transform's butterfly clamp.
     long_blocks = 136
+    clamp_blocks = 24
     first = FIRST
     second = next_start(first, long_blocks)
-    stimulus = Stimulus(frame_end(second, 32) + 41)
-    stimulus.traffic(FullScaleScene(), 20, frame_end(first, long_blocks) + 1)
+    rails = [next_start(second, 32)]
+    for _ in range(2):
+        rails.append(next_start(rails[-1], long_blocks))
+    clamp = next_start(rails[-1], long_blocks)
+    stimulus = Stimulus(frame_end(clamp, clamp_blocks) + 41)
+    stimulus.traffic(RailScene((1, 0)), 20, frame_end(first, long_blocks) + 1)
     stimulus.traffic(Scene(103, FIBRE, CONNECTOR, noise=6), frame_end(first, long_blocks) + 4,
-                     len(stimulus))
-    stimulus.mark(first)
-    stimulus.mark(second)
+                     frame_end(second, 32) + 1)
+    scenes = [RailScene((0, 1)), RailScene((0, -1)), RailScene((-1, 0))]
+    previous = frame_end(second, 32) + 4
+    for start, scene in zip(rails, scenes):
+        stimulus.traffic(scene, previous, frame_end(start, long_blocks) + 1)
+        previous = frame_end(start, long_blocks) + 4
+    stimulus.traffic(ClampScene(), previous, len(stimulus))
+    for start in [first, second] + rails + [clamp]:
+        stimulus.mark(start)
     config = [(0x00, 0x01), (0x01, long_blocks), (0x03, 7), (0x04, 5)]
     events = [(first + 5000, 3, 0, 4)]
+    settings = frame_end(second, 32) + 300
+    events += [(settings, 1, 0x00, 0x01), (settings + 100, 1, 0x01, long_blocks),
+               (settings + 200, 1, 0x03, 7)]
+    settings = frame_end(rails[-1], long_blocks) + 300
+    events += [(settings, 1, 0x01, clamp_blocks), (settings + 100, 1, 0x03, 0)]
     return write_case("reset_ring", stimulus, config, events)
 
 
@@ -384,6 +484,7 @@ def case_reset_both():
     third = reset + 600
     fourth = next_start(third, blocks)
     stimulus = plain_case(104, [first, second, third, fourth], blocks)
+    first_cycle_after_reset(stimulus, 204, reset, 64)
     config = [(0x01, blocks), (0x03, 3), (0x04, 4)]
     events = [(reset, 2, 0, 64), (reset, 3, 0, 4), (reset + 200, 1, 0x01, blocks)]
     return write_case("reset_both", stimulus, config, events)
@@ -423,21 +524,64 @@ def case_short_gap():
     return write_case("short_gap", stimulus, config)
 
 
+def ready_drops(start, end):
+    # res_ready low for 1 to 5 cycles every 37
+    events = []
+    length = 1
+    for cycle in range(start, end, 37):
+        events.append((cycle, 4, 0, length))
+        length = length % 5 + 1
+    return events
+
+
+def ready_pulses(start, words):
+    # res_ready high for one cycle, then low for 1 to 3, so every word is held
+    events = []
+    cycle = start
+    for word in range(words):
+        length = word % 3 + 1
+        events.append((cycle + 1, 4, 0, length))
+        cycle += 1 + length
+    return events
+
+
 def case_stall():
+    # After three frames at the defaults, a set of 8 frames at INV_SHIFT 0 with a
+    # strong echo gives range bin 1 a sum above 2^18. res_ready is low when that
+    # set is finished, so the word passes the skid entries, and then pulses, so
+    # that every word of the set is held at the port.
     blocks = 17
+    echo_frames = 8
     first = FIRST
     second = next_start(first, blocks)
     third = next_start(second, blocks)
-    stimulus = plain_case(107, [first, second, third], blocks)
+    echoes = [next_start(third, blocks)]
+    for _ in range(echo_frames - 1):
+        echoes.append(next_start(echoes[-1], blocks))
+    stimulus = plain_case(107, [first, second, third], blocks,
+                          length=frame_end(echoes[-1], blocks) + 41)
+    scene = EchoScene(207)
+    for cycle in range(frame_end(third, blocks) + 4, len(stimulus), 4):
+        stimulus.clear(cycle)
+        stimulus.sample(cycle, *scene.next())
+    for start in echoes:
+        stimulus.mark(start)
+
     hold_start = frame_end(first, blocks) + 200
     hold_end = frame_end(second, blocks) + om.PASS_START[1] + 200
     events = [(hold_start, 4, 0, hold_end - hold_start)]
-    cycle = frame_end(third, blocks) + 1100
-    length = 1
-    while cycle < frame_end(third, blocks) + 2400:
-        events.append((cycle, 4, 0, length))
-        cycle += 37
-        length = length % 5 + 1
+    events += ready_drops(frame_end(third, blocks) + 1100, frame_end(third, blocks) + 2400)
+    last_end = frame_end(echoes[-1], blocks)
+    events.append((last_end + 900, 4, 0, 1100))
+    events += ready_pulses(last_end + 2000, om.RANGE_BINS)
+    settings = frame_end(third, blocks) + 300
+    events += [(settings, 1, 0x00, 0x01), (settings + 100, 1, 0x03, 0), (settings + 200, 1, 0x02, echo_frames)]
+
+    # SET_UNREAD while res_ready is low, in the second frame and after it, and
+    # clear again in the third frame
+    events.append(probe(frame_end(first, blocks) + 2100, 0x07))
+    events.append(probe(frame_end(second, blocks) + 330, 0x05))
+    events.append(probe(third + 1000, 0x03))
     config = [(0x01, blocks), (0x03, 5)]
     return write_case("stall", stimulus, config, events, drain=4000)
 
@@ -479,15 +623,20 @@ def case_last_partition():
 
 
 def case_nec_converge():
+    # A fourth frame at NEC_STEP 7 drives every tap to both 16-bit rails.
     blocks = 17
     starts = [FIRST]
-    for _ in range(2):
+    for _ in range(3):
         starts.append(next_start(starts[-1], blocks))
     connector = [9.0 - 4.0j, -3.5 + 2.8j, 2.0j, 1.4, -1.0 + 0.7j, 0.6, -0.4j, 0.2]
     scene = Scene(110, [(200, 1.5 - 1.0j)], connector, noise=6, amplitude=100)
     stimulus = plain_case(110, starts, blocks, scene)
+    rails_from = frame_end(starts[2], blocks) + 4
+    for cycle in range(rails_from, frame_end(starts[3], blocks) + 1, 4):
+        stimulus.sample(cycle, *TapRailScene().next())
     config = [(0x01, blocks), (0x03, 2)]
-    return write_case("nec_converge", stimulus, config)
+    events = [(frame_end(starts[2], blocks) + 300, 1, 0x04, 7)]
+    return write_case("nec_converge", stimulus, config, events)
 
 
 def case_abort():

@@ -63,9 +63,20 @@ def twiddle_table(inverse):
 TWIDDLE = {False: twiddle_table(False), True: twiddle_table(True)}
 
 
-def butterfly(u, v):
-    top = (sat(rnd(u[0] + v[0], 1), 16), sat(rnd(u[1] + v[1], 1), 16))
-    bottom = (sat(rnd(u[0] - v[0], 1), 16), sat(rnd(u[1] - v[1], 1), 16))
+# A list here collects (inverse, stage, output) of every butterfly output that
+# clamps, stage numbered as in the pipeline (1, 2, 4, 5, 7, 8), output one of
+# sum_re, sum_im, diff_re, diff_im.
+CLAMP_TRACE = None
+
+
+def butterfly(u, v, inverse=0, stage=0):
+    sums = (rnd(u[0] + v[0], 1), rnd(u[1] + v[1], 1), rnd(u[0] - v[0], 1), rnd(u[1] - v[1], 1))
+    if CLAMP_TRACE is not None:
+        for name, value in zip(("sum_re", "sum_im", "diff_re", "diff_im"), sums):
+            if value != sat(value, 16):
+                CLAMP_TRACE.append((inverse, stage, name))
+    top = (sat(sums[0], 16), sat(sums[1], 16))
+    bottom = (sat(sums[2], 16), sat(sums[3], 16))
     return top, bottom
 
 
@@ -92,7 +103,7 @@ def fft64(samples, inverse, table=None):
 
             # first butterfly, span half
             for j in range(half):
-                a[g + j], a[g + j + half] = butterfly(a[g + j], a[g + j + half])
+                a[g + j], a[g + j + half] = butterfly(a[g + j], a[g + j + half], inverse, 3 * pair + 1)
 
             # second butterfly, span quarter, trivial -j or +j on the last quarter
             for h in (0, half):
@@ -101,7 +112,7 @@ def fft64(samples, inverse, table=None):
                     v = a[g + h + j + quarter]
                     if h == half:
                         v = (-v[1], v[0]) if inverse else (v[1], -v[0])
-                    a[g + h + j], a[g + h + j + quarter] = butterfly(u, v)
+                    a[g + h + j], a[g + h + j + quarter] = butterfly(u, v, inverse, 3 * pair + 2)
 
             # twiddle between pairs
             if pair < 2:
@@ -257,8 +268,17 @@ PASS_LENGTH = (1024, 1300)     # pass start to the set's last range-sum write
 STREAM_SLACK = 40              # first word and skid latency
 CONFIG_DELAY = 100              # ring write event to the holding register
 CONFIG_GUARD = 200             # no marker this close after a ring event
-RESET_TAIL = 12                # synchronizer and port register after rst_n rises
-RESET_GUARD = 300              # no marker this close after a core reset ends
+RESET_TAIL = 2                 # cycles after the last low sample of rst_n still ignored
+CFG_VALID_DELAY = 8            # first marker judged with CFG_VALID, from rst_n's first high sample
+RESET_GUARD = 300              # no marker this close after a core reset ends, but those dropped
+PROBE_LOAD = 80                # flags probe to its snapshot load
+PROBE_GUARD = 400              # no other ring event this close to a flags probe
+
+FLAG_CFG_VALID = 0
+FLAG_FRAME_OPEN = 1
+FLAG_SET_UNREAD = 2
+FLAG_PASS_BUSY = 3
+FLAG_DEFAULT = {FLAG_CFG_VALID: 1, FLAG_FRAME_OPEN: 0, FLAG_SET_UNREAD: 0, FLAG_PASS_BUSY: 0}
 
 
 class AmbiguousStimulus(Exception):
@@ -325,10 +345,17 @@ class Otdr:
         self.ready_low = []
         self.words = []
         self.frames = []
+        self.flag_windows = {bit: [] for bit in FLAG_DEFAULT}
+        self.reset_drops = set()
+        self.probes = []
+        self.cfg_valid_from = -1
+        self.frame = None
         self.core_reset()
 
     # state cleared by a core reset
-    def core_reset(self):
+    def core_reset(self, cycle=None):
+        if cycle is not None and self.frame is not None:
+            self.flag_window(FLAG_FRAME_OPEN, self.frame.start, cycle + 4, self.frame.start + 8, cycle - 8)
         self.fifo = []
         self.canceller = Canceller()
         self.frame = None
@@ -340,6 +367,30 @@ class Otdr:
         self.set_target = 0
         self.unread = None
         self.busy_until = -1
+
+    def flag_window(self, bit, possible_lo, possible_hi, certain_lo=None, certain_hi=None):
+        """The flag may leave its default in the first window and surely does in the second."""
+        certain = None
+        if certain_lo is not None and certain_lo <= certain_hi:
+            certain = (certain_lo, certain_hi)
+        self.flag_windows[bit].append(((possible_lo, possible_hi), certain))
+
+    def flags_at(self, cycle, mask):
+        """FLAGS under mask for a snapshot loaded in cycle..cycle+PROBE_LOAD."""
+        low, high = cycle, cycle + PROBE_LOAD
+        value = 0
+        for bit, default in FLAG_DEFAULT.items():
+            if not (mask >> bit) & 1:
+                continue
+            flag = default
+            for possible, certain in self.flag_windows[bit]:
+                if certain and certain[0] <= low and high <= certain[1]:
+                    flag = 1 - default
+                    break
+                if possible[0] <= high and low <= possible[1]:
+                    raise AmbiguousStimulus("flag %d not fixed for a probe at %d" % (bit, cycle))
+            value |= flag << bit
+        return value
 
     def holding(self, cycle):
         config = self.base_holding
@@ -357,7 +408,7 @@ class Otdr:
             self.ring.write(address, data)
         else:
             self.ring = Config(DEFAULT_CONFIG)
-        near = [m for m in markers if cycle <= m < cycle + CONFIG_GUARD]
+        near = [m for m in markers if cycle <= m < cycle + CONFIG_GUARD and m not in self.reset_drops]
         delay = CONFIG_DELAY
         if near:
             if not boundary:
@@ -396,6 +447,7 @@ class Otdr:
                 raise AmbiguousStimulus("pass of frame at %d meets the set readout" % frame.start)
         if self.unread is not None:
             self.counters["passes_dropped"] += 1
+            self.flag_window(FLAG_PASS_BUSY, start_early, start_late + 8)
             frame.state = "pass dropped"
             return
 
@@ -414,9 +466,11 @@ class Otdr:
         end_early = start_early + PASS_LENGTH[0]
         end_late = start_late + PASS_LENGTH[1]
         self.busy_until = end_late
+        self.flag_window(FLAG_PASS_BUSY, start_early, end_late, start_late, end_early)
         if self.set_frames == self.set_target:
             self.words.extend(self.set_sum)
             self.unread = (self.stream_done(end_early), self.stream_done(end_late) + STREAM_SLACK)
+            self.flag_window(FLAG_SET_UNREAD, end_early, self.unread[1], end_late, self.unread[0] - 1)
             self.busy_until = self.unread[1]
             self.counters["sets_done"] += 1
             self.set_frames = 0
@@ -425,8 +479,9 @@ class Otdr:
     # Sample path
     # ------------------------------------------------------------------
 
-    def abort(self):
+    def abort(self, cycle):
         frame = self.frame
+        self.flag_window(FLAG_FRAME_OPEN, frame.start, cycle + 8, frame.start + 8, frame.last - 8)
         frame.state = "aborted"
         self.counters["frames_aborted"] += 1
         started = (len(frame.received) + BLOCK - 1) // BLOCK
@@ -442,6 +497,7 @@ class Otdr:
         frame.last = cycle
         self.last_sample = cycle
         if len(frame.received) == BLOCK * frame.blocks:
+            self.flag_window(FLAG_FRAME_OPEN, frame.start, cycle + 8, frame.start + 8, cycle - 8)
             frame.state = "complete"
             self.counters["acc_writes"] += 1024 * frame.blocks
             self.frame = None
@@ -450,7 +506,7 @@ class Otdr:
     def marker(self, cycle, ref, rx):
         config = self.holding(cycle)
         gap_ok = self.last_sample is None or cycle - self.last_sample >= MIN_GAP
-        if not config.enable or not gap_ok:
+        if not config.enable or not gap_ok or cycle < self.cfg_valid_from:
             self.counters["frames_dropped"] += 1
             self.frames.append(("dropped", cycle))
             return
@@ -480,7 +536,7 @@ class Otdr:
         if self.frame is not None:
             since = cycle - self.frame.last
             if (bs_valid and since < 4) or (not bs_valid and since == 4):
-                self.abort()
+                self.abort(cycle)
                 if bs_valid and not bs_frame:
                     return
 
@@ -488,7 +544,7 @@ class Otdr:
             return
         if bs_frame:
             if self.frame is not None:
-                self.abort()
+                self.abort(cycle)
             self.marker(cycle, ref, rx)
         elif self.frame is not None:
             self.take_sample(self.frame, 0, ref, rx, cycle)
@@ -503,19 +559,35 @@ class Otdr:
         self.base_holding = Config(self.ring.values)
         resets = {}
         ring_events = {}
+        probes = []
         for c, kind, a, b in events:
             if kind == 2:
                 resets[c] = b
             elif kind in (1, 3):
                 ring_events.setdefault(c, []).append((kind, a, b))
+            elif kind == 5:
+                probes.append((c, a, b))
 
+        # Strobes from the reset's first cycle to two cycles after it are never
+        # taken. Markers from 2 to 7 cycles after it meet CFG_VALID = 0 and drop,
+        # whatever the configuration.
+        self.reset_drops = set()
         for c, length in resets.items():
-            end = c + length + RESET_TAIL
-            for t in range(max(0, c - 4), min(len(lines), end)):
-                if lines[t][0] != lines[t][3]:
-                    raise AmbiguousStimulus("unpaired strobe at %d near a core reset" % t)
-            if [m for m in markers if c - 4 <= m < end + RESET_GUARD]:
-                raise AmbiguousStimulus("marker near the core reset at %d" % c)
+            release = c + length
+            for m in markers:
+                if release + RESET_TAIL <= m < release + CFG_VALID_DELAY:
+                    self.reset_drops.add(m)
+                elif c - 4 <= m < release + RESET_TAIL + RESET_GUARD:
+                    raise AmbiguousStimulus("marker %d near the core reset at %d" % (m, c))
+
+        ring_cycles = sorted(set(c for c, kind, _, _ in events if kind in (1, 3, 5)))
+        for c, _, _ in probes:
+            if [r for r in ring_cycles if r != c and abs(r - c) < PROBE_GUARD]:
+                raise AmbiguousStimulus("ring event within %d cycles of the probe at %d" % (PROBE_GUARD, c))
+            if [r for r in resets if r - PROBE_GUARD < c < r + resets[r] + RESET_GUARD]:
+                raise AmbiguousStimulus("probe at %d near a core reset" % c)
+            if c + PROBE_GUARD >= len(lines) + drain:
+                raise AmbiguousStimulus("probe at %d too close to the end of the drain" % c)
 
         ignore_until = -1
         for t, line in enumerate(lines):
@@ -524,8 +596,11 @@ class Otdr:
             if t in resets:
                 if self.busy_until >= t:
                     raise AmbiguousStimulus("reset at %d meets a pass or readout" % t)
-                self.core_reset()
-                ignore_until = t + resets[t] + RESET_TAIL
+                self.core_reset(t)
+                release = t + resets[t]
+                ignore_until = release + RESET_TAIL
+                self.cfg_valid_from = release + CFG_VALID_DELAY
+                self.flag_window(FLAG_CFG_VALID, t, release + RESET_GUARD, t + 4, release + CFG_VALID_DELAY - 2)
             if t < ignore_until:
                 continue
             self.cycle(t, line)
@@ -534,6 +609,7 @@ class Otdr:
             raise AmbiguousStimulus("stimulus ends inside an open frame")
         if self.busy_until >= len(lines) + drain:
             raise AmbiguousStimulus("drain too short: busy until %d" % self.busy_until)
+        self.probes = [(c, mask, self.flags_at(c, mask)) for c, mask, _ in probes]
         return self
 
     def status(self):

@@ -24,6 +24,7 @@ module otdr_tb;
   localparam int  BUSY_POLLS        = 40;
   localparam int  REPLY_TIMEOUT     = 16;
   localparam int  SLOT_SETTLE_CYCLES = 800;
+  localparam int  SNAP_TRAIN_SLIPS   = 80;
 
   // Register map
   localparam logic [7:0] REG_CONTROL        = 8'h00;
@@ -976,8 +977,53 @@ module otdr_tb;
     join
   endtask
 
+  // A snapshot under a train of slips, one every 4 core cycles, so that SLIPS in the
+  // status dates the load. A second packet follows back to back: a SNAPSHOT write,
+  // or a read of BUSY, which must be 1 where that write lands.
+  task automatic snapshot_pair(input bit second_write, output int slips_loaded, output int polls);
+    logic [7:0] data;
+    logic [7:0] low;
+    logic [7:0] high;
+    int         slips_before;
+    slips_before = expect_slips;
+    @(posedge ring_clk);
+    fork
+      begin
+        ring_replies.delete();
+        ring_send(HEAD_WRITE, REG_SNAPSHOT, 8'h01);
+        if (second_write)
+          ring_send(HEAD_WRITE, REG_SNAPSHOT, 8'h01);
+        else
+          ring_send(HEAD_READ, REG_SNAPSHOT, 8'h00);
+        ring_wait_idle();
+        repeat (4) @(posedge ring_clk);
+        if (!second_write && (ring_replies.size() == 0 || ring_replies[0].data[0] !== 1'b1))
+          fail("BUSY not set where the second SNAPSHOT write lands");
+        polls = 0;
+        do begin
+          ring_read(REG_SNAPSHOT, data);
+          polls++;
+        end while (data[0] !== 1'b0 && polls < BUSY_POLLS);
+        if (data[0] !== 1'b0)
+          fail("BUSY stuck after a SNAPSHOT write while busy");
+      end
+      repeat (SNAP_TRAIN_SLIPS) begin
+        core_sample(1'b0, 1'b1, 1'b0);
+        core_wait(2);
+      end
+    join
+    expect_slips += SNAP_TRAIN_SLIPS;
+    ring_read(REG_SLIPS, low);
+    ring_read(REG_SLIPS + 8'd1, high);
+    slips_loaded = int'({high, low}) - slips_before;
+  endtask
+
   task automatic run_resets();
     logic [7:0] data;
+    int         slips_reference;
+    int         slips_second;
+    int         polls_reference;
+    int         polls_second;
 
     counters_after_core_reset();
     check_counters("power-on");
@@ -1043,18 +1089,17 @@ module otdr_tb;
     slips(1);
     check_counters("pairing FIFO");
 
-    // A SNAPSHOT write while BUSY. Whether it is ignored does not show at the ports,
-    // because a second handshake would end inside the same BUSY period.
-    @(posedge ring_clk);
-    ring_send(HEAD_WRITE, REG_SNAPSHOT, 8'h01);
-    ring_send(HEAD_WRITE, REG_SNAPSHOT, 8'h01);
-    ring_wait_idle();
-    for (int poll = 0; poll < BUSY_POLLS; poll++) begin
-      ring_read(REG_SNAPSHOT, data);
-      if (data[0] === 1'b0) break;
-    end
-    if (data[0] !== 1'b0)
-      fail("BUSY stuck after a SNAPSHOT write while busy");
+    // A SNAPSHOT write while BUSY must change nothing, so the run with it must
+    // match the same run with a BUSY read in its place, in SLIPS and in the time
+    // BUSY takes to clear.
+    snapshot_pair(1'b0, slips_reference, polls_reference);
+    snapshot_pair(1'b1, slips_second, polls_second);
+    if (slips_reference <= 0 || slips_reference >= SNAP_TRAIN_SLIPS)
+      fail($sformatf("snapshot load after %0d of %0d train slips, outside the train", slips_reference,
+                     SNAP_TRAIN_SLIPS));
+    if (slips_second != slips_reference || polls_second != polls_reference)
+      fail($sformatf("SNAPSHOT write while BUSY not ignored: %0d slips in the status and %0d BUSY polls, %0d and %0d without it",
+                     slips_second, polls_second, slips_reference, polls_reference));
     check_counters("after a SNAPSHOT write while busy");
 
     // Configuration reaches frame acceptance

@@ -184,7 +184,8 @@ class CaseFiles(unittest.TestCase):
         return value - (1 << bits) if value >> (bits - 1) else value
 
     def test_cases_match_model(self):
-        names = [n for n in sorted(os.listdir(self.ROOT)) if not n.startswith("unit_")]
+        names = [n for n in sorted(os.listdir(self.ROOT))
+                 if not n.startswith("unit_") and os.path.exists(os.path.join(self.ROOT, n, "info.hex"))]
         self.assertEqual(len(names), 11)
         for name in names:
             info = self.read(name, "info.hex")
@@ -203,6 +204,7 @@ class CaseFiles(unittest.TestCase):
                 model = om.Otdr(config, boundary_delay=delay)
                 model.run(lines, events, info[1], boundary=bool(info[8]))
                 outcomes.append((model.words, model.status()))
+                self.assertEqual([(c, a, b) for c, kind, a, b in events if kind == 5], model.probes, name)
             self.assertEqual(outcomes[0], (self.read(name, "expect.hex"), self.read(name, "status.hex")),
                              name)
             self.assertEqual(info[2], len(outcomes[0][0]))
@@ -210,6 +212,58 @@ class CaseFiles(unittest.TestCase):
                 alternative = (self.read(name, "expect_alt.hex"), self.read(name, "status_alt.hex"))
                 self.assertEqual(outcomes[1], alternative, name)
                 self.assertNotEqual(outcomes[0][0], outcomes[1][0], name)
+
+
+class CaseReach(unittest.TestCase):
+    """The saturating frames of two cases still reach the limits they are for."""
+
+    def run_case(self, name):
+        files = CaseFiles()
+        info = files.read(name, "info.hex")
+        config = [(w >> 8, w & 0xFF) for w in files.read(name, "config.hex")]
+        events = [(w >> 32, (w >> 24) & 0xFF, (w >> 16) & 0xFF, w & 0xFFFF)
+                  for w in files.read(name, "events.hex")]
+        lines = [((w >> 42) & 1, files.signed(w >> 34, 8), files.signed(w >> 26, 8),
+                  (w >> 25) & 1, (w >> 24) & 1, files.signed(w >> 12, 12), files.signed(w, 12))
+                 for w in files.read(name, "stim.hex")]
+        model = om.Otdr(config, boundary_delay=om.CONFIG_DELAY)
+        model.run(lines, events, info[1])
+        return model
+
+    def test_accumulator_rails_and_inverse_clamp(self):
+        om.CLAMP_TRACE = []
+        try:
+            model = self.run_case("reset_ring")
+            clamps = set(om.CLAMP_TRACE)
+        finally:
+            om.CLAMP_TRACE = None
+        top = (1 << 23) - 1
+        reached = set()
+        for frame in model.frames:
+            if isinstance(frame, tuple) or frame.state != "added":
+                continue
+            for bins in frame.acc:
+                for i, q in bins:
+                    reached |= {name for name, hit in (("i high", i == top), ("i low", i == -top - 1),
+                                                       ("q high", q == top), ("q low", q == -top - 1)) if hit}
+        self.assertEqual(reached, {"i high", "i low", "q high", "q low"})
+        self.assertIn((1, 7, "diff_im"), clamps)
+
+    def test_canceller_tap_rails(self):
+        step = om.Canceller.step
+        reached = set()
+
+        def traced(canceller, *arguments):
+            out = step(canceller, *arguments)
+            reached.update(c for w in canceller.weights for c in w if c in (32767, -32768))
+            return out
+
+        om.Canceller.step = traced
+        try:
+            self.run_case("nec_converge")
+        finally:
+            om.Canceller.step = step
+        self.assertEqual(reached, {32767, -32768})
 
 
 if __name__ == "__main__":
