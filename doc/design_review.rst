@@ -1,0 +1,194 @@
+===============================
+Carpolite-OTDR Design Review
+===============================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work began, with only the requirements
+and the plan at hand, by working concrete cases through it. Each finding
+below carries its failing case, the fix or the reason for none, and the test
+or run that covers it. Sections refer to the Carpolite-OTDR Specification
+(Spec) and the Carpolite-OTDR Interface document (Interface). Testbench runs
+are named by their plusargs (``+case=NAME`` or ``+test=resets``). All twelve
+pass in the latest sign-off bench run on the full top (verif/so9, Spec 8.2).
+Sign-off checks marked "not yet run" have not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A slot that starts 128 cycles after its block lets the next block
+       overwrite samples 0 to 21 of the window before the FFT reads them.
+     - serious
+     - The slot starts with the block's first sample, and the newest half of
+       the window streams in as it arrives (Spec 3.3).
+     - window assertion in ``block_former``, active in all bench runs, and
+       the bit-exact results of all cases
+   * - R2
+     - With R0 = W0+64 the reference-bin FIFO needs 96 entries, and 64
+       corrupt partition 0's references for bins 31 and 63 down the whole
+       chain.
+     - serious
+     - X8_b leaves the FIFO at the even read, and the depth is
+       64 + ceil((R0-W0-1)/2) (Spec 4.2).
+     - FIFO assertion in ``ref_fifo`` at R0 = W0+1 (depth 64), active in
+       all bench runs, and ``workload``
+   * - R3
+     - Holding the bin for the odd slot puts the odd write at cycle 8, so no
+       spare cycle exists and one more broadcast stage breaks the budget.
+     - serious
+     - The bin is read again for the odd slot, both slots take 7 cycles, and
+       R0 lies in [W0+1, W0+63] (Spec 4.2 and 4.3).
+     - assertion in ``otdr`` that each lane write follows its bin read by
+       6 cycles, in both slots of all lanes, active in all bench runs
+   * - R4
+     - At F = 16 partition 15 never has a reference, so a reflector at range
+       bin 490 reads zero.
+     - serious
+     - F' is at least 17, and the result is defined as the computed sum with
+       partition p over F'-1-p blocks (Spec 1.1).
+     - ``last_partition`` (F written 0, reflectors at bins 480, 490 and 511)
+   * - R5
+     - A unit table summed 1,000 cells short made a cell-count rule pick 7
+       lanes, giving 896 MACs a block, 448 range bins and nine macros.
+     - serious
+     - ``LANES`` is 8, and a cell count corrects the planned size, never the
+       function (Spec 1.2).
+     - run flow-01 (59,529 cells, 11% above the estimate, with 8 lanes)
+   * - R6
+     - A core reset while a unit's clock gate is closed leaves the canceller
+       taps adapted, and a ring reset while the ring is idle leaves the
+       configuration.
+     - serious
+     - The synchronized reset is ORed into every gate enable, and each
+       minimum reset length counts the gate latch (Spec 6).
+     - ``+test=resets`` from a random start, ``reset_core``, ``reset_ring``,
+       ``reset_both``
+   * - R7
+     - The configuration crossing depended on the parity of the writes after
+       a reset, and a write during the capture at a frame boundary could tear
+       N (0x0F to 0x10 read as 0x00 or 0x1F).
+     - serious
+     - The core copies into a holding register within 3 core cycles of the
+       toggle, writes are at least 3 ring cycles apart, each side forces one
+       update after its reset, and status uses a four-phase handshake
+       (Interface 6).
+     - ``+test=resets``, ``reset_ring``, ``reset_both``, ``cfg_boundary``
+   * - R8
+     - The throughput figure was computed from the lane count, so it could
+       not fail.
+     - minor
+     - The figure counts accumulator writes from ACC_WRITES, and the workload
+       asserts that no frame is dropped (Spec 8.2).
+     - ``workload`` (``FIGURE macs_per_cycle``, 8.0 in the first bench run)
+   * - R9
+     - At the minimum gap the previous range-sum pass runs into the next
+       frame, so a set's N and its unread check could change under it.
+     - minor
+     - N is latched for each set, and the drop decision is taken when a pass
+       starts (Interface 3).
+     - ``stall``, ``workload``
+   * - R10
+     - An early SRAM clock of 50 ps at SS falls to about 28 ps at FF, which
+       leaves about 3 ps of hold margin.
+     - minor
+     - The offset is set at FF to at least 40 ps, and one hold cell for each
+       live SRAM input is budgeted (Spec 7.5).
+     - SRAM clock lead check at FF, and sign-off hold at FF (+6.6 ps in run
+       flow-03). After routing the lane and range-sum SRAMs lead by 67 to
+       78 ps, but the received-bin SRAM by 16 ps, which is open.
+   * - R11
+     - With M1 followpins alone the rail drop reaches 2% at a feed pitch of
+       about 32 um.
+     - minor
+     - Straps and via stacks stand 25 um apart or closer (Spec 7.4).
+     - IR drop in sign-off (not yet run)
+   * - R12
+     - Sign-off adds the specified macro power to the clock-pin energy of the
+       macro's Liberty, so its IR check is harsher than the requirement.
+     - minor
+     - None to the limit, which is the requirement's figure. If IR fails
+       only by this, the item is listed with the figure at the specified
+       macro power (Spec 5).
+     - IR drop in sign-off (not yet run)
+   * - R13
+     - About 16,000 scan flops fill a 175 x 117 um outline to 58 to 62%.
+     - minor
+     - The outline is set at RTL freeze from the synthesized area
+       (Spec 7.1).
+     - run flow-01 (9,630 um\ :sup:`2` of cells with scan, core
+       192.24 x 128.25 um), floorplan check in CI
+   * - R14
+     - Lane SRAMs on the north edge, if rotated, reach into the west third
+       and meet the reference pins.
+     - minor
+     - The reference pins lie within about 35 um of the north-west corner,
+       west of the northern SRAMs (Spec 7.3). R16 replaces the rotation.
+     - floorplan check of pin sides and the reference span in CI
+   * - R15
+     - The size limit allows 1.5 times 104,000 cells, twice the estimate.
+     - minor
+     - None. The limit is a ceiling against counts that synthesis settings
+       alone move by half, and the planned size is tracked against the
+       estimate at the first synthesis (R5).
+     - run flow-01 (59,529 cells)
+
+2 Review of the revised plan
+============================
+
+The revised floorplan and the frame and reset handling were reviewed in the
+same way. The four findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R16
+     - The floorplan laid the lane SRAMs along the edges, which needs a
+       90-degree rotation, and ASAP7 allows only R0, R180, MX and MY.
+     - serious
+     - The lane SRAMs stand upright at the north and south edges, with each
+       lane's logic beside its pin edge. The channels and the reference pin
+       span are recomputed before the outline freezes (Spec 7.2 and 7.3).
+     - floorplan check in CI (orientation, flush edges, pin faces of every
+       macro), run flow-03 (all lane SRAMs MY, range sum R0, routed with no
+       violation, macro checks of sign-off passed)
+   * - R17
+     - A frame whose length differs from F', which a ring reset alone can
+       cause by restoring FRAME_BLOCKS, would merge frames or run into the
+       gap.
+     - serious
+     - ``bs_frame`` marks the first sample. A marker before F' blocks aborts
+       and counts the open frame, the new frame is judged by the gap rule,
+       and samples beyond F' blocks are ignored until the next marker
+       (Interface 2.3).
+     - ``abort``, ``reset_ring``
+   * - R18
+     - The configuration copy that the core makes after its reset can meet a
+       ring write in progress and be torn.
+     - serious
+     - Frames are refused until the copy has been made and the synchronized
+       toggle has stayed unchanged for 6 core cycles, with a new copy on any
+       change (Interface 6.1).
+     - ``+test=resets`` (core reset in each cycle of a configuration
+       transfer), ``reset_both``
+   * - R19
+     - A core reset during a status transfer changes the snapshot while the
+       ring copies it.
+     - serious
+     - The snapshot register has no reset and is not loaded during a reset,
+       and the minimum core reset of 64 core cycles covers at least 4 ring
+       cycles (Interface 7.1).
+     - ``+test=resets`` (core reset in each cycle of a status snapshot)

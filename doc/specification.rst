@@ -1,0 +1,1268 @@
+=============================
+Carpolite-OTDR Specification
+=============================
+
+1 Design
+========
+
+Carpolite-OTDR locates breaks and bad splices on one line port of a
+coherent line terminal while traffic runs. It correlates the backscatter of
+the live transmit signal with the transmit waveform over 512 range bins,
+sums the correlation magnitude over a set of frames and streams the sums out.
+A range bin is one sample period of round-trip delay (4 ns at one sample per
+four core cycles), which is 0.4 m of fibre. The macro sees 204.8 m.
+
+The macro ``otdr`` is one flat level on ASAP7, closed at 1.0 GHz at the SS
+corner (0.63 V, 100 C) with 5% OCV. It is placed twice in the DSP top, once
+for each line port. The ports, the register ring and each case where two
+requests meet are specified in the Carpolite-OTDR Interface document, and
+the placement in the DSP top in the Carpolite-OTDR Integration Notes.
+
+1.1 Correlation
+---------------
+
+The correlation is a partitioned overlap-save correlation on 64-point
+transforms. Samples are counted from the first sample of a frame, and a frame
+holds F' blocks of 32 samples (F' is at least 17, see the Interface
+document, section 2.2). Block b is samples 32b to 32b+31. The received window
+of block b is the 64 received samples of blocks b-1 and b, and the
+reference block of block b is the 32 reference samples of block b-1
+followed by 32 zeros. Samples before the frame's first sample count as zero.
+
+With R_b and X_b the transforms of the received window and the reference
+block, partition p (p = 0 to 15) accumulates
+
+.. math::
+
+   A_p[k] = \sum_{b=0}^{F'-1} \mathrm{rnd}\left(R_b[k]\,
+            \overline{X^{8}_{p,b}[k]},\ 6\right),
+   \qquad X^{8}_{p,b} = X^{8}_{b-p} \text{ for } b \ge p,
+   \text{ else } 0
+
+in block order, with the sum saturated to 24 bits after each addition.
+X8_b is X_b rounded to 8 bits (section 3.5). The inverse transform of
+A_p gives lag 32p+m at its output m for m = 0 to 31, and outputs 32 to 63
+are discarded. Range bin r = 32p+m is the magnitude of that output.
+
+Because the reference block of block 0 is all zeros, X8_0 is zero, and
+partition p adds its first nonzero term at block p+1. Partition p therefore
+sums F'-1-p blocks, and the reference samples of a frame's last
+block are never correlated. The result is defined as this computed sum and
+not as the ideal correlation over F' blocks. The model computes this
+sum, and F' of at least 17 leaves partition 15 at least one block.
+
+1.2 Units
+---------
+
+Each unit below is one module, listed in the order of the data flow. The cell
+counts are the plan's estimates and those of the first synthesis (run
+flow-01), which replace them as the planned size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 16 43 12 12
+
+   * - Unit
+     - Module
+     - Function
+     - Estimate
+     - flow-01
+   * - Input stage
+     - ``in_stage``
+     - registers both sample ports at the edge, pairs reference and
+       backscatter samples, accepts and gates frames
+     - 1,000
+     - 690
+   * - Canceller
+     - ``nec``
+     - eight complex taps on the reference, sign-sign LMS, subtracts the
+       estimate from the backscatter
+     - 5,000
+     - 6,778
+   * - Block former
+     - ``block_former``
+     - 64 received and 32 reference samples, feeds the FFT in natural order
+     - 5,000
+     - 7,696
+   * - FFT
+     - ``fft64``
+     - 64-point radix-2\ :sup:`2` single-path delay feedback, forward and
+       inverse
+     - 11,000
+     - 13,096
+   * - Reference-bin FIFO
+     - ``ref_fifo``
+     - holds X8_b until lane 0 uses it
+     - 1,700
+     - 3,973
+   * - Received-bin buffer
+     - ``bin_buffer``
+     - 64x64 two-port SRAM and its read schedule, root of the broadcast
+     - 800
+     - 180
+   * - Broadcast
+     - ``bin_broadcast``
+     - equal-depth register tree from the bin buffer to all lanes
+     - 700
+     - 1,187
+   * - MAC lane (8)
+     - ``mac_lane``
+     - complex multiply, saturating 24-bit accumulate, 128x64 two-port SRAM,
+       reference hop to the next lane
+     - 20,000
+     - 19,216
+   * - CORDIC
+     - ``cordic_mag``
+     - pipelined vectoring CORDIC with hardwired shifts, gain left in
+     - 4,000
+     - 2,521
+   * - Range sum and result stream
+     - ``range_sum``, ``res_stream``
+     - 256x64 single-port SRAM, sums 512 range bins across frames, 32-bit
+       valid/ready output with a two-entry skid buffer
+     - 1,500
+     - 1,343
+   * - Sequencer
+     - ``otdr_seq``
+     - slot and frame timing, inverse-transform pass, status counters
+     - 1,000
+     - 1,543
+   * - Register ring node and top
+     - ``ring_node``
+     - ring protocol, configuration and status registers, crossings
+     - 2,000
+     - 1,306
+   * - Reset synchronizers
+     - ``reset_sync``
+     - one for each clock domain
+     -
+     - 4
+   * - Total
+     -
+     -
+     - 53,700
+     - 59,529
+
+The first synthesis is 11% above the estimate, mainly because the block
+former and the reference-bin FIFO hold their samples and bins in flops. SRAMs,
+clock gates, synchronizers and reset synchronizers sit behind the wrappers
+``sram_2p_128x64``, ``sram_2p_64x64``, ``sram_1p_256x64``, ``clock_gate``,
+``sync_bit`` and ``reset_sync``.
+
+The top has one sizing parameter, ``LANES``, which is 8. The requirements
+accept 6 to 8, but a lane does one read-modify-write per cycle on its
+128-word SRAM, so only 8 lanes give 1,024 complex MACs per 128-cycle block,
+512 range bins and ten macros. A cell count that differs from the estimate
+corrects the planned size in this table and not the lane count.
+
+2 Number formats
+================
+
+Signed values are two's complement, and a right shift is arithmetic. All
+roundings are half up after a right shift by s, and a saturation clamps to
+the range of the named width. The three operators below are used throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Operator
+     - Definition
+   * - rnd(v, s)
+     - (v + 2\ :sup:`s-1`) >> s for s of 1 or more, and v for s = 0
+   * - satN(v)
+     - v clamped to [-2\ :sup:`N-1`, 2\ :sup:`N-1` - 1]
+   * - usatN(v)
+     - v clamped to [0, 2\ :sup:`N` - 1]
+
+Complex values are written (I, Q), and the conjugate of (I, Q) is (I, -Q).
+Rounding and saturation act on I and Q separately.
+
+3 Stages and arithmetic
+=======================
+
+3.1 Input stage
+---------------
+
+Both sample ports are registered at the edge before any logic. Reference
+samples (8-bit I/Q) wait in a four-entry pairing FIFO, and each backscatter
+sample (12-bit I/Q) takes one reference from it. Pairing, frame acceptance
+and frame length are observable at the ports, and their rules are given in
+the Interface document, section 2. The input stage passes the samples of
+accepted frames to the canceller with a flag on the first sample.
+
+3.2 Canceller
+-------------
+
+The canceller removes the terminal's own connector reflection with eight
+complex taps W_t (16-bit I/Q, zero after reset) on the reference x. Samples
+n are counted over accepted frames since the core reset, and the delay line
+x_{n-t} (t = 0 to 7) is cleared at the first sample of every accepted frame.
+The stage arithmetic is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Step
+     - Operation
+     - Result
+   * - Estimate
+     - y_n = sum of W_t x_{n-t} over t = 0 to 7, exact (28 bits), then
+       rnd(y_n, 10)
+     - est, 18-bit I/Q
+   * - Output
+     - e_n = sat12(d_n - est) with NEC_ENABLE set, else e_n = d_n
+     - 12-bit I/Q
+   * - Update
+     - U_{n,t} = csgn(e_n) conj(csgn(x_{n-t})) shifted left by NEC_STEP,
+       where csgn takes the sign (-1, 0, +1) of I and Q
+     - -2 to +2, shifted (10 bits)
+   * - Taps
+     - W(n+2) = sat16(W(n+1) + U_n), so sample n is cancelled with the updates
+       of samples up to n-2
+     - 16-bit I/Q
+
+The update is zero while NEC_ENABLE or NEC_ADAPT is clear. The update is
+applied two samples late so that the error of sample n can be computed while
+sample n+1 is filtered. The pending update is carried across frame
+boundaries, because n counts samples since the reset and not within a frame.
+
+3.3 Block former
+----------------
+
+The block former holds 64 received samples (12-bit I/Q) in two halves
+selected by block parity and 32 reference samples (8-bit I/Q). It reads one
+value a cycle, position c of slot b in cycle S_b+c, and feeds it to the FFT
+one cycle later, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Transform
+     - FFT input
+     - Input value c (16-bit I/Q)
+   * - X_b, forward
+     - S_b+1 to S_b+64
+     - x of block b-1 sample c, shifted left by 7, for c = 0 to 31 (zero in
+       block 0), and zero for c = 32 to 63
+   * - R_b, forward
+     - S_b+65 to S_b+128
+     - e of window sample c shifted left by 3, where window sample c < 32
+       is block b-1 sample c (zero in block 0) and c >= 32 is block b sample
+       c-32
+
+S_b is the cycle in which block b's first sample leaves the canceller, and
+block b's sample i is written in S_b+4i. Because the newest half of the
+window streams into the FFT as it arrives, block b's sample i is read in
+S_b+96+i, after its write (sample 31 is written in S_b+124 and read in
+S_b+127). Block b-1's received samples are read up to S_b+95 and overwritten
+by block b+1 from S_b+128. Reference sample c of block b-1 is read in
+S_b+c, no later than block b's sample c overwrites it in S_b+4c. For c = 0
+both fall in the slot's first cycle, and the read takes the old value, which
+is why 32 reference entries suffice. No sample is read before it is written
+or after it is overwritten.
+
+3.4 FFT
+-------
+
+One 64-point radix-2\ :sup:`2` single-path delay feedback FFT runs the forward
+transforms during a frame and the inverse transforms in the gap. It works on
+16-bit I/Q, takes one value a cycle and gives its outputs in bit-reversed
+order (output position q holds bin bitrev6(q)). A transform's first output
+leaves 78 cycles after its first input, and its 64 outputs are contiguous.
+Transforms follow back to back or after any pause, and the pipeline shifts
+every enabled cycle. A transform's outputs therefore leave without further
+input.
+The arithmetic of each stage is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Stage
+     - Operation
+     - Result
+   * - Butterfly (6)
+     - sat16(rnd(u + v, 1)) and sat16(rnd(u - v, 1)) from a 17-bit sum
+     - 16-bit I/Q
+   * - Trivial rotation
+     - v times -j (forward) or +j (inverse), exact, kept at 17 bits
+     - 17-bit I/Q
+   * - Twiddle (2)
+     - C = round(16384 cos a) and S = -round(16384 sin a) (forward) or
+       +round(16384 sin a) (inverse), a = 2 pi e / 64, then
+       (I C - Q S, I S + Q C), exact (33 bits), then sat16(rnd(., 14)),
+       skipped for e = 0
+     - 16-bit I/Q
+
+The three butterfly pairs work on spans of 64, 16 and 4 values. After the
+first and second pair, value n3 of quarter q of a group is multiplied by the
+twiddle of exponent e = n3 (0, 2, 1, 3)[q] 4\ :sup:`pair`, as in the model.
+The saturation after the butterfly acts only when a sum reaches +32768 (for
+example u = 32767 and v = -32768, or -j applied to -32768), and the unit
+vectors hit that case. The six halvings scale each transform by 1/64, and
+the inverse uses the same stages with the sign of the sine reversed.
+
+3.5 MAC lanes
+-------------
+
+Each forward reference bin is rounded to X8_b[k] = sat8(rnd(X_b[k], 5)) as it
+leaves the FFT, and received bins are kept at 16 bits. Lane i owns
+partitions 2i (even slot) and 2i+1 (odd slot), and all lanes work on the
+same bin in the same cycle. The lane arithmetic is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Step
+     - Operation
+     - Result
+   * - Reference
+     - X8_b[k] from the FIFO for p = 0, else the reference field of lane
+       word {p mod 2, k}, forced to zero while b < p
+     - 8-bit I/Q
+   * - Product
+     - P = R_b[k] conj(ref), exact, then rnd(P, 6)
+     - 25 bits, then 19-bit I/Q
+   * - Accumulate
+     - acc = rnd(P, 6) in block 0, else sat24(acc + rnd(P, 6))
+     - 24-bit I/Q
+   * - Reference hop
+     - the word written back holds the reference that partition p-1 used for
+       the same bin in this block (not forced to zero)
+     - 8-bit I/Q
+
+Partition 2i+1 takes the hopped reference from its own lane's even slot one
+cycle earlier, and partition 2i (i > 0) takes it from lane i-1's odd slot.
+Partition 0 writes X8_b[k] into its own reference field, which nothing reads.
+The forced zero covers the blocks in which a partition's stored reference
+still belongs to an earlier frame. Each lane write of each slot counts as
+one accumulator write (ACC_WRITES), which is 1,024 a block.
+
+3.6 Inverse transform and magnitude
+-----------------------------------
+
+After the last slot of a frame the pass runs the 16 inverse transforms back
+to back, partition 0 first. Input k of partition p is
+sat16(rnd(acc, INV_SHIFT)) of lane p>>1, word {p mod 2, k}, in natural order,
+and enters the FFT in cycle P+7+64p+k of the pass (section 4.5).
+Output position 2t (t = 0 to 31) holds lag m = bitrev5(t), and the odd
+positions are discarded. The 32 kept outputs of a transform arrive on
+alternate cycles.
+
+The magnitude is computed by a pipelined vectoring CORDIC with hardwired
+shifts, as in "Efficient Use of Application Specific CORDIC for Digital
+Demodulation in I/Q Receiver" (Mandal and Mishra, IU-JEEE 13(1), 2013),
+section 3. Its arithmetic is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Step
+     - Operation
+     - Result
+   * - Fold
+     - (I, Q) = (-I, -Q) for I < 0
+     - 19-bit I/Q
+   * - Iteration i = 0 to 11
+     - (I + rnd(Q, i), Q - rnd(I, i)) for Q >= 0, otherwise
+       (I - rnd(Q, i), Q + rnd(I, i)), both from the old I and Q
+     - 19-bit I/Q
+   * - Magnitude
+     - I after iteration 11, gain (about 1.647) left in, 13 cycles after
+       the input
+     - 18-bit unsigned
+
+3.7 Range sum and result sets
+-----------------------------
+
+Range bin r = 32p+m is held in word 16p + (m mod 16) of the range-sum SRAM,
+in bits 31:0 for m < 16 and bits 63:32 for m >= 16. The two bins of a word
+(m and m+16) arrive at consecutive kept outputs, and each word is read, added
+and written once a pass. The sum is usat32(old + magnitude), and the first
+frame of a set takes the old value as zero without a read.
+
+A set holds N frames (SET_FRAMES, latched at the set's first frame). After
+the N-th frame's pass, the set is streamed out as 512 unsigned 32-bit words,
+range bin 0 first, with ``res_last`` on bin 511. The rules for passes that
+meet an unread set are given in the Interface document, section 3.
+
+4 Block and frame schedule
+==========================
+
+4.1 Slot schedule
+-----------------
+
+A slot of 128 cycles starts at S_b for each block of an accepted frame, and
+the FFT is busy in all its cycles. The table below gives the offsets of
+slot b from S_b, measured in a simulation of the full top on the workload
+case. They match the register stages of the RTL. Bin j of the slot means bin
+k_j = bitrev6(j), the FFT's output order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - Event
+     - Cycle from S_b
+     - Note
+   * - Block b sample 0 at the backscatter port
+     - -10
+     - input stage 2, canceller 8
+   * - Block b sample i written into the block former
+     - 4i
+     -
+   * - X_b input to the FFT
+     - 1 to 64
+     -
+   * - R_b input to the FFT
+     - 65 to 128
+     -
+   * - X_b bin j leaves the FFT
+     - 79 + j
+     - FFT latency 78
+   * - X8_b bin j pushed into the reference-bin FIFO
+     - 80 + j
+     -
+   * - R_b bin j leaves the FFT
+     - 143 + j
+     -
+   * - R_b bin j written to the bin buffer
+     - 144 + j
+     - W0 = 144
+   * - Bin buffer read of bin j, even slot, and FIFO pop
+     - 145 + 2j
+     - R0 = W0 + 1
+   * - Bin buffer read of bin j, odd slot
+     - 146 + 2j
+     -
+   * - Lane SRAM read, even and odd slot
+     - 146 + 2j, 147 + 2j
+     -
+   * - Operands at the multiplier, even and odd slot
+     - 148 + 2j, 149 + 2j
+     -
+   * - Lane SRAM write, even and odd slot
+     - 151 + 2j, 152 + 2j
+     - 6 after the bin read
+   * - Last lane write of the slot
+     - 278
+     -
+
+Processing the bins in the FFT's output order lets the bin buffer read each
+bin while its slot's transform is still leaving the FFT.
+
+4.2 Received-bin buffer and reference-bin FIFO
+----------------------------------------------
+
+The bin buffer holds one block of received bins. Bin j is written at W0+j
+and overwritten by the next block at W0+128+j. Both reads of bin j must fall
+after its write and before the next block's write, which gives
+
+   R0 >= W0 + 1 and R0 + 2j + 1 < W0 + 128 + j for j = 63,
+
+so R0 lies in [W0+1, W0+63]. The upper bound keeps the last read one cycle
+clear of the overwrite, and the design does not rely on the two-port macro's
+behaviour for a read and a write of one word in one cycle. The RTL uses the
+smallest offset, R0 = W0+1.
+
+X8_b of bin j is pushed in cycle P_X+j, where P_X = W0-64, and popped with
+the even read in R0+2j. The pushes of X8_(b+1) start at P_X+128. When push
+j' of the next block happens, the pops of X8_b that are done are those with
+R0+2j <= P_X+128+j', so the FIFO holds 64 + j' - floor((64 + j' - (R0-W0)) / 2)
+entries. This is largest at j' = 63, which gives
+
+   depth = 64 + ceil((R0 - W0 - 1) / 2)
+
+entries, with a push and a pop allowed in one cycle when the FIFO is full.
+With R0 = W0+1 the depth is 64.
+
+4.3 Received-bin budget
+-----------------------
+
+A received bin must travel from the bin buffer read to the accumulator writes
+of all eight lanes within 8 cycles, SRAM read included. The bin is read
+again for the odd slot rather than held, and the path below applies to both
+slots of all lanes. Cycles are counted from the bin buffer read in cycle R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Step
+   * - R
+     - bin buffer read
+   * - R+1
+     - bin buffer data, lane SRAM read
+   * - R+2
+     - broadcast register, one copy for each pair of lanes
+   * - R+3
+     - broadcast register, one copy for each lane, and the multiplier operands
+   * - R+4
+     - partial products
+   * - R+5
+     - rounded product
+   * - R+6
+     - addition and saturation into the write register, lane SRAM write
+
+The path takes 7 cycles counted inclusively. One cycle of the 8 is spare
+and kept for placement. The reference hop cannot use it, because partition
+2i takes its reference from lane i-1's odd slot, which is read one cycle
+after lane i's even slot. The lane's read-to-write depth D is 5, and lane
+i-1's odd read data reach lane i's hop register 4 cycles after lane i's even
+read, which is D-1. The hop therefore has one register.
+
+4.4 Frames of another length
+----------------------------
+
+A frame can reach the macro with a length other than F' blocks, for example
+when a ring reset has restored FRAME_BLOCKS to its default while the transmit
+side keeps its own frame length. ``bs_frame`` therefore marks the first
+sample of each frame, and the macro does not infer a frame from a count. A
+marker that arrives before F' blocks aborts the open frame, which is counted
+and gives no pass, and the new frame is then judged by the gap rule. Samples
+beyond F' blocks are ignored until the next marker. The exact outcomes are
+given in the Interface document, section 2.3.
+
+4.5 Frame gap
+-------------
+
+Frames are at least 1,280 cycles apart, counted at the backscatter port from
+the last sample of one accepted frame to the marker of the next. In the gap
+the FFT runs the 16 inverse transforms (1,024 input cycles). The pass must
+read the lanes after the last lane write of the frame's last slot (its first
+lane read is at P+2) and must end its input before the next frame's first FFT
+input. The table below gives the
+measured cycles from the frame's last sample at the port (cycle t).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Event
+     - Cycle
+   * - Last sample of the frame at the port
+     - t
+   * - Pass decision against an unread set
+     - t + 162
+   * - Pass start P (first pass command)
+     - t + 163
+   * - Last lane write of the frame
+     - t + 164
+   * - First inverse FFT input
+     - t + 170
+   * - First magnitude (range bin 0) leaves the CORDIC
+     - t + 262
+   * - Last inverse FFT input
+     - t + 1,193
+   * - Next marker at the minimum gap
+     - t + 1,280
+   * - Last range-sum word (bins 495 and 511) written
+     - t + 1,287
+   * - Next frame's first FFT input
+     - t + 1,291
+
+The margin at the minimum gap is 97 cycles without FFT input between the
+last inverse input and the next forward input. The range-sum pass ends 7
+cycles after the next marker, while the next frame's first slot runs.
+Because the pass can run into the next frame, N is latched for each set and
+the decision to drop a pass is taken when the pass starts (Interface
+document, section 3).
+
+5 Memories
+==========
+
+The design holds ten SRAM macros from the ASAP7 platform, listed
+below. Each macro has its signal pins along its west long edge on M4, in the
+R0 orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 16 38
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_lane[0..7].u_mac.u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - accumulators and reference bins of two partitions
+   * - ``u_bin_buffer.u_ram.u_macro``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - received bins of one block
+   * - ``u_range_sum.u_ram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 512 range-bin sums, two a word
+
+The word layouts are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Memory
+     - Address
+     - Word
+   * - Lane SRAM
+     - {p mod 2, k}
+     - ref_Q [63:56], ref_I [55:48], acc_Q [47:24], acc_I [23:0]
+   * - Bin buffer
+     - k
+     - zero [63:32], R_Q [31:16], R_I [15:0]
+   * - Range sum
+     - 16p + (m mod 16)
+     - bin 32p+m+16 [63:32], bin 32p+m [31:0], for m < 16
+
+Reads take one cycle, and a read and a write of one word in one cycle return
+the old word. The write mask is tied to all ones. Neither lane nor range-sum
+contents are cleared by a reset, because the defined flow writes every word
+before it reads it.
+
+The macros have only a typical Liberty view and no GDS. The timing through
+them carries a 10% derate each way on the typical view (access 218 ps, setup
+and hold 50 ps on each input), and all figures in this document that rest
+on them are estimates. Sign-off adds the specified 3 mW for each two-port
+macro and 4 mW for the 256x64 to the power that the Liberty gives for their
+clock pins, so its IR drop is harsher than the requirement.
+
+The pairing FIFO (4 entries), the block former (96 samples), the
+reference-bin FIFO and the pipelines are flip-flops.
+
+6 Clocks, resets and crossings
+==============================
+
+The two clocks and two resets are listed below. The modes are ``func`` and
+``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Name
+     - Use
+     - func
+     - shift
+   * - ``clk``
+     - core clock, the DSP datapath clock
+     - 1.0 GHz
+     - 100 MHz
+   * - ``ring_clk``
+     - register ring, asynchronous to ``clk``
+     - 100 MHz
+     - 100 MHz
+   * - ``rst_n``
+     - core reset, active low, asynchronous
+     -
+     -
+   * - ``ring_rst_n``
+     - ring reset, active low, asynchronous
+     -
+     -
+
+Every register has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous reset. Each reset enters through a two-flop synchronizer
+of plain flops, and the reset asserts and releases two edges after the input
+changes. Each unit and each lane has its own clock gate (ICG cell with SE on
+``scan_en``), closed while it has no work. The domain's synchronized reset
+is ORed into each gate enable, because a reset must reach a unit whose gate
+is closed. The minimum reset lengths, which count the synchronizer, the gate
+latch and the crossings below, are given in the Interface document,
+section 7.1.
+
+Only three kinds of signal cross between the clocks, and none has logic in
+front of its synchronizer. ``scan_en`` also reaches the clock gates of both
+domains, and it is held static in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Crossing
+     - Method
+   * - Reset inputs
+     - two-flop synchronizer in each domain
+   * - Configuration
+     - a ring write flips a toggle, and the core copies the whole
+       configuration into a holding register once the synchronized toggle
+       changes
+   * - Status
+     - four-phase request and acknowledge around a core snapshot register
+
+The configuration data are multi-bit and are not synchronized bit by bit.
+A copy is safe because the ring keeps them stable for at least 3 ring cycles
+after the toggle flips, while the core copies within 3 core cycles of seeing
+it. The one copy that is not triggered by a toggle is the copy after a core
+reset, which can meet a ring write in progress. The core therefore accepts
+no frame until the synchronized toggle has stayed unchanged for 6 core
+cycles after its copy, and copies again on any change. A write that could
+tear the copy flips the toggle in the same ring cycle, and the change reaches
+the core within 3 core cycles, inside the 6-cycle window. A torn copy is
+therefore replaced before a frame can use it.
+
+The snapshot register has no reset, and its load is blocked while the core
+is in reset. A core reset during a status transfer therefore cannot change
+the snapshot while the ring copies it. The minimum core reset covers 4 ring
+cycles, which lets a ring copy that has already seen the acknowledge finish
+and clear the request before the core leaves reset. The core therefore does
+not reload the snapshot under an open copy.
+
+Full scan uses eight chains, stitched by location after the first global
+placement. Each flop becomes a scan flop with an inverted output, and the
+data invert at each stage of a chain. In run flow-01 the chains hold 1,726
+to 1,730 flops each, with 4 lockup latches. A chain crosses between the clocks
+only through a lockup latch, and the first stage of a synchronizer is always
+followed in its chain by its own second stage.
+
+7 Floorplan and clocking
+========================
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of 3:2 whose core area is the placed area (standard
+cells with scan, plus macros) over 52% utilization. It is fixed at RTL freeze
+from the synthesized area. The ten macros take 3,183 um\ :sup:`2`, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Macros
+     - Each (um\ :sup:`2`)
+     - Total (um\ :sup:`2`)
+   * - 8 x ``fakeregfile_128x64``
+     - 280.9
+     - 2,247.2
+   * - 1 x ``fakeregfile_64x64``
+     - 234.1
+     - 234.1
+   * - 1 x ``fakeram_256x64``
+     - 702.2
+     - 702.2
+   * - Total
+     -
+     - 3,183.5
+
+For a standard-cell area A_std, the core is W x H with
+W = sqrt(1.5 (A_std + 3,183.5) / 0.52) and H = W / 1.5, rounded to whole
+sites and rows. The plan's estimate of 175 x 117 um (20,475 um\ :sup:`2`)
+holds 10,647 um\ :sup:`2` at 52% and so leaves 7,464 um\ :sup:`2` for
+standard cells, about 0.139 um\ :sup:`2` a cell at 53,700 cells. The first
+synthesis (run flow-01) gave 59,529 cells, of which 13,815 are flops, and
+9,630 um\ :sup:`2` of standard cells counted with their scan flops. Run
+flow-03, on later RTL, gave 59,456 cells and 13,812 flops. The outline
+follows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Plan's estimate
+     - Run flow-01
+     - Run flow-03
+   * - Standard-cell area (um\ :sup:`2`)
+     - 7,464
+     - 9,630
+     -
+   * - Placed area (um\ :sup:`2`)
+     - 10,647
+     - 12,814
+     -
+   * - Core at 52% (um)
+     - 175 x 117
+     - 192.24 x 128.25
+     - 192.19 x 127.44
+   * - Die (um)
+     -
+     - 194.40 x 130.41
+     - 196.51 x 131.76
+
+Since run flow-03 the core's corner and height are whole numbers of rows
+(0.27 um) that are also whole numbers of M4 track pitches (0.048 um), which
+gives steps and a margin of 2.16 um. The SRAMs flush with the north and
+south edges then sit on the M4 track grid, which their pins need (section
+7.2). The outline is fixed at RTL freeze from the synthesis of the frozen
+RTL, and the synthesized area moves it a little until then.
+
+7.2 Macro placement
+-------------------
+
+ASAP7 allows macro orientations R0, R180, MX and MY only, so a 90-degree
+rotation is illegal, and the lane SRAMs cannot lie along the edges. They
+stand upright (8.36 um wide, 33.6 um tall) in four columns, flush with the
+north and south core edges. Column c holds lane c on the south edge and lane
+7-c on the north edge, so the reference hop runs east along the south row,
+turns north in the last column (lane 3 to lane 4) and runs west along the
+north row. All lane SRAMs are placed MY, with its pins on its east edge, and
+each lane's logic lies east of its SRAM, between the SRAM and the broadcast
+spine that runs east along the middle of the core.
+
+A column is as wide as its two SRAMs and the cells of its two lanes need at
+52%, and at least an SRAM plus a channel of 14 um, because narrower rows
+beside a macro get no tap cells. The floor of 22.36 um governs. The sizes of
+run flow-01 are listed below, with x in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Item
+     - Run flow-01
+   * - Lane column width
+     - 22.41 um (SRAM 8.36 um, channel 14.05 um)
+   * - Lane columns
+     - x = 72.96 to 162.60 um
+   * - Spine band between the SRAM rows
+     - 61.05 um high (128.25 - 2 x 33.6)
+   * - East strip (range-sum SRAM and a 14 um channel)
+     - 30.72 um
+   * - Bin buffer SRAM (MY, at the west end of the spine)
+     - 4 um west of the first column, centred in height
+   * - West area for input stage, canceller, block former, FFT, FIFO
+     - about 62 um wide
+   * - Range-sum SRAM (R0, flush with the east core edge)
+     - top 25 um below the core top
+   * - Halo around each macro
+     - 1.08 um, taps every 25 um
+
+The range-sum SRAM leaves the north-east corner to the ring node, and the
+CORDIC and result stream sit beside it in the east strip.
+
+The SRAM pins are 24 nm squares on M4, and the router reaches such a pin only
+where an M4 track runs through it. An M5 track that crosses a pin near its
+inner side also draws a via whose M4 enclosure reaches into the macro, next
+to the ends of its M4 supply stripes, and run flow-03 saw 1,572 spacing
+violations from it at one lane column. Each macro therefore sits on the M4
+track grid with its pin edge 4 nm inside an M5 track, so that no M5 track
+crosses a pin, and each lane column is one track pitch wider than the
+figure above to keep the 14 um channel. With these rules the route of run
+flow-03 closed without a violation.
+
+7.3 Pins
+--------
+
+The pins are placed by edge as listed below. Pins on the north edge are on
+M5, and pins on the west and east edges on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Ports
+   * - North
+     - ``ref_valid``, ``ref_i``, ``ref_q``, from 1 um east of the core's
+       west edge to 35 um from the die corner
+   * - West
+     - ``bs_valid``, ``bs_frame``, ``bs_i``, ``bs_q`` (north half),
+       ``clk``, ``rst_n`` (just south of the middle), ``scan_en``,
+       ``scan_in`` (south)
+   * - East
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+       ``ring_out_valid``, ``ring_out_data`` (top 25 um), ``res_valid``,
+       ``res_ready``, ``res_last``, ``res_data`` (below), ``scan_out``
+       (south quarter)
+
+The reference span ends at the smaller of 35 um and 2 um short of the first
+lane column. With the first northern SRAM at x = 72.96 um in run flow-01, the
+full 35 um is used, well west of the northern SRAMs.
+
+7.4 Power grid
+--------------
+
+Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 followpins
+(18 nm wide, 0.54 um apart for each net) with M2 followpins over them, joined
+by V1 along the rails, and vertical M9 straps, 0.5 um wide, with a via stack
+down to M2 at every crossing of a rail of their own net. Without the M2
+followpins the stacks' V1 cuts sat on bare M2 pads and broke the kit's V1
+corner-spacing rule (V1.S.3) in run flow-04's first GDS. The same M9
+straps run on over the SRAMs and reach their M4 supply stripes through via
+stacks. Their pitch is below the lane SRAM's width, and both nets cross each
+macro. The macro's supply pins are its M9 straps. M8 carries no strap over
+the cells, because a horizontal M8 strap would shadow the rails beneath it
+from every stack and leave them unfed.
+
+The strap pitch follows from the drop along the M1 rails, which are thin
+(about 70 ohm/um in the kit's layer data). A rail fed at both ends of a span
+L and loaded evenly with a current i per um drops r i L\ :sup:`2` / 8 at the
+middle. The standard cells are assumed to draw about 35 mW at 0.7 V (TT)
+spread over the 17,300 um\ :sup:`2` outside the macros of the plan's outline,
+which is 2.9 uA/um\ :sup:`2` or i = 1.56 uA per um of rail. This load is an
+estimate until the workload run gives the activity. The drop at five feed
+pitches is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Feed pitch L (um)
+     - Rail drop (mV)
+     - Share of 0.7 V
+   * - 32
+     - 14.0
+     - 2.0%
+   * - 25
+     - 8.5
+     - 1.2%
+   * - 20
+     - 5.5
+     - 0.8%
+   * - 15
+     - 3.1
+     - 0.45%
+   * - 8
+     - 0.9
+     - 0.12%
+
+With M1 alone the drop takes the whole 2% budget at 32 um. Each net's straps
+and their via stacks must therefore stand 25 um apart or closer. The grid uses
+8 um for each net (VDD and VSS straps 4 um apart). Each stack then feeds
+8 um of rail, about 12.5 uA, and a stack of single cuts from M1 to M9 has
+about 100 ohm in the kit's layer data, which adds about 1.2 mV (0.17%). The
+M2 followpins (about 46 ohm/um) in parallel bring the rail to about
+28 ohm/um and its drop at 8 um to about 0.05%. The drop below the M9 pins
+is therefore about 0.3% or less by this estimate, well inside the 2%. The
+drop scales with the load, and a measured power above 35 mW shortens the
+largest pitch by the square root of the ratio. The limit of 2%
+per rail is judged by sign-off at the workload activity with the macros at
+3 mW and 4 mW.
+
+7.5 Clock tree
+--------------
+
+The core clock enters on the west edge and is balanced to the registers by
+the tree builder. The ring clock has its own small tree in the east. In run
+flow-02 the core tree reaches 13,623 sinks through 697 buffers in 7 to 9
+levels, with a latency of 384 to 404 ps at SS and a skew of 19.9 ps, and
+the ring tree has 23 buffers, a latency of 212 to 223 ps and a skew of
+11.1 ps, both at the tree builder's estimate before routing.
+
+The SRAM clock pins hang on a branch of their own that arrives early, by at
+least 40 ps at FF. The branch offset shrinks with the corner in the same
+ratio as the tree delay, from about 70 ps at SS to 40 ps at FF (the ratio of
+about 0.56 between FF and SS tree delay is an estimate). The derivation is
+listed below, with SRAM figures that are estimates from the typical view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Item
+     - FF hold (ps)
+     - SS setup (ps)
+   * - SRAM hold or setup, 50 ps with the 10% derate
+     - 55
+     - 55
+   * - Clock uncertainty
+     - 10
+     - 30
+   * - Early SRAM clock
+     - -40
+     - +70
+   * - Left for the data path (hold: least delay needed)
+     - 25
+     -
+   * - Read path gain (access 218 ps, with derate 240 ps)
+     -
+     - 70
+
+The read paths gain the same time that the hold check saves, and the write
+paths into the SRAMs lose it, which they can afford because their inputs come
+straight from a write register. The 25 ps left at FF is about one hold cell
+on each of the 760 live SRAM inputs (8 x 80 lane inputs, 46 of the bin
+buffer and 74 of the range sum), and that many are budgeted.
+
+Each SRAM sits behind the clock gate of its unit (each lane, the bin buffer
+and the range sum). The branch is built as a copy of the unit's gate (an
+ICGx4 with the same enable and scan enable), placed beside the SRAM and
+clocked two buffer levels higher in the main tree. Taking the SRAM clock
+from the gate's own output, from a buffer beside the gate or from a weaker
+copy clocked the SRAMs after their flops in run flow-02, because the two SRAM
+clock pins (50 fF) at the end of a long wire slowed the gate. With the kept
+branch the leads at FF (SS) are listed below, with figures that rest on the
+typical SRAM view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - SRAM (run flow-02)
+     - Lead at FF (ps)
+     - Lead at SS (ps)
+   * - Lane SRAMs
+     - 42 to 82
+     - 76 to 150
+   * - Range-sum SRAM
+     - 47
+     -
+   * - Received-bin SRAM
+     - 23
+     - 34
+
+The received-bin SRAM leads by less than the 40 ps that the branch must
+give, and its inputs are held by hold cells instead. After routing (run
+flow-03) the lane and range-sum SRAMs lead by 67 to 78 ps at FF and the
+received-bin SRAM by 16 ps, because its unit's tree is shallow. This is
+open. Before
+hold repair no SRAM input missed hold. Most of the 3,159 hold buffers of run
+flow-02 sit on scan paths between flops behind different clock gates, whose
+trees arrive up to 80 ps apart.
+
+7.6 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the macro's registers.
+Each port has a buffer. Behind it the sample and ring inputs are
+registered by flops, and the outputs come from flops. The buffers (64 on
+inputs and 51 on outputs in run flow-03) are put in once the scan chains are
+stitched, because sign-off's electrical check requires a buffer between a
+port and its logic. The time left for the path inside the
+macro is derived below at SS, with about 20 ps of capture flop setup and the
+5% early derate on the capture clock. The plan took about 10 ps for the
+derate. With the core tree of run flow-02 (384 to 404 ps at SS) it is about
+20 ps, and the ring tree's (212 to 223 ps) about 11 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 18 18 20
+
+   * - Ports
+     - Budget (ps)
+     - Period less budget
+     - Less uncertainty
+     - Left, flow-02 tree (ps)
+   * - ``ref_*`` input
+     - 650
+     - 350
+     - 320
+     - about 280 (plan 290)
+   * - ``bs_*`` input
+     - 400
+     - 600
+     - 570
+     - about 530
+   * - ``res_ready`` input
+     - 450
+     - 550
+     - 520
+     - about 480
+   * - ``res_*`` outputs
+     - 450
+     - 550
+     - 520
+     - about 500 (no setup)
+   * - ``ring_*`` ports
+     - 4,500
+     - 5,500
+     - 5,470
+     - about 5,440
+   * - scan ports
+     - 50% of the period
+     -
+     -
+     -
+
+The reference port is the tightest. Each reference bit is captured by a flop
+placed within about 20 um of its pin. The path is then one short wire, well
+inside the 280 ps, wherever the canceller is placed. Further register stages
+carry the samples to the canceller. The ring ports cross no clock boundary
+before their first flop.
+
+``res_ready`` is not registered, because a ready taken through a flop first
+would repeat or lose a word. It steers only the enables of the output
+register and the two skid entries of the result stream (about 70 flops).
+This path meets setup at placement in run flow-01, where it is not among the
+failing endpoints.
+
+8 Verification
+==============
+
+8.1 Model
+---------
+
+A Python model fixes all widths, roundings and saturations of sections 2 and
+3, and computes the result as defined in section 1.1. It generates the unit
+vectors of the FFT, the CORDIC and the canceller, and the testbench cases
+with their expected result words and status bytes. The RTL must match it bit
+for bit.
+
+8.2 Testbench
+-------------
+
+The self-checking testbench of the top is written from this specification
+and the Interface document. It reads the model's cases, drives the ports
+cycle by cycle, checks each result word and the status bytes read over the
+ring, and checks each forwarded ring byte against a reference of the node.
+Its twelve runs are listed below by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Covers
+   * - ``+case=workload``
+     - four frames of 17 blocks at the minimum gap, sets of two frames,
+       ``res_ready`` high, no frame dropped, and the throughput figure
+   * - ``+case=reset_core``
+     - a core reset of 64 cycles in mid-frame, and a frame 400 cycles after
+       it accepted because the gap history is cleared
+   * - ``+case=reset_ring``
+     - a ring reset of 4 ring cycles in a 136-block frame with saturating
+       accumulators, then a frame with the defaults
+   * - ``+case=reset_both``
+     - both resets together at their minimum lengths in mid-frame, from a
+       random start
+   * - ``+case=cfg_boundary``
+     - a write 50 cycles before a marker (either value allowed), ENABLE
+       cleared and set again
+   * - ``+case=short_gap``
+     - markers at gaps of 600, 1,276 and 1,279 cycles (dropped) and 1,280
+       (accepted)
+   * - ``+case=stall``
+     - ``res_ready`` low until a pass is dropped, and short stalls during a
+       set
+   * - ``+case=slip``
+     - late, missing and surplus reference samples
+   * - ``+case=last_partition``
+     - reflectors in partition 15 at F' = 17
+   * - ``+case=nec_converge``
+     - canceller convergence on a strong connector echo
+   * - ``+case=abort``
+     - an early marker, an early sample, a missing sample and samples beyond
+       F' blocks
+   * - ``+test=resets``
+     - ring registers and packets, the pairing FIFO, each reset alone and
+       both together at their minimum lengths from a random start and from
+       idle with every clock gate closed, each reset in every cycle of a
+       ring write, a configuration transfer and a status snapshot, an access
+       in the first cycle after each reset, and a FRAME_BLOCKS write swept
+       over 51 distances around a marker
+
+The workload run prints ``FIGURE macs_per_cycle``, the accumulator writes read
+from ACC_WRITES over the sum of 128 F' cycles of its accepted frames, which
+must be at least 8.0. Unit testbenches check the FFT, the CORDIC, the
+canceller, the ring node, the input stage and the range sum against the
+model's unit vectors or their own references.
+
+Sign-off runs of the testbench are named below by their output folders. In
+the first run on the full top (bench/so1) the eleven case runs matched the
+model bit for bit and the workload gave a throughput of 8.0 MACs per cycle.
+The two runs that start from random register values (``reset_both`` and
+``resets``) stopped at 1 ns on RTL assertions that fired before the first
+reset acted. The assertions are now armed by the first reset, and in the
+latest run (verif/so9) all twelve runs pass, with the throughput figure at
+8.0.
+
+The coverage check (verif/so10) reached 100% of lines and 99.5% of branches.
+The only arms left are the saturation of the range sums, which no legal
+traffic can reach, because a set sums at most 255 frames of 18-bit
+magnitudes (66,846,465, below 2\ :sup:`32`). The mutant check passed with
+30 of 30 mutants caught over all modules and 19 of 20 in control logic
+(verif/so11), and with 29 of 30 and 16 of 20 on a second draw (verif/so12).
+Each survivor has a written reason (a power-saving enable, a clock gate's
+test pin, or a register whose extra loads repeat its value). The testbench
+does not check the scan ports, which the RTL ties low and which have no
+functional value.
+
+8.3 Assertions
+--------------
+
+The RTL asserts the three hazards of the schedule in each cycle, and the
+testbench runs with the assertions on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Hazard
+     - Module
+     - Assertion
+   * - Window
+     - ``block_former``
+     - no sample is read before it is written or after it is overwritten
+       (off while the frame is aborted)
+   * - FIFO
+     - ``ref_fifo``
+     - no push when full without a pop, and no pop when empty
+   * - Bin budget
+     - ``otdr``
+     - each lane write matches the bin buffer read of the same bin and slot
+       6 cycles earlier, in all lanes and both slots
+
+8.4 Sign-off
+------------
+
+Sign-off is the ``signoff`` command on the level ``otdr`` in the modes
+``func`` and ``shift``, at the slow and fast corners, and on the Vt recovery
+of the closed database. Its figures are recorded with the run that made
+them. The early check on the placed design of run flow-01 passed its items
+(lock, placement, constraints, exceptions and SDC). No full sign-off run has
+been made yet.
+
+On the routed and extracted design of run flow-03 the ``signoff`` command's
+slack and electrical checks passed, with a setup slack of +21.4 ps at SS and
+a hold slack of +6.6 ps at FF, figures that rest on the SRAMs' typical views
+and are estimates. Its clock, placement, macro, grid and routing checks
+passed as well, with no opens, shorts or router violations. The design then
+holds 67,729 cells (taps, fill and macros aside), 4,329 hold buffers and 818
+clock buffers at 56% utilization, and its Vt mix is 5.3% SLVT, 14.4% LVT and
+80.3% RVT, already inside the targets before any recovery. Power, static
+drop and antennas have not run on it. Run flow-04 added M2 followpins to the
+grid and wrote the GDS, with the SRAMs as empty cells, and the ``signoff``
+command's DRC and LVS checks passed on it (DRC 3 of 3 items, LVS 7 of 7, the
+SRAMs as black boxes with their LEF pins).
+
+At placement in run flow-01 (SS, 5% OCV, 30 ps uncertainty, ideal clocks,
+before timing repair) the worst setup slack is -18.2 ps, with a total of
+-178.3 ps over 15 endpoints. Twelve of them are bits of the range sum's
+write word, whose overflow flag selects the clamp of all 64 bits through
+three buffers, two are FFT twiddle products and one is a lane product. The
+worst hold slack with ideal clocks is -11.6 ps, which is not judged before
+the clock tree.
+
+After the clock tree and repair at both corners (run flow-02, wires
+estimated from the placement) the worst setup slack at SS is 0 ps with no
+failing endpoint, and the worst hold slack at FF is +5.1 ps, with 3,159 hold
+buffers and 66,504 cells (taps and macros aside). The Vt mix is then 4.7%
+SLVT, 13.9% LVT and 81.4% RVT. Nothing has been routed yet, and the port
+budgets and the shift mode have not been judged against the clock tree.
+
+9 Open figures and items
+========================
+
+The figures below are not yet known, and each is replaced by the measured
+value with the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Section
+   * - Synthesized cell count of the frozen RTL, and its outline
+     - 1.2 and 7.1
+   * - Clock latencies and SRAM leads after routing
+     - 7.5
+   * - Port budgets and skew at the port registers with the clock tree
+     - 7.6
+   * - Sign-off figures (IR drop, antennas, equivalence of the final
+       netlist, leakage) and a full sign-off run
+     - 8.4
+
+The items below are open. The received-bin SRAM's clock leads by 16 ps at FF
+in run flow-03 (23 ps in flow-02), below the 40 ps of section 7.5. The
+four-state simulation of the netlist after the clock tree of run flow-02 found
+``res_last`` and ``scan_out`` unknown after reset. ``res_last`` has been given
+a reset in the RTL since, and each scan chain still ends on a data flop
+without one.
