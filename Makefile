@@ -1,0 +1,138 @@
+# ============================================================================
+# Makefile    Build, layout and checks of the otdr block
+# ============================================================================
+
+include tools/tools.mk
+include flow/config.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+
+export FLOW_BUILD   = build/$(DESIGN)
+export FLOW_REPORTS = build/$(DESIGN)/reports
+export FLOW_NETLIST = build/$(DESIGN)/1_synth.v
+
+BUILD   = build/$(DESIGN)
+REPORTS = $(BUILD)/reports
+LOGS    = $(BUILD)/logs
+RTL     = $(sort $(wildcard rtl/*.sv))
+SDC     = $(FLOW_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
+
+SHELL = /bin/bash -o pipefail
+
+.PHONY: all synth floorplan place cts grt route early check-floorplan eqcheck gds picture signoff unit bench \
+  ci clean FORCE
+
+all: gds
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so stages follow content, not dates.
+define stamp
+	@mkdir -p $(@D) $(REPORTS) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/.synth.stamp: FORCE $(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/config.mk
+	$(stamp)
+
+$(BUILD)/.floorplan.stamp: FORCE $(BUILD)/1_synth.v flow/setup.tcl flow/checks.tcl flow/scan.tcl \
+    flow/floorplan.tcl flow/pdn.tcl flow/config.mk tools/tools.mk $(SDC)
+	$(stamp)
+
+$(BUILD)/.place.stamp: FORCE $(BUILD)/2_floorplan.odb flow/setup.tcl flow/checks.tcl flow/scan.tcl \
+    flow/place.tcl flow/config.mk tools/tools.mk $(SDC)
+	$(stamp)
+
+$(BUILD)/.cts.stamp: FORCE $(BUILD)/3_place.odb flow/setup.tcl flow/checks.tcl \
+    flow/cts.tcl flow/config.mk tools/tools.mk $(SDC)
+	$(stamp)
+
+$(BUILD)/.grt.stamp: FORCE $(BUILD)/4_cts.odb flow/setup.tcl flow/checks.tcl \
+    flow/route.tcl flow/config.mk tools/tools.mk $(SDC)
+	$(stamp)
+
+$(BUILD)/.route.stamp: FORCE $(BUILD)/5_grt.odb flow/setup.tcl flow/checks.tcl \
+    flow/detail.tcl flow/config.mk tools/tools.mk $(SDC)
+	$(stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_grt.odb
+route: $(BUILD)/6_final.odb
+
+$(BUILD)/1_synth.v: $(BUILD)/.synth.stamp
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(FLOW_THREADS) \
+	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/.floorplan.stamp
+	$(LAYOUT_RUN) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null \
+	  || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
+
+$(BUILD)/3_place.odb: $(BUILD)/.place.stamp
+	$(LAYOUT_RUN) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null \
+	  || (tail -20 $(LOGS)/3_place.log; exit 1)
+
+$(BUILD)/4_cts.odb: $(BUILD)/.cts.stamp
+	$(LAYOUT_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl > /dev/null \
+	  || (tail -20 $(LOGS)/4_cts.log; exit 1)
+
+$(BUILD)/5_grt.odb: $(BUILD)/.grt.stamp
+	$(LAYOUT_RUN) -log $(LOGS)/5_grt.log flow/route.tcl > /dev/null \
+	  || (tail -20 $(LOGS)/5_grt.log; exit 1)
+
+$(BUILD)/6_final.odb: $(BUILD)/.route.stamp
+	$(LAYOUT_RUN) -log $(LOGS)/6_route.log flow/detail.tcl > /dev/null \
+	  || (tail -20 $(LOGS)/6_route.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/otdr.toml --early $(BUILD)/3_place.def --out build/signoff-early
+
+check-floorplan: $(BUILD)/3_place.odb
+	CHECK_PART=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
+	CHECK_PART=placement CHECK_DEF=$(BUILD)/3_place.def \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee -a $(REPORTS)/check_floorplan.txt
+
+eqcheck: $(BUILD)/3_place.odb
+	$(EQUIV_RUN) $(BUILD)/eqcheck $(BUILD)/1_synth.v $(BUILD)/3_place.v
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/write_gds.py
+	klayout -b -r scripts/write_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds=$@ \
+	  -rd platform=$(PLATFORM_DIR) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+
+picture: $(BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/3_place.def IMAGE_FILE=$(REPORTS)/layout.png \
+	  IMAGE_SUPPLY=false openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/picture.log 2>&1
+
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/otdr.toml
+
+unit:
+	@set -e; for runner in tests/unit/run_*.sh; do echo "== $$runner"; sh $$runner; done
+
+bench:
+	signoff run signoff/otdr.toml --only lock,design,bench --out build/signoff-bench
+
+ci: bench unit place eqcheck early check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

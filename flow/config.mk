@@ -1,0 +1,73 @@
+# ============================================================================
+# config.mk    Flow settings by stage
+# ============================================================================
+
+export DESIGN        = otdr
+export FLOW_TOP      = otdr
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR      = flow
+export FLOW_THREADS  = 8
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+export FLOW_SDC      = constraints/otdr_func.sdc
+SHIFT_SDC            = constraints/otdr_shift.sdc
+CROSSINGS_SDC        = constraints/otdr_crossings.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export FP_UTILIZATION    = 0.52
+export FP_ASPECT         = 1.5
+export FP_CORE_MARGIN    = 2.16
+export FP_REFERENCE_SPAN = 35
+export FP_RING_CORNER    = 25
+export FP_SPINE_GAP      = 4
+export FP_MACRO_HALO     = 1.08
+export FP_CHANNEL_MIN    = 14
+export FP_TAP_DISTANCE   = 25
+export FP_EAST_UNITS     = u_cordic* u_range_sum* u_res_stream* u_ring_node*
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_STRAP_WIDTH      = 0.6
+export PDN_STRAP_PITCH      = 8
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+export SIGNAL_LAYERS     = M2-M7
+export PLACE_DENSITY     = 0.60
+export PLACE_SEED        = 1
+export PLACE_MAX_FANOUT  = 24
+export SCAN_CHAINS       = 8
+export SCAN_COLUMN_WIDTH = 10
+export SCAN_SYNC_FIRST   = *.meta$$* *.meta_n$$*
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+export CTS_BUFFERS       = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_R
+export CTS_SRAM_GATE     = ICGx4_ASAP7_75t_R
+export CTS_SRAM_LEVELS   = 2
+export CTS_MAX_SKEW      = 30
+export CTS_CLUSTER_SIZE  = 24
+export CTS_SETUP_MARGIN  = 10
+export CTS_HOLD_MARGIN   = 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export GRT_ADJUSTMENT    = 0.3
+export GRT_SETUP_MARGIN  = 5
+export GRT_HOLD_MARGIN   = 5
+export FILL_CELLS        = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

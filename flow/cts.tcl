@@ -1,0 +1,172 @@
+# ============================================================================
+# cts.tcl    Clock trees, early SRAM branch and timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $::env(FLOW_BUILD)/3_place.odb
+flow_dont_use
+flow_wire_models
+flow_read_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would balance the SRAMs against the flops. They are taken
+# off instead and clocked early once the tree stands: the read paths gain that
+# time, and most of the SRAMs' 50 ps hold on their inputs is met by the clock.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+      lappend sram_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+# Each SRAM is clocked by a strong gate beside it, clocked some levels higher
+# in the main tree than its unit's gate. The SRAM's clock so leads its unit's
+# flops by those levels and the depth of the unit's own tree. A gate that
+# drives only the SRAM is moved and resized; where the SRAM shares its unit's
+# gate, that gate is copied, with the same enable and scan enable. The gate
+# must be strong, as the two clock pins of an SRAM load it with 50 fF.
+set db [ord::get_db]
+set sram_index 0
+foreach inst [lsort -unique [lmap {iterm net} $sram_clocks {$iterm getInst}]] {
+  set pins {}
+  foreach {iterm net} $sram_clocks {
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+      set gate_net $net
+    }
+  }
+  set gate ""
+  set loads 0
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set source_net [[$gate findITerm CLK] getNet]
+  for {set level 0} {$level < $::env(CTS_SRAM_LEVELS)} {incr level} {
+    foreach iterm [$source_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set source_net [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+
+  if {$loads == 0} {
+    set sram_gate $gate
+    $sram_gate swapMaster [$db findMaster $::env(CTS_SRAM_GATE)]
+    [$sram_gate findITerm CLK] disconnect
+    set sram_net $gate_net
+  } else {
+    set sram_gate [odb::dbInst_create $block [$db findMaster $::env(CTS_SRAM_GATE)] \
+      sram_clock_gate_$sram_index]
+    [$sram_gate findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    [$sram_gate findITerm SE] connect [[$gate findITerm SE] getNet]
+    set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
+    [$sram_gate findITerm GCLK] connect $sram_net
+  }
+  [$sram_gate findITerm CLK] connect $source_net
+  foreach iterm $pins {
+    $iterm connect $sram_net
+  }
+  set pin_box [[lindex $pins 0] getBBox]
+  $sram_gate setPlacementStatus PLACED
+  $sram_gate setLocation [$pin_box xMin] [$pin_box yMin]
+  incr sram_index
+}
+global_connect
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, which is
+# known only now.
+set ::clock_tree_built 1
+flow_read_constraints
+estimate_parasitics -placement
+
+# The SRAM branch's lead on the mean of the flops, at each corner
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+set reports $::env(FLOW_REPORTS)
+set lead_file [open $reports/4_cts_sram_lead.txt w]
+foreach scene {ss ff} {
+  set mean [mean_clock_arrival clk $scene]
+  foreach {iterm net} $sram_clocks {
+    set pin [get_pins [$iterm getName /]]
+    set arrival [clock_arrival $pin $scene]
+    if {$arrival ne ""} {
+      puts $lead_file [format "%s %-45s %8.1f ps ahead" $scene [$iterm getName /] [expr {$mean - $arrival}]]
+    }
+  }
+}
+close $lead_file
+
+# ----------------------------------------------------------------------------
+# Timing repair at SS and FF
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+report_checks -path_delay min -scenes ff -sort_by_slack -group_path_count 100000 -format end \
+  -slack_max 0 > $reports/4_cts_hold_before.txt
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -scenes ss -path_group clk -group_path_count 20 \
+  -fields {slew capacitance fanout} > $reports/4_cts_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 > $reports/4_cts_hold_ff.txt
+report_checks -path_delay max -scenes ss -sort_by_slack -group_path_count 1000 -format end \
+  > $reports/4_cts_ends_ss.txt
+report_wns > $reports/4_cts_summary.txt
+report_tns >> $reports/4_cts_summary.txt
+report_worst_slack -min >> $reports/4_cts_summary.txt
+report_design_area >> $reports/4_cts_summary.txt
+report_clock_skew > $reports/4_cts_skew.txt
+
+flow_check_endpoints
+flow_check_macros
+flow_check_supplies
+
+flow_save 4_cts
+write_verilog $::env(FLOW_BUILD)/4_cts.v

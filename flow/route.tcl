@@ -1,0 +1,56 @@
+# ============================================================================
+# route.tcl    Global routing and timing on routed estimates
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $::env(FLOW_BUILD)/4_cts.odb
+flow_dont_use
+flow_wire_models
+set ::clock_tree_built 1
+flow_read_constraints
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+
+set reports $::env(FLOW_REPORTS)
+global_route -congestion_report_file $reports/5_grt_congestion.rpt -allow_congestion -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on the routes
+# ----------------------------------------------------------------------------
+
+# The routes lengthen some short paths against the placement's estimate, so
+# hold and setup are repaired once more and the touched nets routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing on the routes
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -path_group clk -group_path_count 20 \
+  -fields {slew capacitance fanout} > $reports/5_grt_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 > $reports/5_grt_hold_ff.txt
+report_checks -path_delay max -scenes ss -sort_by_slack -group_path_count 1000 -format end \
+  > $reports/5_grt_ends_ss.txt
+report_wns > $reports/5_grt_summary.txt
+report_tns >> $reports/5_grt_summary.txt
+report_worst_slack -min >> $reports/5_grt_summary.txt
+report_design_area >> $reports/5_grt_summary.txt
+
+flow_check_endpoints
+flow_check_macros
+flow_check_supplies
+
+flow_save 5_grt
