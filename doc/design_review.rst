@@ -108,8 +108,10 @@ Sign-off checks marked "not yet run" have not been made.
      - With M1 followpins alone the rail drop reaches 2% at a feed pitch of
        about 32 um.
      - minor
-     - Straps and via stacks stand 25 um apart or closer (Spec 7.4).
-     - IR drop in sign-off (not yet run)
+     - Straps and via stacks stand 25 um apart or closer (Spec 7.4). The
+       grid uses 8 um, with M2 followpins over the M1 rails.
+     - IR drop in sign-off, 1.907% in run flow-04, worst at the received-bin
+       SRAM
    * - R12
      - Sign-off adds the specified macro power to the clock-pin energy of the
        macro's Liberty, so its IR check is harsher than the requirement.
@@ -117,7 +119,8 @@ Sign-off checks marked "not yet run" have not been made.
      - None to the limit, which is the requirement's figure. If IR fails
        only by this, the item is listed with the figure at the specified
        macro power (Spec 5).
-     - IR drop in sign-off (not yet run)
+     - IR drop in sign-off, which passes with the double count at 1.907%
+       (run flow-04), so no own figure is needed
    * - R13
      - About 16,000 scan flops fill a 175 x 117 um outline to 58 to 62%.
      - minor

@@ -141,18 +141,20 @@ behaviour of each reset.
 6 Power
 =======
 
-The macro's supply pins are its VDD and VSS straps on M9, 0.5 um wide and
+The macro's supply pins are its VDD and VSS straps on M9, 0.62 um wide and
 8 um apart for each net, with VDD and VSS 4 um apart. M8 and M9 carry no
-signals, and the macro uses no M8 over its cells, so M8 is left to the top's
-grid. The top's grid must connect to every M9 strap of each instance.
+signals, and the macro uses no M8, so M8 is left to the top's grid. The top's
+grid must connect to every M9 strap of each instance.
 
 The static IR drop inside the macro is signed off at 2% per rail, measured
 from its M9 pins. That 2% is the share of the DSP grid's budget that this
 level takes. The drop from the DSP supply to the macro's pins belongs to the
 top's own share, and the two add. Sign-off counts 3 mW for each two-port SRAM
 and 4 mW for the 256x64 SRAM on top of the cell power at the workload's
-activity, which is to be measured. The Specification, section 7.4, estimates
-the drop below the M9 pins at about 0.3% per rail.
+activity. In run flow-04 the drop inside the macro is 1.907% (13.35 mV at
+0.7 V), worst at the received-bin SRAM. That figure counts the SRAMs twice,
+as the specified 3 mW and 4 mW plus the clock-pin energy of their Liberty, so
+the drop at the specified power alone is lower.
 
 7 Scan
 ======

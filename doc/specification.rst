@@ -55,7 +55,7 @@ sum, and F' of at least 17 leaves partition 15 at least one block.
 ---------
 
 Each unit below is one module, listed in the order of the data flow. The cell
-counts are the plan's estimates and those of the first synthesis (run
+counts are the first estimates and those of the first synthesis (run
 flow-01), which replace them as the planned size.
 
 .. list-table::
@@ -754,7 +754,7 @@ below.
 
 For a standard-cell area A_std, the core is W x H with
 W = sqrt(1.5 (A_std + 3,183.5) / 0.52) and H = W / 1.5, rounded to whole
-sites and rows. The plan's estimate of 175 x 117 um (20,475 um\ :sup:`2`)
+sites and rows. The first estimate of 175 x 117 um (20,475 um\ :sup:`2`)
 holds 10,647 um\ :sup:`2` at 52% and so leaves 7,464 um\ :sup:`2` for
 standard cells, about 0.139 um\ :sup:`2` a cell at 53,700 cells. The first
 synthesis (run flow-01) gave 59,529 cells, of which 13,815 are flops, and
@@ -767,7 +767,7 @@ follows below.
    :widths: 34 22 22 22
 
    * - Figure
-     - Plan's estimate
+     - First estimate
      - Run flow-01
      - Run flow-03
    * - Standard-cell area (um\ :sup:`2`)
@@ -882,21 +882,27 @@ full 35 um is used, well west of the northern SRAMs.
 
 Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 followpins
 (18 nm wide, 0.54 um apart for each net) with M2 followpins over them, joined
-by V1 along the rails, and vertical M9 straps, 0.5 um wide, with a via stack
-down to M2 at every crossing of a rail of their own net. Without the M2
-followpins the stacks' V1 cuts sat on bare M2 pads and broke the kit's V1
-corner-spacing rule (V1.S.3) in run flow-04's first GDS. The same M9
-straps run on over the SRAMs and reach their M4 supply stripes through via
-stacks. Their pitch is below the lane SRAM's width, and both nets cross each
-macro. The macro's supply pins are its M9 straps. M8 carries no strap over
-the cells, because a horizontal M8 strap would shadow the rails beneath it
-from every stack and leave them unfed.
+by V1 along the rails, and vertical M9 straps, 0.62 um wide and 8 um apart
+for each net, with a via stack down to M2 at every crossing of a rail of
+their own net. The same M9 straps run on over the SRAMs and reach their M4
+supply stripes through M4 to M9 stacks. Their pitch is below the lane SRAM's
+width, and both nets cross each macro. The macro's supply pins are its M9
+straps.
+
+Three rules of the kit's deck shaped the grid in run flow-04. Without the M2
+followpins the stacks' V1 cuts sat on bare M2 pads and broke the V1
+corner-spacing rule (V1.S.3). A stack's M5 and M7 pads are as wide as the
+strap above them, and the deck allows M7 no wider than 640 nm (M7.W.2) and no
+M5 width that is an even multiple of 24 nm (M5.W.3), which sets the strap
+width to 0.62 um. M8 carries no strap, because over the cells a horizontal M8
+strap would shadow the rails beneath it from every stack, and over the SRAMs
+an M8 stack breaks the M7 width rule.
 
 The strap pitch follows from the drop along the M1 rails, which are thin
 (about 70 ohm/um in the kit's layer data). A rail fed at both ends of a span
 L and loaded evenly with a current i per um drops r i L\ :sup:`2` / 8 at the
 middle. The standard cells are assumed to draw about 35 mW at 0.7 V (TT)
-spread over the 17,300 um\ :sup:`2` outside the macros of the plan's outline,
+spread over the 17,300 um\ :sup:`2` outside the macros of the first outline,
 which is 2.9 uA/um\ :sup:`2` or i = 1.56 uA per um of rail. This load is an
 estimate until the workload run gives the activity. The drop at five feed
 pitches is listed below.
@@ -930,12 +936,34 @@ and their via stacks must therefore stand 25 um apart or closer. The grid uses
 8 um of rail, about 12.5 uA, and a stack of single cuts from M1 to M9 has
 about 100 ohm in the kit's layer data, which adds about 1.2 mV (0.17%). The
 M2 followpins (about 46 ohm/um) in parallel bring the rail to about
-28 ohm/um and its drop at 8 um to about 0.05%. The drop below the M9 pins
-is therefore about 0.3% or less by this estimate, well inside the 2%. The
-drop scales with the load, and a measured power above 35 mW shortens the
-largest pitch by the square root of the ratio. The limit of 2%
-per rail is judged by sign-off at the workload activity with the macros at
-3 mW and 4 mW.
+28 ohm/um and its drop at 8 um to about 0.05%. The drop of the standard-cell
+rails below the M9 pins is therefore about 0.3% or less by this estimate.
+
+The SRAMs set the drop instead. Each draws its current through the few M4 to
+M9 stacks where an M9 strap crosses its M4 supply stripes, and the
+received-bin SRAM had a single VDD strap over it. Sign-off's static drop in
+run flow-04 is listed below for the strap widths that the deck allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - M9 straps, 8 um apart for each net
+     - Drop (%)
+     - DRC
+   * - 0.5 um wide
+     - 2.058
+     - clean
+   * - 0.62 um wide
+     - 1.907
+     - clean
+
+The worst point is at the received-bin SRAM, 13.35 mV below 0.7 V, inside the
+limit of 2% by 0.09 points. The figure rests on the macro power as sign-off
+counts it, the specified 3 mW and 4 mW plus the clock-pin energy of the
+SRAMs' Liberty (about 2.7 pJ a cycle for each clocked pin), which counts the
+SRAMs twice. The drop at the specified macro power alone is therefore lower
+than the figure, and the margin is still thin.
 
 7.5 Clock tree
 --------------
@@ -1021,16 +1049,16 @@ trees arrive up to 80 ps apart.
 7.6 Port budgets
 ----------------
 
-Port budgets count from the mean clock arrival at the macro's registers.
-Each port has a buffer. Behind it the sample and ring inputs are
-registered by flops, and the outputs come from flops. The buffers (64 on
-inputs and 51 on outputs in run flow-03) are put in once the scan chains are
-stitched, because sign-off's electrical check requires a buffer between a
-port and its logic. The time left for the path inside the
-macro is derived below at SS, with about 20 ps of capture flop setup and the
-5% early derate on the capture clock. The plan took about 10 ps for the
-derate. With the core tree of run flow-02 (384 to 404 ps at SS) it is about
-20 ps, and the ring tree's (212 to 223 ps) about 11 ps.
+Port budgets count from the mean clock arrival at the macro's registers. Each
+port has a buffer. Behind it the sample and ring inputs are registered by
+flops, and the outputs come from flops. The buffers (64 on inputs and 51 on
+outputs in run flow-03) are put in once the scan chains are stitched, because
+sign-off's electrical check requires a buffer between a port and its logic.
+The time left for the path inside the macro is derived below at SS, with about
+20 ps of capture flop setup and the 5% early derate on the capture clock. The
+first estimate took about 10 ps for the derate. With the core tree of run
+flow-02 (384 to 404 ps at SS) it is about 20 ps, and the ring tree's (212 to
+223 ps) about 11 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1045,7 +1073,7 @@ derate. With the core tree of run flow-02 (384 to 404 ps at SS) it is about
      - 650
      - 350
      - 320
-     - about 280 (plan 290)
+     - about 280 (first estimate 290)
    * - ``bs_*`` input
      - 400
      - 600
@@ -1217,11 +1245,20 @@ and are estimates. Its clock, placement, macro, grid and routing checks
 passed as well, with no opens, shorts or router violations. The design then
 holds 67,729 cells (taps, fill and macros aside), 4,329 hold buffers and 818
 clock buffers at 56% utilization, and its Vt mix is 5.3% SLVT, 14.4% LVT and
-80.3% RVT, already inside the targets before any recovery. Power, static
-drop and antennas have not run on it. Run flow-04 added M2 followpins to the
-grid and wrote the GDS, with the SRAMs as empty cells, and the ``signoff``
-command's DRC and LVS checks passed on it (DRC 3 of 3 items, LVS 7 of 7, the
-SRAMs as black boxes with their LEF pins).
+80.3% RVT, already inside the targets before any recovery.
+
+Run flow-04 rebuilt the layout from the same RTL with the final power grid
+(section 7.4) and wrote the GDS, with the SRAMs as empty cells. The
+``signoff`` command's DRC, LVS and static drop checks passed on it. DRC ran
+on 56 of the die's 280 windows, as the command draws them, and LVS traces
+metal to pins only, with the SRAMs as black boxes with their LEF pins. The
+static drop is 1.907% (section 7.4). The routed block has no router
+violation. The command's slack check gives +29.9 ps of setup slack at SS and
++6.6 ps of hold slack at FF on extracted wires (estimates, through the SRAMs'
+typical views), and its slack, electrical, clock, placement, macro, grid,
+routing and equivalence groups pass. It holds 67,587 cells (taps, fill and
+macros aside), 4,187 of them hold buffers, with 5.4% SLVT, 14.1% LVT and
+80.5% RVT.
 
 At placement in run flow-01 (SS, 5% OCV, 30 ps uncertainty, ideal clocks,
 before timing repair) the worst setup slack is -18.2 ps, with a total of
@@ -1256,8 +1293,8 @@ value with the run that gave it.
      - 7.5
    * - Port budgets and skew at the port registers with the clock tree
      - 7.6
-   * - Sign-off figures (IR drop, antennas, equivalence of the final
-       netlist, leakage) and a full sign-off run
+   * - Antennas, equivalence of the final netlist, leakage, and a full
+       sign-off run
      - 8.4
 
 The items below are open. The received-bin SRAM's clock leads by 16 ps at FF
