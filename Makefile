@@ -4,6 +4,9 @@
 
 include tools/tools.mk
 include flow/config.mk
+include scripts/checks.mk
+
+.DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -19,7 +22,7 @@ SDC     = $(FLOW_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
 
 SHELL = /bin/bash -o pipefail
 
-.PHONY: all synth floorplan place cts grt route early check-floorplan eqcheck gds picture signoff unit bench \
+.PHONY: all synth floorplan place cts grt route early check-floorplan equiv gds picture signoff unit bench coverage mutants \
   ci clean FORCE
 
 all: gds
@@ -108,8 +111,8 @@ check-floorplan: $(BUILD)/3_place.odb
 	CHECK_PART=placement CHECK_DEF=$(BUILD)/3_place.def \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee -a $(REPORTS)/check_floorplan.txt
 
-eqcheck: $(BUILD)/3_place.odb
-	$(EQUIV_RUN) $(BUILD)/eqcheck $(BUILD)/1_synth.v $(BUILD)/3_place.v
+equiv: $(BUILD)/3_place.odb
+	$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/1_synth.v $(BUILD)/3_place.v
 
 gds: $(BUILD)/6_final.gds
 
@@ -117,12 +120,15 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/write_gds.py
 	klayout -b -r scripts/write_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds=$@ \
 	  -rd platform=$(PLATFORM_DIR) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
-picture: $(BUILD)/3_place.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/3_place.def IMAGE_FILE=$(REPORTS)/layout.png \
+picture: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(REPORTS)/layout.png \
 	  IMAGE_SUPPLY=false openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/picture.log 2>&1
 
+# The project's own checks run even where sign-off fails, and either failure
+# fails the target.
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/otdr.toml
+	status=0; signoff run signoff/otdr.toml || status=1; \
+	$(MAKE) checks || status=1; exit $$status
 
 unit:
 	@set -e; for runner in tests/unit/run_*.sh; do echo "== $$runner"; sh $$runner; done
@@ -130,7 +136,13 @@ unit:
 bench:
 	signoff run signoff/otdr.toml --only lock,design,bench --out build/signoff-bench
 
-ci: bench unit place eqcheck early check-floorplan
+coverage:
+	signoff run signoff/otdr.toml --only coverage --out build/signoff-coverage
+
+mutants:
+	signoff run signoff/otdr.toml --only mutants --out build/signoff-mutants
+
+ci: bench coverage mutants unit place equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD)

@@ -2,9 +2,11 @@
 # checks.mk    Own checks of scan, reset, Vt mix and clock arrival
 # ============================================================================
 
+# The SRAM clock lead is judged on the parasitics that the whole sign-off
+# run extracts, so port-clock follows that run.
 CHECK_NETLIST ?= $(BUILD)/6_final.v
 CHECK_DB      ?= $(BUILD)/6_final.odb
-CHECK_SPEF    ?=
+CHECK_SPEF    ?= build/signoff/otdr/parasitics/FF.spef
 CHECK_CHAINS  ?= $(BUILD)/scan_chains.txt
 CHECK_OUT     ?= build/checks
 

@@ -23,17 +23,27 @@ mkdir -p "$out" || fail "cannot write $out"
 # Chain lengths
 # ----------------------------------------------------------------------------
 
-# One line a chain: number, scan flops, lockup latches
+# One line an element: chain, position from scan_in, instance. Lockup
+# latches add no shift stage, so only the flops count.
 lengths=$(awk '
   NF == 0 { next }
-  NF != 3 || $1 !~ /^[0-9]+$/ || $2 !~ /^[0-9]+$/ || $3 !~ /^[0-9]+$/ || $1 > 7 || ($1 in seen) {
+  NF != 3 || $1 !~ /^[0-9]+$/ || $2 !~ /^[0-9]+$/ || $1 > 7 || $2 != next_position[$1] + 0 {
     printf "unparsed line %d: %s\n", NR, $0 > "/dev/stderr"
     bad = 1
     next
   }
-  { seen[$1] = 1; printf " +length%d=%d", $1, $2; count++ }
-  END { if (bad || count != 8) exit 1 }' "$chains") ||
-  fail "$chains does not list chains 0 to 7 as number, flops, latches"
+  {
+    next_position[$1] = $2 + 1
+    if ($3 !~ /^scan_lockup_/) flops[$1]++
+  }
+  END {
+    for (chain = 0; chain < 8; chain++) {
+      if (!(chain in flops)) bad = 1
+      printf " +length%d=%d", chain, flops[chain]
+    }
+    if (bad) exit 1
+  }' "$chains") ||
+  fail "$chains does not list chains 0 to 7 element by element"
 
 # ----------------------------------------------------------------------------
 # Simulation
