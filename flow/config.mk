@@ -35,7 +35,7 @@ export FP_EAST_UNITS     = u_cordic* u_range_sum* u_res_stream* u_ring_node*
 # Power grid
 # ----------------------------------------------------------------------------
 
-export PDN_STRAP_WIDTH      = 0.6
+export PDN_STRAP_WIDTH      = 0.62
 export PDN_STRAP_PITCH      = 8
 
 # ----------------------------------------------------------------------------
@@ -49,6 +49,7 @@ export PLACE_MAX_FANOUT  = 24
 export SCAN_CHAINS       = 8
 export SCAN_COLUMN_WIDTH = 10
 export SCAN_SYNC_FIRST   = *.meta$$* *.meta_n$$*
+export SCAN_RESET_FLOPS  = *$$_SDFF*
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair

@@ -40,8 +40,9 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 # on over the macros and reach them through via stacks. Their pitch is below
 # the lane SRAM's width, so both nets cross every macro, and their width sets
 # the cuts of each stack: at 0.5 um the received-bin SRAM sat 2.06% below VDD.
-# A stack's M7 pad is as wide as the strap, and the deck allows M7 no wider
-# than 640 nm across, so the straps are 0.6 um wide.
+# A stack's M5 and M7 pads are as wide as the strap. The deck allows M7 no
+# wider than 640 nm across and no M5 pad at an even multiple of its 24 nm
+# minimum width (0.6 um failed on that), so the straps are 0.62 um wide.
 # M6 or M8 straps along the stripes were tried as well; M6 takes no width
 # that stays on the stripes, and an M8 stack passes M7 as bars longer than the
 # deck's 640 nm.

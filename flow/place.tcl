@@ -28,9 +28,17 @@ global_placement -timing_driven -density $density -random_seed $::env(PLACE_SEED
 # latches placed in from their neighbours.
 set chains [scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_COLUMN_WIDTH)]
 
+# The chain order, scan_in first, for the shift test: one line for each
+# element (chain, position, instance). Each scan flop inverts; lockup latches
+# do not.
 set chain_file [open $::env(FLOW_BUILD)/scan_chains.txt w]
 foreach entry $chains {
-  puts $chain_file $entry
+  lassign $entry chain length latches order
+  set position 0
+  foreach name $order {
+    puts $chain_file "$chain $position $name"
+    incr position
+  }
 }
 close $chain_file
 

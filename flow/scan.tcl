@@ -267,11 +267,22 @@ proc scan_stitch {chains column_width} {
       set ordered [concat [lrange $own 0 [expr {$at - 1}]] $other [lrange $own $at end]]
     }
 
+    # The chain ends on a flop with a synchronous reset, the last such in its
+    # order, so that scan_out is known once the reset has acted.
+    for {set at [expr {[llength $ordered] - 1}]} {$at >= 0} {incr at -1} {
+      set members [lindex $ordered $at 3]
+      if {[llength $members] == 1 && [string match $::env(SCAN_RESET_FLOPS) [plain_name [lindex $members 0]]]} {
+        set ordered [concat [lreplace $ordered $at $at] [list [lindex $ordered $at]]]
+        break
+      }
+    }
+
     # Wire the chain: scan_in, SI to QN along the order, scan_out.
     set source_net [port_net "scan_in\[$chain\]"]
     set source_clock ""
     set latches 0
     set length 0
+    set order {}
     foreach element $ordered {
       set clock [lindex $element 2]
       foreach flop [lindex $element 3] {
@@ -285,12 +296,14 @@ proc scan_stitch {chains column_width} {
           [$latch findITerm Q] connect $source_net
           $latch setLocation {*}[scan_location $flop]
           $latch setPlacementStatus PLACED
+          lappend order [plain_name $latch]
           incr latches
         }
         set kept [$source_net isDoNotTouch]
         $source_net setDoNotTouch 0
         $si connect $source_net
         $source_net setDoNotTouch $kept
+        lappend order [plain_name $flop]
         set source_net [[$flop findITerm QN] getNet]
         set source_clock $clock
         set source_clock_net [[$flop findITerm CLK] getNet]
@@ -304,7 +317,7 @@ proc scan_stitch {chains column_width} {
       scan_remove_cone $old_net
     }
     $out_term connect $source_net
-    lappend report [list $chain $length $latches]
+    lappend report [list $chain $length $latches $order]
   }
   global_connect
   foreach entry $report {

@@ -6,8 +6,9 @@ This run took the full design from RTL to a legal placement for the first
 time: synthesis at SS with a 1000 ps clock, floorplan from the synthesized
 area, scan swap, global placement, scan stitching, electrical repair and
 detailed placement. It fixed the outline and the floorplan, and it gave the
-cell count that corrects the planned size. The layout picture is
-`flow-01/layout.png <flow-01/layout.png>`_.
+cell count that corrects the planned size. The picture of the placement,
+`flow-01/layout.png <flow-01/layout.png>`_, was drawn by
+``scripts/layout_image.tcl`` from ``3_place.def``.
 
 1. Synthesis
 ============
@@ -40,7 +41,7 @@ Total                    53,700    59,529    13,815
 =======================  ========  ========  =======
 
 The excess comes from storage that is held in flops rather than SRAM: the
-block former keeps 64 received and 64 reference samples in 2,111 flops, and
+block former keeps 64 received and 32 reference samples in 2,111 flops, and
 the reference-bin FIFO holds its 64 or more entries in 1,069 flops. The
 canceller's eight complex taps and their update add a quarter to its
 estimate. The CORDIC and the received-bin buffer came out well below their
@@ -54,7 +55,8 @@ The outline follows from 52% starting utilization: 9,630 um2 of cells
 (counted with their scan flops) and 3,183.5 um2 of macros give a core of
 192.24 x 128.25 um at an aspect of 1.50, above the plan's 175 x 117 um
 because of the flop count. The lane columns are 22.41 um wide, from
-x = 72.96 um to 162.60 um; the 14 um channel floor beside each lane SRAM sets
+x = 72.96 um to 162.60 um (flow-03 later moved the core's corner to a 2.16 um
+margin and the macros onto the routing tracks); the 14 um channel floor beside each lane SRAM sets
 that width. The east strip is 30.72 um wide, and the west region, about 62 um
 wide, holds the input stage, canceller, block former, FFT and FIFO. The
 received-bin SRAM stands at the west end of the spine, the range-sum SRAM on
@@ -73,7 +75,7 @@ An M8 strap runs parallel to the M1 rails and hides the rails beneath it
 from every M1 to M9 stack, of either net. The grid therefore has no M8 in the
 cell area: M9 straps of 0.5 um at 8 um per net reach the rails by stacks and
 run on over the SRAMs to their M4 supply stripes. M8 is left to the top
-level.
+level. Run flow-04 later added M2 rails and widened the straps.
 
 3. Placement
 ============

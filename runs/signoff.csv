@@ -1,0 +1,15 @@
+name,figure,value
+otdr,bench_macs_per_cycle,8
+otdr,cell_area_um2,10339.9
+otdr,core_area_um2,24492.2
+otdr,die_area_um2,25891.6
+otdr,excepted_endpoints,648
+otdr,exceptions,12
+otdr,hold_slack_ns,0.006965
+otdr,max_delays_ns,1
+otdr,period_ns,1
+otdr,power_mw,77.8931
+otdr,setup_slack_ns,0.032193
+otdr,synth_cells,59446
+otdr,timed_endpoints,56922
+otdr,wire_length_um,317143
