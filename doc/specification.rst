@@ -791,8 +791,11 @@ Since run flow-03 the core's corner and height are whole numbers of rows
 (0.27 um) that are also whole numbers of M4 track pitches (0.048 um), which
 gives steps and a margin of 2.16 um. The SRAMs flush with the north and
 south edges then sit on the M4 track grid, which their pins need (section
-7.2). The outline is fixed at RTL freeze from the synthesis of the frozen
-RTL, and the synthesized area moves it a little until then.
+7.2). The RTL is frozen at commit 11b3cbb. At the first placement of the
+frozen RTL (run flow-04) the standard cells with their scan flops take
+9,623.5 um\ :sup:`2`, so the placed area is 12,807 um\ :sup:`2`, the core
+at 52% and 3:2 is 192.19 x 127.44 um and the die 196.51 x 131.76 um. This
+outline is fixed.
 
 7.2 Macro placement
 -------------------
@@ -1040,8 +1043,11 @@ typical SRAM view and are estimates.
 The received-bin SRAM leads by less than the 40 ps that the branch must
 give, and its inputs are held by hold cells instead. After routing (run
 flow-03) the lane and range-sum SRAMs lead by 67 to 78 ps at FF and the
-received-bin SRAM by 16 ps, because its unit's tree is shallow. This is
-open. Before
+received-bin SRAM by 16 ps, because its unit's tree is shallow. Since run
+flow-04 each SRAM has its own copy of its unit's clock gate, clocked two tree
+levels higher, and on the parasitics of the sign-off run signoff-01 every
+SRAM leads the mean flop arrival at FF by 43.8 ps (received-bin SRAM) to
+67.0 ps. Before
 hold repair no SRAM input missed hold. Most of the 3,159 hold buffers of run
 flow-02 sit on scan paths between flops behind different clock gates, whose
 trees arrive up to 80 ps apart.
@@ -1235,8 +1241,18 @@ Sign-off is the ``signoff`` command on the level ``otdr`` in the modes
 ``func`` and ``shift``, at the slow and fast corners, and on the Vt recovery
 of the closed database. Its figures are recorded with the run that made
 them. The early check on the placed design of run flow-01 passed its items
-(lock, placement, constraints, exceptions and SDC). No full sign-off run has
-been made yet.
+(lock, placement, constraints, exceptions and SDC).
+
+The whole sign-off run signoff-01, on the database of run flow-04, gave
+SIGNOFF PASS: every check passed in both modes at SS, TT and FF. Its worst
+setup slack is +32.2 ps (``func``, SS) and its worst hold slack +7.0 ps
+(FF), the static drop 1.907% on VDD and 1.615% on VSS, the TT leakage
+1.34 mW, and gate-level simulation of the synthesized and final netlists
+passed all twelve runs from three random starts and from all ones. The
+project's scan shift simulation, four-state reset check, Vt mix (5.7% SLVT,
+80.3% RVT) and SRAM clock lead (43.8 ps or more at FF on extracted wires)
+passed on the same database. ``otdr`` is one flat level, so its sign-off
+timing is already flat.
 
 On the routed and extracted design of run flow-03 the ``signoff`` command's
 slack and electrical checks passed, with a setup slack of +21.4 ps at SS and
@@ -1278,28 +1294,10 @@ budgets and the shift mode have not been judged against the clock tree.
 9 Open figures and items
 ========================
 
-The figures below are not yet known, and each is replaced by the measured
-value with the run that gave it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - Section
-   * - Synthesized cell count of the frozen RTL, and its outline
-     - 1.2 and 7.1
-   * - Clock latencies and SRAM leads after routing
-     - 7.5
-   * - Port budgets and skew at the port registers with the clock tree
-     - 7.6
-   * - Antennas, equivalence of the final netlist, leakage, and a full
-       sign-off run
-     - 8.4
-
-The items below are open. The received-bin SRAM's clock leads by 16 ps at FF
-in run flow-03 (23 ps in flow-02), below the 40 ps of section 7.5. The
-four-state simulation of the netlist after the clock tree of run flow-02 found
-``res_last`` and ``scan_out`` unknown after reset. ``res_last`` has been given
-a reset in the RTL since, and each scan chain still ends on a data flop
-without one.
+The items below are open. The Vt recovery ECO on the closed database, with
+its own sign-off configuration, has not been built, so the TT leakage of a
+recovered database is not known. The closed database already meets the Vt
+mix. The hand-off views (abstract LEF, Liberty per corner, SPEF and the
+SDC copies) are not yet Makefile targets. The hold margin at FF (+7.0 ps)
+and the drop margin (1.907% of 2%) are thin, and both rest on the SRAMs'
+typical-only views.

@@ -9,14 +9,15 @@ uncertainty, and hold the worst hold slack in ps at FF with 10 ps; before
 the clock tree the clocks are ideal. Figures that rest
 on the SRAMs' typical-only models are estimates.
 
-=========  ==========  ========  ========  ========  ========  =====  ==========  ================================
-Run        Stage       Setup     TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
-=========  ==========  ========  ========  ========  ========  =====  ==========  ================================
-flow-01    placement   -18.2     -178.3    -11.6     0.099     n/a    13,157      `flow-01.rst <flow-01.rst>`_
-flow-02    clock tree  0.0       0.0       5.1       0.099     n/a    13,563      `flow-02.rst <flow-02.rst>`_
-flow-03    routed      +21.4     0.0       6.6       0         0      13,673      `flow-03.rst <flow-03.rst>`_
-flow-04    GDS         +29.9     0.0       6.6       0         0      13,652      `flow-04.rst <flow-04.rst>`_
-=========  ==========  ========  ========  ========  ========  =====  ==========  ================================
+==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
+Run         Stage       Setup     TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
+==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
+flow-01     placement   -18.2     -178.3    -11.6     0.099     n/a    13,157      `flow-01.rst <flow-01.rst>`_
+flow-02     clock tree  0.0       0.0       5.1       0.099     n/a    13,563      `flow-02.rst <flow-02.rst>`_
+flow-03     routed      +21.4     0.0       6.6       0         0      13,673      `flow-03.rst <flow-03.rst>`_
+flow-04     GDS         +29.9     0.0       6.6       0         0      13,652      `flow-04.rst <flow-04.rst>`_
+signoff-01  sign-off    +32.2     0.0       7.0       0         0      13,523      `signoff-01.rst <signoff-01.rst>`_
+==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
 route exists; from flow-03 on it is the global router's, and the DRC count is
