@@ -123,6 +123,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/write_gds.py
 picture: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(REPORTS)/layout.png \
 	  IMAGE_SUPPLY=false openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(REPORTS)/congestion.png \
+	  IMAGE_SUPPLY=false IMAGE_CONGESTION=1 openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/congestion.log 2>&1
 
 # The project's own checks run even where sign-off fails, and either failure
 # fails the target.

@@ -92,3 +92,13 @@ mutant 101 (``u_nec.stage_valid[7]`` stuck at 1 as the load condition of the
 error sign) stays a survivor. A copy of the RTL with that change gave the
 same activity on every output port in all twelve bench runs, because samples
 arrive at least 4 cycles apart and the sign is read before it can change.
+
+5. Pictures and paths
+=====================
+
+signoff-01/layout.png is the routed layout with the supply straps hidden,
+and signoff-01/congestion.png the wire-density estimate of the routed
+placement (``make picture``). The worst setup and hold path of each mode and
+corner, as the sign-off run timed them, stand in signoff-01/ as
+``setup_MODE_CORNER.txt`` and ``hold_MODE_CORNER.txt``, written from its
+timing reports by scripts/worst_paths.py.

@@ -14,7 +14,14 @@ read_def $::env(IMAGE_DEF)
 
 # Supply straps hide the cells, so the picture shows them only when asked.
 set supply $::env(IMAGE_SUPPLY)
+
+# The congestion map is the placement's wire-density estimate, with the
+# wires themselves hidden.
+set congestion [expr {[info exists ::env(IMAGE_CONGESTION)] && $::env(IMAGE_CONGESTION)}]
+set wires [expr {!$congestion}]
 save_image -width 800 \
   -display_option [list "Nets/Power" $supply] \
   -display_option [list "Nets/Ground" $supply] \
+  -display_option [list "Shape Types/Routing/*" $wires] \
+  -display_option [list "Heat Maps/Estimated Congestion (RUDY)" $congestion] \
   $::env(IMAGE_FILE)
