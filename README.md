@@ -72,12 +72,12 @@ of the canceller cannot be seen at the ports under legal traffic.
 
 ## Build and test
 
-`build/` is a link to a folder outside the checkout, made by hand. The
+`build/` is a link to a folder outside the checkout, made by hand. CI runs .ci/run, which calls `make ci`; on a clean clone of commit aca80e4 with an empty HOME it passed in about 8 minutes. The
 Makefile targets are listed below.
 
 | Target                 | Does                                                                                                     |
 |------------------------|----------------------------------------------------------------------------------------------------------|
-| `make ci`              | the test command: testbench, unit tests, flow to placement, equivalence, early sign-off, floorplan check |
+| `make ci`              | the test command: testbench, coverage, mutants, unit tests, flow to placement, equivalence, early sign-off, floorplan check |
 | `make`                 | every stage from synthesis to the GDS                                                                    |
 | `make signoff`         | the whole sign-off on the GDS and the final database                                                     |
 | `make bench`           | the testbench runs under sign-off (`--only lock,design,bench`)                                           |
