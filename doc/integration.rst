@@ -143,8 +143,10 @@ behaviour of each reset.
 
 The macro's supply pins are its VDD and VSS straps on M9, 0.62 um wide and
 8 um apart for each net, with VDD and VSS 4 um apart. M8 and M9 carry no
-signals, and the macro uses no M8, so M8 is left to the top's grid. The top's
-grid must connect to every M9 strap of each instance.
+signals. The macro has no M8 straps, but its via stacks put M8 pads under
+every M9 strap, and the abstract LEF blocks M1 to M9 over the whole macro,
+so the top's M8 and M9 must not cross it except to join the M9 straps. The
+top's grid must connect to every M9 strap of each instance.
 
 The static IR drop inside the macro is signed off at 2% per rail, measured
 from its M9 pins. That 2% is the share of the DSP grid's budget that this
@@ -175,26 +177,37 @@ there.
 8 Hand-off views
 ================
 
-The views listed below are built by the Makefile from a clean checkout.
+``make handoff`` builds the views below in ``build/handoff`` from the final
+routed database and the parasitics of the last sign-off run, which must have
+been run on that database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 34 66
 
-   * - View
-     - Contents
-   * - GDS
-     - the layout of the macro
-   * - LEF
-     - abstract view with pins, obstructions and the M9 supply straps
-   * - Liberty
-     - timing models at the SS and FF corners, and TT for power
-   * - Netlist
-     - the final Verilog netlist, with scan
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints for the modes ``func`` and ``shift``
+   * - File
+     - Contents and source
+   * - ``otdr.gds``
+     - layout of the macro, streamed from the final database
+   * - ``otdr.lef``
+     - abstract view with the signal pins on M4 and M5 and the VDD and VSS
+       straps on M9 as pins. Every layer that the macro uses, M8 included,
+       is blocked over the whole die.
+   * - ``otdr.v``
+     - final netlist, with scan
+   * - ``otdr_ss.lib``, ``otdr_tt.lib``, ``otdr_ff.lib``
+     - timing models, each written in a session that loads its own corner
+       alone, from the corner's parasitics and the ``func`` constraints
+       without input drivers. They include the clock insertion delay.
+   * - ``otdr_ss.spef``, ``otdr_tt.spef``, ``otdr_ff.spef``
+     - parasitics of the sign-off extraction, which is run once, so the
+       three files are the same
+   * - ``otdr_func.sdc``, ``otdr_shift.sdc``, ``otdr_crossings.sdc``
+     - constraints of the modes ``func`` and ``shift``, and the crossing
+       bounds that both read
+
+``scan_en`` has no timing arc in the models, because the ``func`` mode holds
+it at 0. No model is written for the ``shift`` mode.
 
 The ASAP7 SRAMs used here have only a typical timing view and no layout.
 All timing figures through them are estimates, and the GDS holds them as

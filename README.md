@@ -19,8 +19,8 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 The whole sign-off run signoff-01 gave SIGNOFF PASS on the routed design of
 run flow-04, and the project's own checks passed on the same database. The
-macro is not yet the signed-off hand-off: the Vt recovery ECO, its TT leakage
-report and the hand-off views are still to be built (see below). The targets
+macro is not yet the signed-off hand-off: the Vt recovery ECO and its TT
+leakage report are still to be built (see below). The targets
 and the measured figures are listed below, each with the run that gave it
 and the commit that holds the design it was measured on. Records are in
 [runs/](runs/README.rst). Timing and drop figures through the SRAMs rest on
@@ -65,8 +65,9 @@ passed on the same database. `otdr` is one flat level, so its sign-off
 timing is already flat.
 
 Open: the Vt recovery ECO with its own sign-off configuration and the TT
-leakage of the recovered database; the hand-off views (abstract LEF, Liberty
-per corner, SPEF and the SDC copies) as Makefile targets; the thin hold
+leakage of the recovered database; the shift-mode timing of `scan_en` in the
+hand-off Liberty views, which are written from the functional constraints
+only; the thin hold
 margin at FF (+7.0 ps) and drop margin (1.907% of 2%). Surviving mutant 101
 of the canceller cannot be seen at the ports under legal traffic.
 
@@ -89,6 +90,7 @@ Makefile targets are listed below.
 | `make grt`             | global routing                                                                                           |
 | `make route`           | detailed routing, fill and extraction                                                                    |
 | `make gds`             | the GDS of the routed design                                                                             |
+| `make handoff`         | hand-off views after `make signoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC     |
 | `make early`           | early sign-off on the placed design                                                                      |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers                                     |
 | `make equiv`           | equivalence of the placed netlist to the RTL                                                             |
