@@ -99,6 +99,32 @@ $(BUILD)/6_final.odb: $(BUILD)/.route.stamp
 	  || (tail -20 $(LOGS)/6_route.log; exit 1)
 
 # ----------------------------------------------------------------------------
+# Vt recovery
+# ----------------------------------------------------------------------------
+
+# The recovery is an ECO on the closed database, timed with the parasitics of
+# that database's own sign-off run.
+VT_BUILD = build/$(DESIGN)_vt
+VT_SPEF  = build/signoff/$(DESIGN)/parasitics
+
+.PHONY: vt
+vt: $(VT_BUILD)/6_final.gds
+
+$(VT_BUILD)/.vt.stamp: FORCE $(BUILD)/6_final.odb $(VT_SPEF)/SS.spef $(VT_SPEF)/FF.spef $(VT_SPEF)/TT.spef \
+    flow/vt_recovery.tcl flow/checks.tcl flow/config.mk tools/tools.mk $(SDC)
+	$(stamp)
+	@mkdir -p $(VT_BUILD)/logs
+
+$(VT_BUILD)/6_final.odb: $(VT_BUILD)/.vt.stamp
+	VT_START=$(BUILD)/6_final.odb VT_SPEF_DIR=$(VT_SPEF) VT_BUILD=$(VT_BUILD) \
+	$(LAYOUT_RUN) -log $(VT_BUILD)/logs/vt_recovery.log flow/vt_recovery.tcl > /dev/null \
+	  || (tail -20 $(VT_BUILD)/logs/vt_recovery.log; exit 1)
+
+$(VT_BUILD)/6_final.gds: $(VT_BUILD)/6_final.odb scripts/write_gds.py
+	klayout -b -r scripts/write_gds.py -rd def_file=$(VT_BUILD)/6_final.def -rd gds=$@ \
+	  -rd platform=$(PLATFORM_DIR) > $(VT_BUILD)/logs/gds.log 2>&1 || (tail -20 $(VT_BUILD)/logs/gds.log; exit 1)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

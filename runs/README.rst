@@ -17,6 +17,7 @@ flow-02     clock tree  0.0       0.0       5.1       0.099     n/a    13,563   
 flow-03     routed      +21.4     0.0       6.6       0         0      13,673      `flow-03.rst <flow-03.rst>`_
 flow-04     GDS         +29.9     0.0       6.6       0         0      13,652      `flow-04.rst <flow-04.rst>`_
 signoff-01  sign-off    +32.2     0.0       7.0       0         0      13,523      `signoff-01.rst <signoff-01.rst>`_
+vt-01       Vt ECO      +10.3     0.0       7.0       0         0      13,523      `vt-01.rst <vt-01.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
@@ -25,3 +26,7 @@ the detailed router's. The slack of flow-03 is the sign-off command's, on
 extracted wires; the earlier ones are the flow's, on estimated wires. Area is
 the cell and macro area at the end of the stage. Hold before the clock tree
 (flow-01) is taken with ideal clocks and says little.
+
+The Vt ECO (vt-01) swaps cells of one footprint on the routed database of
+signoff-01, so its overflow, router DRC count and area are those of the
+closed design, and its slack is the sign-off command's.

@@ -19,8 +19,9 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 The whole sign-off run signoff-01 gave SIGNOFF PASS on the routed design of
 run flow-04, and the project's own checks passed on the same database. The
-macro is not yet the signed-off hand-off: the Vt recovery ECO and its TT
-leakage report are still to be built (see below). The targets
+Vt recovery ECO (run vt-01) then swapped 6,509 cells to RVT on the routed
+database, and its own configuration, signoff/otdr_vt.toml, gave SIGNOFF PASS
+with the Vt mix met. The targets
 and the measured figures are listed below, each with the run that gave it
 and the commit that holds the design it was measured on. Records are in
 [runs/](runs/README.rst). Timing and drop figures through the SRAMs rest on
@@ -39,7 +40,7 @@ their typical-only views and are estimates.
 | SLVT share of cells                            | at most 25%               | 5.7%                                       | signoff-01 | 959a14b |
 | RVT share of cells                             | at least 30%              | 80.3%                                      | signoff-01 | 959a14b |
 | TT leakage, closed database                    | reported                  | 1.34 mW                                    | signoff-01 | 959a14b |
-| TT leakage, recovered database                 | reported                  | not built                                  |            |         |
+| TT leakage, recovered database                 | reported                  | 1.325 mW (standard cells 46.2 to 33.9 uW)  | vt-01      | see runs |
 | Throughput                                     | at least 8 MACs per cycle | 8.0                                        | signoff-01 | 959a14b |
 | Results against the model                      | bit for bit               | 12 of 12 runs on RTL, 24 of 24 on netlists | signoff-01 | 959a14b |
 | Cells                                          | about 52,000 (estimate)   | 59,446 after synthesis                     | signoff-01 | 959a14b |
@@ -64,8 +65,13 @@ shift simulation, four-state reset check, Vt mix and SRAM clock lead check
 passed on the same database. `otdr` is one flat level, so its sign-off
 timing is already flat.
 
-Open: the Vt recovery ECO with its own sign-off configuration and the TT
-leakage of the recovered database; the shift-mode timing of `scan_en` in the
+The recovered database (vt-01) passed a whole run of signoff/otdr_vt.toml,
+with the RTL, placement, pins, outline and clock tree frozen against the
+closed database, setup +10.3 ps at SS and hold +7.0 ps at FF, and the own
+checks passed on it; SLVT is 4.0% and RVT 90.0% of cells.
+
+Open: the hand-off views are still written from the closed database, not
+the recovered one; the shift-mode timing of `scan_en` in the
 hand-off Liberty views, which are written from the functional constraints
 only; the thin hold
 margin at FF (+7.0 ps) and drop margin (1.907% of 2%). Surviving mutant 101
