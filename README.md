@@ -40,7 +40,7 @@ their typical-only views and are estimates.
 | SLVT share of cells                            | at most 25%               | 5.7%                                       | signoff-01 | 959a14b |
 | RVT share of cells                             | at least 30%              | 80.3%                                      | signoff-01 | 959a14b |
 | TT leakage, closed database                    | reported                  | 1.34 mW                                    | signoff-01 | 959a14b |
-| TT leakage, recovered database                 | reported                  | 1.325 mW (standard cells 46.2 to 33.9 uW)  | vt-01      | see runs |
+| TT leakage, recovered database                 | reported                  | 1.325 mW (standard cells 46.2 to 33.9 uW)  | vt-01      | 2f5fd36 |
 | Throughput                                     | at least 8 MACs per cycle | 8.0                                        | signoff-01 | 959a14b |
 | Results against the model                      | bit for bit               | 12 of 12 runs on RTL, 24 of 24 on netlists | signoff-01 | 959a14b |
 | Cells                                          | about 52,000 (estimate)   | 59,446 after synthesis                     | signoff-01 | 959a14b |
