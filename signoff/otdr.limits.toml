@@ -98,3 +98,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min    = 8.0
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Die 196.51 x 131.76 um around a 192.19 x 127.44 um core: 52% starting
+# utilization at 3:2, the slot in the DSP floorplan
+[[goal]]
+figure = "die_area_um2"
+min    = 25880.0
+max    = 25900.0
