@@ -22,7 +22,7 @@ SDC     = $(FLOW_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
 
 SHELL = /bin/bash -o pipefail
 
-.PHONY: all synth floorplan place cts grt route early check-floorplan equiv gds picture signoff unit bench coverage mutants \
+.PHONY: all synth floorplan place cts grt route eco early check-floorplan equiv gds picture signoff unit bench coverage mutants \
   ci clean FORCE
 
 all: gds
@@ -62,6 +62,10 @@ $(BUILD)/.route.stamp: FORCE $(BUILD)/5_grt.odb flow/setup.tcl flow/checks.tcl \
     flow/detail.tcl flow/config.mk tools/tools.mk $(SDC)
 	$(stamp)
 
+$(BUILD)/.eco.stamp: FORCE $(BUILD)/6_route.odb flow/setup.tcl flow/checks.tcl \
+    flow/eco.tcl flow/config.mk tools/tools.mk $(SDC)
+	$(stamp)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -71,7 +75,8 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
-route: $(BUILD)/6_final.odb
+route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_final.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/.synth.stamp
 	SYNTH_TOP=$(FLOW_TOP) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
@@ -94,9 +99,15 @@ $(BUILD)/5_grt.odb: $(BUILD)/.grt.stamp
 	$(LAYOUT_RUN) -log $(LOGS)/5_grt.log flow/route.tcl > /dev/null \
 	  || (tail -20 $(LOGS)/5_grt.log; exit 1)
 
-$(BUILD)/6_final.odb: $(BUILD)/.route.stamp
+$(BUILD)/6_route.odb: $(BUILD)/.route.stamp
 	$(LAYOUT_RUN) -log $(LOGS)/6_route.log flow/detail.tcl > /dev/null \
 	  || (tail -20 $(LOGS)/6_route.log; exit 1)
+
+# The ECO stage repairs what the routed database still misses, adds the fill
+# and writes the final database, or writes it through if nothing misses.
+$(BUILD)/6_final.odb: $(BUILD)/.eco.stamp
+	$(LAYOUT_RUN) -log $(LOGS)/6_eco.log flow/eco.tcl > /dev/null \
+	  || (tail -20 $(LOGS)/6_eco.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Vt recovery
@@ -105,7 +116,7 @@ $(BUILD)/6_final.odb: $(BUILD)/.route.stamp
 # The recovery is an ECO on the closed database, timed with the parasitics of
 # that database's own sign-off run.
 VT_BUILD = build/$(DESIGN)_vt
-VT_SPEF  = build/signoff/$(DESIGN)/parasitics
+VT_SPEF  = $(BUILD)/parasitics
 
 .PHONY: vt
 vt: $(VT_BUILD)/6_final.gds
@@ -162,11 +173,44 @@ include flow/handoff.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The project's own checks run even where sign-off fails, and either failure
-# fails the target.
-signoff: $(BUILD)/6_final.gds
-	status=0; signoff run signoff/otdr.toml || status=1; \
-	$(MAKE) checks || status=1; exit $$status
+# make signoff runs every step below in turn, goes on past a failed step, and
+# fails at the end if any step failed. Each step's line in the log says
+# whether it passed. SIGNOFF_FLAGS passes options to both sign-off runs (for
+# example --record or --release).
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS  = layout signoff-closed checks check-floorplan vt signoff-vt checks-vt
+
+.PHONY: signoff-layout signoff-closed signoff-vt
+
+signoff:
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: step $$step started $$(date -u +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory $$( [ $$step = layout ] && echo signoff-layout || echo $$step ); then \
+	    echo "make signoff: step $$step passed $$(date -u +%H:%M:%S)"; \
+	  else \
+	    echo "make signoff: step $$step FAILED $$(date -u +%H:%M:%S)"; failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-layout: $(BUILD)/6_final.gds
+
+# The recovery and the SRAM clock-lead check read the parasitics that a
+# sign-off run extracted. The next run of the same configuration empties its
+# output folder, so they are copied next to the database they belong to.
+signoff-closed:
+	status=0; signoff run signoff/otdr.toml $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p $(BUILD)/parasitics; \
+	cp build/signoff/otdr/parasitics/{SS,TT,FF}.spef $(BUILD)/parasitics/ || status=1; \
+	exit $$status
+
+signoff-vt:
+	status=0; signoff run signoff/otdr_vt.toml $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p $(VT_BUILD)/parasitics; \
+	cp build/signoff/otdr_vt/parasitics/{SS,TT,FF}.spef $(VT_BUILD)/parasitics/ || status=1; \
+	exit $$status
 
 unit:
 	@set -e; for runner in tests/unit/run_*.sh; do echo "== $$runner"; sh $$runner; done

@@ -72,3 +72,13 @@ export GRT_ADJUSTMENT    = 0.3
 export GRT_SETUP_MARGIN  = 5
 export GRT_HOLD_MARGIN   = 5
 export FILL_CELLS        = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+export ECO_SETUP_MARGIN     = 5
+export ECO_HOLD_MARGIN      = 0
+export ECO_HOLD_TARGET      = 10
+export ECO_HOLD_SETUP_FLOOR = 100
+export ECO_HOLD_CELL        = BUFx2_ASAP7_75t_R

@@ -4,11 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $::env(FLOW_BUILD)/4_cts.odb
-flow_dont_use
-flow_wire_models
-set ::clock_tree_built 1
-flow_read_constraints
+flow_open 4_cts
 
 # ----------------------------------------------------------------------------
 # Global route

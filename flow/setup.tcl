@@ -80,3 +80,14 @@ proc flow_save {stage} {
   write_db  $build/$stage.odb
   write_def $build/$stage.def
 }
+
+# Stages after the clock tree start from the last database with propagated
+# clocks.
+proc flow_open {stage} {
+  global build
+  read_db $build/$stage.odb
+  flow_dont_use
+  flow_wire_models
+  set ::clock_tree_built 1
+  flow_read_constraints
+}
