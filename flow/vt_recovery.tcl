@@ -140,12 +140,15 @@ puts "vt: $candidate_count LVT and SLVT cells may swap"
 # Swap by slack
 # ----------------------------------------------------------------------------
 
-# A batch is kept only if setup at SS stays at least 10 ps, hold at FF at
-# least 5 ps, and no slew or capacitance limit is newly broken. Worst slacks
-# are in the constraints' unit (ps), pin slacks in seconds.
-set setup_margin 10.0
+# The closed design already meets the Vt mix, so the recovery is for leakage
+# alone and gives up no slack: a batch is kept only if setup at SS and hold at
+# FF stay at least as they were in the closed design, and no slew or
+# capacitance limit is newly broken. Worst slacks are in the constraints' unit
+# (ps), pin slacks in seconds.
 lassign [timing] setup_closed hold_closed slews_closed caps_closed
-set hold_margin [expr {min(5.0, $hold_closed)}]
+set setup_margin $setup_closed
+set hold_margin  $hold_closed
+puts [format "vt: floors of setup %.2f ps and hold %.2f ps" $setup_margin $hold_margin]
 
 proc cell_slack {inst} {
   set worst 1.0
