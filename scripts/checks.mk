@@ -5,20 +5,20 @@
 # The SRAM clock lead is judged on the parasitics that the whole sign-off
 # run extracts. make signoff copies them next to the database, since the
 # next run of the same configuration empties the sign-off output folder.
-CHECK_NETLIST    ?= $(BUILD)/6_final.v
-CHECK_DB         ?= $(BUILD)/6_final.odb
-CHECK_PARASITICS ?= $(BUILD)/parasitics
+CHECK_BUILD      ?= $(BUILD)
+CHECK_NETLIST    ?= $(CHECK_BUILD)/6_final.v
+CHECK_DB         ?= $(CHECK_BUILD)/6_final.odb
+CHECK_PARASITICS ?= $(CHECK_BUILD)/parasitics
 CHECK_CHAINS     ?= $(BUILD)/scan_chains.txt
 CHECK_OUT        ?= build/checks
 
-.PHONY: checks checks-vt scan-sim xcheck vt-mix port-clock
+.PHONY: checks checks-vt scan-sim xcheck vt-mix port-clock plant-fault
 
 checks: scan-sim xcheck vt-mix port-clock
 
 # The recovered database keeps the closed one's scan chains.
 checks-vt:
-	$(MAKE) checks CHECK_NETLIST=$(VT_BUILD)/6_final.v CHECK_DB=$(VT_BUILD)/6_final.odb \
-	  CHECK_PARASITICS=$(VT_BUILD)/parasitics CHECK_OUT=build/checks-vt
+	$(MAKE) checks CHECK_BUILD=$(VT_BUILD) CHECK_OUT=build/checks-vt
 
 # ----------------------------------------------------------------------------
 # Simulations of the netlist
@@ -40,9 +40,26 @@ vt-mix:
 	  $(LAYOUT_RUN) -log $(CHECK_OUT)/vt_mix.log scripts/vt_mix.tcl
 
 # The SS run only reports. The FF run also judges the early SRAM branch.
+# CHECK_PARASITICS=extract extracts the routed wires of CHECK_DB instead,
+# for a database that no sign-off run has extracted yet.
+port_clock_wires = $(if $(filter extract,$(CHECK_PARASITICS)),PORT_CLOCK_EXTRACT=1,PORT_CLOCK_SPEF=$(CHECK_PARASITICS)/$(1).spef)
+
 port-clock:
 	@mkdir -p $(CHECK_OUT)
-	PORT_CLOCK_DESIGN=$(CHECK_DB) PORT_CLOCK_SPEF=$(CHECK_PARASITICS)/SS.spef PORT_CLOCK_CORNER=ss \
+	PORT_CLOCK_DESIGN=$(CHECK_DB) $(call port_clock_wires,SS) PORT_CLOCK_CORNER=ss \
 	  $(LAYOUT_RUN) -log $(CHECK_OUT)/port_clock_ss.log scripts/port_clock.tcl
-	PORT_CLOCK_DESIGN=$(CHECK_DB) PORT_CLOCK_SPEF=$(CHECK_PARASITICS)/FF.spef PORT_CLOCK_CORNER=ff \
+	PORT_CLOCK_DESIGN=$(CHECK_DB) $(call port_clock_wires,FF) PORT_CLOCK_CORNER=ff \
 	  $(LAYOUT_RUN) -log $(CHECK_OUT)/port_clock_ff.log scripts/port_clock.tcl
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# The faults check of the sign-off run calls this in its copy of the build.
+# The script of tests/faults/ overwrites CHECK_DB or CHECK_NETLIST, so it
+# refuses to run where build/ is a link, as in a working checkout.
+plant-fault:
+	@test ! -L build || { echo "plant-fault: build/ is a link, not a copy"; exit 1; }
+	@mkdir -p $(CHECK_OUT)
+	FAULT_DB=$(CHECK_DB) FAULT_NETLIST=$(CHECK_NETLIST) FAULT_CHAINS=$(CHECK_CHAINS) \
+	  $(LAYOUT_RUN) -log $(CHECK_OUT)/$(FAULT).log tests/faults/$(FAULT).tcl

@@ -20,6 +20,7 @@ proc setting {name default} {
 
 set design   [setting PORT_CLOCK_DESIGN build/otdr/6_final.odb]
 set spef     [setting PORT_CLOCK_SPEF ""]
+set extract  [setting PORT_CLOCK_EXTRACT 0]
 set corner   [setting PORT_CLOCK_CORNER ff]
 set sdc      [setting PORT_CLOCK_SDC constraints/otdr_func.sdc]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
@@ -44,6 +45,12 @@ foreach file [list $design $sdc] {
 }
 if {$spef ne "" && ![file isfile $spef]} {
   fail "no parasitics $spef"
+}
+if {![string is boolean -strict $extract]} {
+  fail "PORT_CLOCK_EXTRACT $extract is not a boolean"
+}
+if {$spef ne "" && $extract} {
+  fail "PORT_CLOCK_SPEF and PORT_CLOCK_EXTRACT both set"
 }
 
 # ----------------------------------------------------------------------------
@@ -90,9 +97,14 @@ set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late  1.0 -net_delay
 
+# A database that no sign-off run has extracted yet can have its routed
+# wires extracted here with the kit's rules, in place of the sign-off SPEF.
 if {$spef ne ""} {
   read_spef $spef
   set wires "extracted, $spef"
+} elseif {$extract} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set wires "extracted here with the kit's rules"
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5

@@ -24,6 +24,7 @@ module xcheck_tb;
   logic        ring_rst_n    = 1'b0;
   logic        ring_in_valid = 1'b0;
   logic [7:0]  ring_in_data  = 8'h00;
+  logic        res_ready     = 1'b0;
   wire  [7:0]  scan_out;
   wire         res_valid;
   wire         res_last;
@@ -47,7 +48,7 @@ module xcheck_tb;
     .bs_i           (12'h000),
     .bs_q           (12'h000),
     .res_valid      (res_valid),
-    .res_ready      (1'b1),
+    .res_ready      (res_ready),
     .res_last       (res_last),
     .res_data       (res_data),
     .ring_in_valid  (ring_in_valid),
@@ -179,7 +180,9 @@ module xcheck_tb;
       end
     join
 
-    repeat (IDLE_CYCLES) @(posedge clk);
+    repeat (IDLE_CYCLES / 2) @(posedge clk);
+    res_ready = 1'b1;
+    repeat (IDLE_CYCLES / 2) @(posedge clk);
     ring_burst();
     repeat (TAIL_CYCLES) @(posedge clk);
     @(negedge ring_clk);
