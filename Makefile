@@ -176,8 +176,10 @@ include flow/handoff.mk
 # make signoff runs every step below in turn, goes on past a failed step, and
 # fails at the end if any step failed. Each step's line in the log says
 # whether it passed. SIGNOFF_FLAGS passes options to both sign-off runs (for
-# example --record or --release).
+# example --record or --release). The core count is pinned, so that a run
+# repeats exactly.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 8
 SIGNOFF_STEPS  = layout signoff-closed checks check-floorplan vt signoff-vt checks-vt
 
 .PHONY: signoff-layout signoff-closed signoff-vt
@@ -201,13 +203,13 @@ signoff-layout: $(BUILD)/6_final.gds
 # sign-off run extracted. The next run of the same configuration empties its
 # output folder, so they are copied next to the database they belong to.
 signoff-closed:
-	status=0; signoff run signoff/otdr.toml $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run signoff/otdr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(BUILD)/parasitics; \
 	cp build/signoff/otdr/parasitics/{SS,TT,FF}.spef $(BUILD)/parasitics/ || status=1; \
 	exit $$status
 
 signoff-vt:
-	status=0; signoff run signoff/otdr_vt.toml $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run signoff/otdr_vt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(VT_BUILD)/parasitics; \
 	cp build/signoff/otdr_vt/parasitics/{SS,TT,FF}.spef $(VT_BUILD)/parasitics/ || status=1; \
 	exit $$status

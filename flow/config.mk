@@ -79,6 +79,6 @@ export FILL_CELLS        = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_AS
 
 export ECO_SETUP_MARGIN     = 5
 export ECO_HOLD_MARGIN      = 0
-export ECO_HOLD_TARGET      = 10
+export ECO_HOLD_TARGET      = 14
 export ECO_HOLD_SETUP_FLOOR = 100
 export ECO_HOLD_CELL        = BUFx2_ASAP7_75t_R

@@ -78,8 +78,9 @@ report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/6_eco_h
 # Setup and hold must be met with the margins below. Beyond that, hold ends
 # whose setup slack exceeds the floor are padded to the hold target, since
 # they can take a delay cell at no cost. Hold inside a block reads a few ps
-# worse in the top's flat timing than in the block alone, and the target keeps
-# that margin in the macro.
+# worse in the top's flat timing than in the block alone, so the macro keeps
+# 10 ps at sign-off. The target adds the 4 ps by which this extraction can
+# read a hold end above the sign-off extraction.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set hold_target  $::env(ECO_HOLD_TARGET)
