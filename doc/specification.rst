@@ -1118,6 +1118,63 @@ register and the two skid entries of the result stream (about 70 flops).
 This path meets setup at placement in run flow-01, where it is not among the
 failing endpoints.
 
+7.7 Repair after routing
+------------------------
+
+The ECO stage (flow/eco.tcl) runs on every routed database before the GDS is
+written. It extracts the routed wires, times them in the functional
+constraints at SS and FF (with ``scan_en`` left free, so that the scan paths
+are timed as well), and repairs slew, capacitance and fanout misses, setup
+under 5 ps and hold under 0 ps. Only the new and resized cells are legalized,
+and only their nets are routed again. The fill is placed afterwards. A
+routed database without a miss is written through unchanged, and every
+change is listed in reports/6_eco_changes.txt.
+
+Beyond those repairs the stage raises every hold end at FF to a slack of at
+least 10 ps at sign-off wherever the end's setup slack exceeds 100 ps. Flat timing at
+the top can read hold inside a block a few ps worse than the block alone,
+because the top's clock source and its OCV reach the block's clock pin, so
+the macro keeps that margin itself. The ends under 10 ps are almost all scan
+links between neighbouring flops, with hundreds of ps of setup slack, and a
+delay cell (BUFx2) in front of the pin costs them nothing. The general hold
+repair added about ten buffers for each such end, so the stage puts a single
+cell before each one instead.
+
+The flow's extraction and the sign-off extraction differ by a few ps. On the
+database of run signoff-02 the flow's worst setup slack at SS was 7 ps below
+sign-off's, but its hold slack at FF on the ends under 25 ps lay between
+2.9 ps below and 3.6 ps above sign-off's. That run padded the ends to 10 ps
+in the flow's timing, and sign-off then read 8.5 ps. The stage therefore aims
+at 14 ps in its own timing (ECO_HOLD_TARGET), 10 ps plus the largest
+difference seen.
+
+7.8 Vt recovery
+---------------
+
+The Vt recovery (flow/vt_recovery.tcl) swaps standard cells of the closed,
+routed database from SLVT and LVT to RVT of the same footprint, by slack,
+timed with the parasitics of the closed database's own sign-off run.
+Placement, wires and the clock tree stay as they are, so only the GDS is
+written again.
+
+The closed design already meets the Vt mix of the specification (SLVT at
+most 25% and RVT at least 30% of the cells), so the recovery serves leakage
+alone. The ten SRAMs give 1.289 mW of the TT leakage in their views, which a
+swap cannot reach. The standard cells give about 46 uW. A first recovery
+with floors of 10 ps for setup and 5 ps for hold (run vt-01) took setup at SS
+from +32.2 to +10.3 ps for 12.3 uW. The paths that then set the slack were
+multiplier and update paths of the canceller, the FFT twiddle stages and a
+lane, all between flops of standard cells and timed with the kit's SS
+views, none through an SRAM view. The SRAM paths kept 249 ps of setup slack
+and 28.7 ps of hold slack.
+
+The recovery therefore keeps the closed design's worst setup slack at SS and
+worst hold slack at FF as its floors, and gives up no slack at either corner.
+A batch of swaps is kept only if both floors hold and no slew or capacitance
+limit is newly broken. On the database of run signoff-01 that still saved
+10.7 uW (standard cells 46.2 to 35.5 uW at TT), nearly all that the 10 ps
+floor saved.
+
 8 Verification
 ==============
 
