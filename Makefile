@@ -208,10 +208,17 @@ signoff-closed:
 	cp build/signoff/otdr/parasitics/{SS,TT,FF}.spef $(BUILD)/parasitics/ || status=1; \
 	exit $$status
 
+# The hand-off views are checked against the recovered run's port timing, so
+# its report and timing tables are kept as well.
 signoff-vt:
 	status=0; signoff run signoff/otdr_vt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(VT_BUILD)/parasitics; \
 	cp build/signoff/otdr_vt/parasitics/{SS,TT,FF}.spef $(VT_BUILD)/parasitics/ || status=1; \
+	for table in build/signoff/otdr_vt/timing/*/*/sta.tsv; do \
+	  mkdir -p $(VT_BUILD)/signoff/$$(dirname $${table#build/signoff/otdr_vt/}); \
+	  cp $$table $(VT_BUILD)/signoff/$${table#build/signoff/otdr_vt/} || status=1; \
+	done; \
+	cp build/signoff/otdr_vt/report.json $(VT_BUILD)/signoff/ || status=1; \
 	exit $$status
 
 unit:

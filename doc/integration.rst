@@ -2,100 +2,445 @@
 Carpolite-OTDR Integration Notes
 =================================
 
-1 Placement
-===========
+1 Design in the DSP top
+=======================
 
 The macro ``otdr`` is placed twice in the DSP top, once for each line port.
-The two instances share nothing but their supplies and clocks. Each has its
-own sample ports, result stream and node on the register ring, and each is
-reset on its own.
+The two instances share their supplies and the two clocks. Each has its own
+sample ports, result stream and node on the register ring, and each is reset
+on its own.
 
-The outline is a rectangle of about 3:2 at 52% starting utilization, fixed
-at RTL freeze from the synthesized area, as the Carpolite-OTDR
-Specification, section 7.1, derives it. The routed design of run flow-03
-has a core of 192.19 x 127.44 um and a die of 196.51 x 131.76 um, with
-2.16 um on every side of the core. The outline moves a little with the RTL
-until it is frozen.
+The macro that the top integrates is the recovered database of run vt-01,
+the Vt recovery ECO on the closed, routed database. It signs off with the Vt
+mix met. Every figure below comes from the hand-off views that ``make
+handoff`` builds from that database (section 3), or from the whole sign-off
+run of that database recorded with run vt-01. ``make handoff`` prints the
+view figures again into build/handoff/checks/views.txt, so they can be
+renewed from a later database.
 
-ASAP7 allows R0, R180, MX and MY for a macro. The pin edges below are those of
-the specification and hold for R0. An instance placed MY has the backscatter
-port on the east edge, the result stream, ring and ``scan_out`` on the west
-edge, and the reference pins near the north-east corner. MX and R180 move the
-reference pins to the south edge, away from the slot that the DSP floorplan
-gives them, so R0 and MY are the two orientations to use.
+2 Placement
+===========
 
-2 Pins
-======
+2.1 Outline and orientation
+---------------------------
 
-The pins lie on the edges listed below (orientation R0).
+The abstract is 196.506 x 131.760 um, the die of the routed database. The
+outline is a rectangle of about 3:2 at 52% starting utilization, fixed at RTL
+freeze, as the Carpolite-OTDR Specification, section 7.1, derives it.
+
+ASAP7 allows R0, R180, MX and MY for a macro. The effect of each on the pin
+edges is listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 36 48
+   :widths: 14 30 40 16
+
+   * - Orientation
+     - Reference pins (``ref_*``)
+     - West and east edges
+     - Use
+   * - R0
+     - north, 33.4 to 35.0 um from the west edge
+     - backscatter, ``clk``, ``rst_n`` and scan inputs west; result stream,
+       ring and ``scan_out`` east
+     - yes
+   * - MY
+     - north, 161.5 to 163.1 um from the west edge
+     - the two edges swap
+     - yes
+   * - MX
+     - south
+     - as R0, with every pin mirrored in y
+     - no
+   * - R180
+     - south
+     - the two edges swap
+     - no
+
+MX and R180 move the reference pins away from the slot that the DSP
+floorplan gives them, so R0 and MY are the two orientations to use. The
+instance whose backscatter source lies east of it is placed MY.
+
+The pins sit on the M4 and M5 tracks (48 nm pitch, 12 nm offset) of the
+macro's grid. The width is not a whole number of M5 pitches, so under MY
+the north pins lie 30 nm, not 12 nm, past a multiple of 48 nm from the
+instance's west edge. An MY instance is therefore placed 18 nm west of the
+grid position that an R0 instance would take, so that its pins land on the
+same tracks. The M4 pins of the west and east edges keep their y under MY.
+
+Under MY the supply straps are mirrored too (section 6.1). The VDD straps then
+lie 8.346 um plus a multiple of 8 um from the instance's west edge, and the
+VSS straps 4.346 um plus a multiple of 8 um.
+
+2.2 Pins
+--------
+
+The pins of orientation R0 are listed below by edge, from the abstract LEF.
+The check of the LEF (section 3.4) prints the same spans.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 42 34
 
    * - Edge
+     - Layer
      - Ports
-     - Neighbour
+     - Span (um, from the south-west corner)
    * - North
+     - M5
      - ``ref_valid``, ``ref_i``, ``ref_q``
-     - transmit DSP, within about 35 um of the north-west corner
+     - x 33.420 to 34.956
    * - West
-     - ``bs_valid``, ``bs_frame``, ``bs_i``, ``bs_q``, ``clk``, ``rst_n``,
-       ``scan_en``, ``scan_in``
-     - receive DSP, clock and reset sources, scan
+     - M4
+     - ``bs_valid``, ``bs_frame``, ``bs_i``, ``bs_q``
+     - y 78.828 to 120.780
+   * - West
+     - M4
+     - ``clk``, ``rst_n``
+     - y 64.908 and 65.868
+   * - West
+     - M4
+     - ``scan_en``, ``scan_in``
+     - y 2.028 to 53.868
    * - East
-     - ``res_valid``, ``res_ready``, ``res_last``, ``res_data``,
-       ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
-       ``ring_out_data``, ``ring_clk``, ``ring_rst_n``, ``scan_out``
-     - result consumer, previous and next ring nodes, scan
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+       ``ring_out_valid``, ``ring_out_data``
+     - y 112.044 to 114.540
+   * - East
+     - M4
+     - ``res_valid``, ``res_ready``, ``res_last``, ``res_data``
+     - y 64.716 to 87.756
+   * - East
+     - M4
+     - ``scan_out``
+     - y 32.172 to 32.844
 
-Pins on the north edge are on M5, and pins on the west and east edges on M4.
-Signals inside the macro use M1 to M7. The exact pin positions are given by
-the abstract LEF, which is to be built.
+The west edge holds 37 pins, the north edge 17 and the east edge 63. Signals
+inside the macro use M1 to M7, and the abstract blocks M1 to M9 over the
+whole die, so the top routes nothing across the macro.
 
-3 Timing at the ports
-=====================
+3 Timing views
+==============
 
-Each port has a buffer. Behind it the sample and ring inputs are registered,
-``res_ready`` steers only the result stream's output register and skid
-entries, and the outputs come from flops.
-The budgets below count from the mean arrival of the clock at the macro's
-registers, which the timing models give as the clock pin's insertion delay.
-The top must balance its own launch and capture flops to that arrival. In
-run flow-02, before routing, the core clock arrives 384 to 404 ps after the
-``clk`` pin at SS and the ring clock 212 to 223 ps after ``ring_clk``.
+3.1 Views and how they are made
+-------------------------------
+
+``make handoff`` runs after ``make signoff`` and writes the views below into
+build/handoff. It reads the recovered database (build/otdr_vt/6_final) and
+the parasitics that the database's sign-off run extracted, which ``make
+signoff`` copies next to it. It builds and changes no database, and stops if
+one is missing. From a clean folder it took 2 min 20 s with 4 threads for the
+layout tool, checks included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 70
 
-   * - Ports
-     - Budget for the top
-     - Note
+   * - File
+     - Contents and source
+   * - ``otdr.gds``
+     - layout, the recovered database's GDS
+   * - ``otdr.lef``
+     - abstract with the signal pins on M4 and M5, the VDD and VSS straps on
+       M9 as pins, and M1 to M9 blocked over the die, written by the layout
+       tool from the database
+   * - ``otdr.v``
+     - final netlist with scan, fill and tap cells
+   * - ``otdr_ss.spef``, ``otdr_tt.spef``, ``otdr_ff.spef``
+     - parasitics of the sign-off extraction, which is run once, so the
+       three files are the same
+   * - ``otdr_ss.lib``, ``otdr_tt.lib``, ``otdr_ff.lib``
+     - one timing view for each corner, with the arcs of both modes
+   * - ``otdr_func.sdc``, ``otdr_shift.sdc``
+     - one standalone constraint file for each mode
+
+Beside the views, build/handoff/reports holds each corner's clock arrivals
+and build/handoff/checks the reports of the checks. The checks read the
+timing of the database's sign-off run in build/signoff/otdr_vt, so they
+must run before a later run of that configuration empties the folder.
+
+Each timing view is written in a session that loads one corner alone,
+because with several corners loaded the fast view takes the slow
+clock-to-output. The session reads the corner's parasitics and the
+functional constraints with two kinds of line left out. The
+``set_driving_cell`` lines go, because the model would count the clock pin's
+driver into every arc and the top would count it again. The case analysis
+on ``scan_en`` goes too, so that ``scan_en`` gets setup and hold arcs
+against ``clk`` and ``ring_clk``. The arcs of a view are cell delays without
+derate, so the top applies its 5% OCV to them as sign-off does.
+
+Both modes share one view per corner, for two reasons. The top's sign-off
+and OpenROAD's flows take one Liberty file for each corner of a macro, for
+all modes. The arcs at the ports are also independent of the clock period.
+A view written once from the shift constraints on the database of run vt-01
+(clocks at 100 MHz, ``scan_en`` released) had the same arcs as the
+functional view, and differed only in the minimum period of ``clk``, by
+0.0003 ps. The shift arcs of ``scan_en``, ``scan_in`` and ``scan_out``
+against ``clk`` and ``ring_clk`` are therefore in each view. The top's
+constraints hold ``scan_en`` at 0 in its functional mode, which removes the
+``scan_en`` arcs there. With ``scan_en`` released the SS view gives ``clk`` a
+minimum period of 990.0 ps, in line with sign-off's +10.3 ps of setup slack.
+A view written once with ``scan_en`` held, on the same database, gave
+1,016.0 ps, which a top timed at 1 ns would read as a violation.
+
+3.2 Standalone constraints
+--------------------------
+
+The constraints of the modes count each port budget from the mean clock
+arrival at the registers, through a helper of the sign-off command. The
+standalone files are written by flow/handoff_sdc.tcl from the same
+constraint files, with each port delay as a number against its clock port,
+and they source nothing. The script reads a mode's constraints on the
+recovered database at SS as sign-off does, and takes the register nearest
+the mean arrival. A budget then counts from that register's late arrival for
+a ``-max`` delay and from its early arrival for a ``-min`` delay, as sign-off
+times it. An input delay is the budget plus that arrival, and an output delay
+the budget less it. Each file says so in its header.
+
+The clock insertion delays that the files assume are listed below. They are
+taken at SS with the ``set_driving_cell`` lines of the constraints on the
+clock ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Mean (ps)
+     - Early (ps)
+     - Late (ps)
+   * - ``clk``
+     - 408.3
+     - 374.3
+     - 442.2
+   * - ``ring_clk``
+     - 216.9
+     - 197.9
+     - 235.9
+
+The clocks arrive earlier at TT and FF, so the numbers hold at SS only. Read
+at SS on the hand-off netlist and SPEF, both files give each port sign-off's
+slack within 1 ps, and the worst slack of sign-off (``func`` setup
++10.3 ps, ``shift`` setup +761.8 ps, hold +21.8 ps). At TT or FF they time
+the ports against the SS arrival, so the per-corner port timing for the top
+comes from the views.
+
+3.3 Port timing per corner
+--------------------------
+
+The port timing that the views give is listed below for each interface, with
+the kit's BUFx2 driving each input and 5 fF on each output, the 5% OCV
+derates of sign-off applied, and the clock pins driven by an ideal edge. A
+setup or hold time counts from the clock edge at the macro's clock pin, and
+a negative setup time lets data arrive after that edge. A clock-to-output
+delay also counts from that edge. Each figure is the worst over the bits of
+the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Interface
+     - SS setup, hold (ps)
+     - TT setup, hold (ps)
+     - FF setup, hold (ps)
+   * - ``ref_*`` in
+     - -168.6, 289.3
+     - -130.7, 208.6
+     - -102.9, 162.2
+   * - ``bs_*`` in
+     - -169.9, 294.1
+     - -128.0, 214.1
+     - -99.8, 165.7
+   * - ``res_ready`` in
+     - 63.3, 311.5
+     - 36.3, 218.6
+     - 28.7, 165.1
+   * - ``ring_in_*`` in
+     - -45.7, 117.0
+     - -35.3, 87.3
+     - -29.0, 68.9
+   * - ``scan_in`` in
+     - -151.9, 291.5
+     - -120.1, 210.5
+     - -97.7, 163.4
+   * - ``scan_en`` in
+     - 1405.1, 292.3
+     - 906.8, 210.7
+     - 629.9, 165.5
+
+The clock-to-output delays are listed below as the longest and the
+shortest over the bits of each interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Interface
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``res_*`` out
+     - 508.4 to 637.5
+     - 354.7 to 438.6
+     - 267.3 to 328.0
+   * - ``ring_out_*`` out
+     - 307.7 to 391.8
+     - 211.2 to 265.3
+     - 156.3 to 193.8
+   * - ``scan_out`` out
+     - 508.1 to 720.4
+     - 353.6 to 495.1
+     - 267.2 to 367.9
+
+At the specified budgets the views give the port slack below, next to
+sign-off's in the functional mode at the corner where each check binds. The
+inputs read up to 6.5 ps better in the views, because sign-off drives the
+clock pin through a BUFx2 with a 5% derate, which the views leave to the
+top's clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Interface
+     - SS setup, view / sign-off (ps)
+     - FF hold, view / sign-off (ps)
    * - ``ref_*``
-     - input 650 ps
-     - launched across the die in the transmit DSP
+     - +64.8 / +59.5
+     - +23.7 / +20.5
    * - ``bs_*``
-     - input 400 ps
-     -
+     - +316.0 / +310.5
+     - +20.7 / +17.5
    * - ``res_ready``
-     - input 450 ps
-     -
-   * - ``res_valid``, ``res_last``, ``res_data``
-     - output 450 ps
-     - valid 450 ps before the capturing edge
-   * - ``ring_*``
-     - 45% of the ring period
-     - inputs and outputs
-   * - scan ports
-     - 50% of the period
-     - shift mode
+     - +25.8 / +20.4
+     - +23.6 / +22.7
+   * - ``res_*`` out
+     - +303.2 / +303.4
+     - +62.5 / +63.5
+   * - ``ring_in_*``
+     - +5309.2 / +5303.0
+     - +13.8 / +11.2
+   * - ``ring_out_*``
+     - +5280.2 / +5280.5
+     - +54.9 / +55.0
+   * - ``scan_in``
+     - +197.9 / +192.5
+     - +22.8 / +19.5
+   * - ``scan_out``
+     - +170.3 / +170.8
+     - +62.4 / +63.3
 
-The reference port leaves the macro about 280 ps of its 1,000 ps, so the
-macro captures each reference bit in a flop next to its pin. If the top
-needs a register stage on the reference path to meet 650 ps, it must add one
-to the backscatter path as well, or keep the reference within the pairing
-rule below.
+``res_ready`` has the least setup margin at SS, and ``ring_in_*`` the least
+hold margin at FF. Sign-off holds ``scan_en`` constant in both modes, so it
+does not time it. The only comparison for its arcs is the flat timing of the
+hand-off netlist and SPEF at SS under the standalone shift constraints with
+``scan_en`` released. That gives +3134.8 ps of setup slack and +53.1 ps of
+hold slack, against +3140.4 ps and +58.8 ps in the SS view at the shift
+budgets.
+
+The reset inputs have a setup arc to their clock in the views. Sign-off
+bounds them instead by a 1 ns delay without clock latency to the first flop
+of their synchronizers, with +927 ps of slack at SS, and a Liberty arc cannot
+carry that bound. The top times the reset nets as asynchronous (section 5).
+
+3.4 Checks of the views
+-----------------------
+
+``make handoff`` ends with ``make check-views``, which runs the checks below
+and prints a PASS or FAIL line for each item. ``make check-views-bad`` gives
+each check a damaged copy of a view, one damage for each case in
+tests/cases/views_bad, and fails unless the check fails on each case. On the
+views of run vt-01 the 24 items passed, and the 14 damaged views were all
+caught, in about 7 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Items
+   * - LEF
+     - The size is the database's die, and the pin names are the database's.
+       Each pin has the database's edge, layer and shapes. M1 to M7 are
+       obstructed over the whole die.
+   * - Liberty
+     - The sign-off run judged the views' database. Each port's setup and
+       hold slack lies within 10 ps of sign-off's at the same corner, in both
+       modes at SS, TT and FF.
+   * - SDC
+     - The file sources nothing and names no helper or reference pin. The
+       netlist, SPEF and SDC read without a warning, and no port or endpoint
+       is unconstrained. Each port's slack lies within 1 ps of sign-off's at
+       SS.
+
+The damaged views are listed below by check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Damaged views
+   * - LEF
+     - size one site short, a pin renamed, a pin moved to another edge, a pin
+       on another layer, the M3 obstruction left out
+   * - Liberty
+     - a setup arc 30 ps too long, a clock-to-output 30 ps too short, a hold
+       arc left out, a view missing
+   * - SDC
+     - the helper sourced, a name that matches nothing, a port without a
+       delay, a budget 50 ps short, the reset inputs without their bound
+
+The Liberty check times each view in a harness netlist with sign-off's
+record of the corner's constraints (clocks, uncertainty, derates, drivers
+and loads). Its port budgets count from the early and late arrivals of the
+register nearest the mean, measured from the bare clock pins in the view's
+session. Sign-off's timing report lists each endpoint's worst path with its
+startpoint. That gives each output's slack at the port, and each input's
+slack at the endpoints whose worst path it starts. Where another startpoint
+sets an endpoint's worst path, the listed figure lies above the input's
+worst, so the difference shows as a miss and never as a pass. The 10 ps
+allow for the clock pin's driver that sign-off counts (up to 6.5 ps at SS on
+this database). The reset inputs are not compared.
+
+The SDC check reads the hand-off netlist, which holds fill and tap cells.
+The kit has no timing view for those, and the link reports each of them
+once. These messages are the only ones that the check lets pass. OpenSTA
+passes no clock through an ICG whose scan enable is held at 1, so for the
+shift mode the check reads copies of the kit's sequential libraries in which
+the ICG's condition on its clock arcs is dropped, as sign-off does.
+
+3.5 Clock insertion delay
+-------------------------
+
+The top balances its launch and capture flops to the mean clock arrival at
+the macro's registers. The arrivals below are measured from the bare clock
+pins, with an ideal edge, in the session of each view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``clk`` mean, early to late (ps)
+     - ``ring_clk`` mean, early to late (ps)
+   * - SS
+     - 389.5, 358.4 to 420.7
+     - 186.0, 170.1 to 202.0
+   * - TT
+     - 275.0, 254.6 to 295.5
+     - 130.7, 120.0 to 141.5
+   * - FF
+     - 210.0, 194.8 to 225.2
+     - 99.3, 91.4 to 107.3
+
+Early and late are the derated arrivals at the register nearest the mean. A
+driver on the clock pin adds a delay and slows the edge, which raised the SS
+mean of ``clk`` by 18.8 ps under the BUFx2 of the constraints (section 3.2).
+The skew between the macro's registers is 46.9 ps in the sign-off of run
+vt-01.
 
 4 What the macro expects of its neighbours
 ==========================================
@@ -110,6 +455,11 @@ The sample ports expect the following of the DSP:
 * One reference sample for each backscatter sample, in the same order, at
   the same cycle or up to 16 cycles (4 samples) ahead of it. A reference that
   comes later, or more than 4 samples ahead, causes slips, which SLIPS counts.
+
+The reference port meets its 650 ps budget with about 60 ps of setup slack
+at SS (section 3.3). If the top needs a register stage on the
+reference path to meet 650 ps, it must add one to the backscatter path as
+well, or keep the reference within the pairing rule above.
 
 The result consumer may hold ``res_ready`` low at any time. A finished set
 must be read out completely before the range-sum pass of a later frame
@@ -127,88 +477,160 @@ document, sections 4 to 6, gives the protocol and the registers.
 ===================
 
 ``clk`` is the DSP datapath clock at 1.0 GHz and ``ring_clk`` the ring clock
-at 100 MHz, asynchronous to it. Both run at 100 MHz in scan shift. The macro
-contains its own clock trees, balanced from the clock pins.
+at 100 MHz, asynchronous to it. Both run at 100 MHz in scan shift, from the
+tester at one rate and phase. The macro contains its own clock trees,
+balanced from the clock pins.
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
 at any time, in any order, because the macro synchronizes each in its own
-domain. ``rst_n`` must stay low for at least 64 ``clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with both clocks running.
+domain. Their minimum lengths, from the Interface document, section 7.1, are
+listed below. Both count clock edges, so both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum length
+     - Covers
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+     - the synchronizer, the clock-gate latches, every pipeline, and 4 ring
+       cycles for a status handshake in flight
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the synchronizer, the clock-gate latches, and the core's release of
+       a pending acknowledge
+
 A ring reset breaks the ring at this node while it lasts, and packets for
 nodes further down are lost. The Interface document, section 7, gives the
-behaviour of each reset.
+behaviour of each reset. The top times the reset nets as asynchronous
+inputs, with no hold check and a bound on their delay, as the macro's
+constraints do inside it.
 
 6 Power
 =======
 
-The macro's supply pins are its VDD and VSS straps on M9, 0.62 um wide and
-8 um apart for each net, with VDD and VSS 4 um apart. M8 and M9 carry no
-signals. The macro has no M8 straps, but its via stacks put M8 pads under
-every M9 strap, and the abstract LEF blocks M1 to M9 over the whole macro,
-so the top's M8 and M9 must not cross it except to join the M9 straps. The
-top's grid must connect to every M9 strap of each instance.
+6.1 Supply pins
+---------------
+
+The macro's supply pins are its VDD and VSS straps on M9, 24 of each, 0.62 um
+wide and 8 um apart for each net, with VDD and VSS 4 um apart. At R0 the VDD
+straps are centred 4.16 um plus a multiple of 8 um from the west edge and the
+VSS straps 8.16 um plus a multiple of 8 um, and they run from about y 2.1 to
+129.6 um. M8 and M9 carry no signals. The macro has no M8 straps, but its
+via stacks put M8 pads under each M9 strap, so the top's M8 and M9 must not
+cross the macro except to join the M9 straps. The top's grid must connect to
+every M9 strap of each instance, because sign-off feeds the drop analysis at
+all of them.
+
+6.2 Static drop
+---------------
 
 The static IR drop inside the macro is signed off at 2% per rail, measured
 from its M9 pins. That 2% is the share of the DSP grid's budget that this
 level takes. The drop from the DSP supply to the macro's pins belongs to the
-top's own share, and the two add. Sign-off counts 3 mW for each two-port SRAM
-and 4 mW for the 256x64 SRAM on top of the cell power at the workload's
-activity. In run flow-04 the drop inside the macro is 1.907% (13.35 mV at
-0.7 V), worst at the received-bin SRAM. That figure counts the SRAMs twice,
-as the specified 3 mW and 4 mW plus the clock-pin energy of their Liberty, so
-the drop at the specified power alone is lower.
+top's share, and the two add at each cell of the macro. In the sign-off
+of run vt-01 the drop inside the macro is 1.907% on VDD (13.3 mV at 0.7 V)
+and 1.615% on VSS (11.3 mV), both worst at the received-bin SRAM, with
+ideal supplies at the 24 pin straps of each net. The VDD margin to the 2% is
+0.09 points. The figure counts the SRAMs twice, as the specified 3 mW and
+4 mW plus the clock-pin energy of their Liberty, so the drop at the specified
+power alone is lower.
+
+6.3 Power at TT
+---------------
+
+The sign-off of run vt-01 gives the power below at TT, in the functional
+mode, on the testbench's workload run (19.0 us with both clocks at their
+functional rates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power (mW)
+   * - Ten SRAMs (specified 31 mW and their Liberty clock-pin energy)
+     - 56.6
+   * - Standard cells: clock 4.4, sequential 11.3, combinational 5.4
+     - 21.2
+   * - Total
+     - 77.8
+   * - Leakage, included above (1.289 mW of it in the SRAMs)
+     - 1.32
+
+Activity comes from a run without cell delays, so glitch power is left out.
 
 7 Scan
 ======
 
 Full scan uses eight chains, from ``scan_in`` on the west edge to
 ``scan_out`` on the east edge, shifted at 100 MHz with ``scan_en`` high.
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The 13,815 flops of run
-flow-01 are all scan flops with an inverted output, and the data invert at
-every stage, and each chain holds 1,726 to 1,730 of them. A chain crosses
-between the two clocks only through a lockup latch, and the first stage of a
-synchronizer is always followed by its own second stage. The flow writes the
-chain order and lengths with the netlist.
-
-``scan_en`` also enables every clock gate, in both clock domains. It must be
-held low and static in functional mode, because it is timed as a constant
-there.
-
-8 Hand-off views
-================
-
-``make handoff`` builds the views below in ``build/handoff`` from the final
-routed database and the parasitics of the last sign-off run, which must have
-been run on that database.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, starts and ends on
+``clk`` flops, and holds the flops listed below. Every flop is a scan flop
+with an inverted output, so the data invert at each stage, and a chain with
+an odd number of stages returns its data inverted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 16 24 30 30
 
-   * - File
-     - Contents and source
-   * - ``otdr.gds``
-     - layout of the macro, streamed from the final database
-   * - ``otdr.lef``
-     - abstract view with the signal pins on M4 and M5 and the VDD and VSS
-       straps on M9 as pins. Every layer that the macro uses, M8 included,
-       is blocked over the whole die.
-   * - ``otdr.v``
-     - final netlist, with scan
-   * - ``otdr_ss.lib``, ``otdr_tt.lib``, ``otdr_ff.lib``
-     - timing models, each written in a session that loads its own corner
-       alone, from the corner's parasitics and the ``func`` constraints
-       without input drivers. They include the clock insertion delay.
-   * - ``otdr_ss.spef``, ``otdr_tt.spef``, ``otdr_ff.spef``
-     - parasitics of the sign-off extraction, which is run once, so the
-       three files are the same
-   * - ``otdr_func.sdc``, ``otdr_shift.sdc``, ``otdr_crossings.sdc``
-     - constraints of the modes ``func`` and ``shift``, and the crossing
-       bounds that both read
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Returns data
+   * - 0
+     - 1,725
+     - none
+     - inverted
+   * - 1, 2, 3, 5
+     - 1,726 each
+     - none
+     - true
+   * - 4
+     - 1,727
+     - none
+     - inverted
+   * - 6
+     - 1,729
+     - 2
+     - inverted
+   * - 7
+     - 1,727
+     - 2
+     - inverted
 
-``scan_en`` has no timing arc in the models, because the ``func`` mode holds
-it at 0. No model is written for the ``shift`` mode.
+The recovered database keeps the closed database's chains, 13,812 flops in
+all, and the project's scan shift simulation on the database of run vt-01
+passed through all eight. A chain crosses between the two clocks only through
+a lockup latch, clocked by the launching domain and open while its clock is
+low, and the first stage of a synchronizer is always followed by its own
+second stage. In the shift mode of the sign-off of run vt-01 the crossings
+keep at least 4.5 ns of setup and 5.0 ns of hold slack, so in shift the
+``clk`` and ``ring_clk`` pins may arrive up to 4.5 ns apart.
 
-The ASAP7 SRAMs used here have only a typical timing view and no layout.
-All timing figures through them are estimates, and the GDS holds them as
-empty cells.
+``scan_en`` also enables every clock gate, in both clock domains. It must be
+held low and static in functional mode, because it is timed as a constant
+there. In shift it has a setup time of 1,405 ps at SS against the clock pins
+(section 3.3), well inside the 10 ns shift cycle.
+
+The top may bring each instance's chains out separately, 16 chains in all,
+or join them as eight chains of about 3,450 flops, with instance A's
+``scan_out[k]`` driving instance B's ``scan_in[k]``. Joined directly, the
+link times from A's clock-to-output to B's hold time at FF: 267.2 ps less
+163.4 ps less the 10 ps hold uncertainty leaves 93.8 ps, so B's ``clk`` pin
+may arrive up to 93 ps after A's, plus the wire delay of the link. Where the
+two instances' clock pins are farther apart, a lockup latch clocked by A's
+clock goes between them.
+
+8 Estimates
+===========
+
+The ASAP7 SRAMs used here have only a typical timing view and no layout. The
+figures that rest on those views are estimates: the power and its SRAM part
+(section 6.3), the static drop (section 6.2), the SRAMs' share of the leakage,
+and the timing of paths inside the macro that pass through an SRAM, which
+carries a 10% derate each way for it. The GDS holds the SRAMs as empty cells.
+The port timing of section 3.3 does not pass through an SRAM, because each
+input is captured by a flop and each output leaves from a flop.

@@ -1,58 +1,132 @@
 # ============================================================================
-# handoff.mk    Hand-off views of the macro
+# handoff.mk    Hand-off views of the macro and their checks
 # ============================================================================
 
-HANDOFF       = build/handoff
-HANDOFF_SPEF  = build/signoff/$(DESIGN)/parasitics
-HANDOFF_SDC   = constraints/otdr_views.sdc
-HANDOFF_FILES = $(addprefix $(HANDOFF)/,otdr.gds otdr.lef otdr.v \
-  otdr_ss.lib otdr_tt.lib otdr_ff.lib otdr_ss.spef otdr_tt.spef otdr_ff.spef \
-  otdr_func.sdc otdr_shift.sdc otdr_crossings.sdc)
+# The views come from the recovered database, the one that signs off, and
+# from the parasitics of its own sign-off run, which make signoff copies next
+# to it. The databases are read and hashed here, never made: a missing one
+# stops the hand-off.
+HANDOFF          = build/handoff
+HANDOFF_DB       = $(VT_BUILD)/6_final
+HANDOFF_SPEF     = $(VT_BUILD)/parasitics
+HANDOFF_SIGNOFF  = $(VT_BUILD)/signoff/timing
+HANDOFF_SDC      = constraints/otdr_views.sdc
+HANDOFF_CORNERS  = ss tt ff
+HANDOFF_MODES    = func shift
+HANDOFF_FILES    = $(addprefix $(HANDOFF)/,otdr.gds otdr.lef otdr.v \
+  $(foreach corner,$(HANDOFF_CORNERS),otdr_$(corner).lib otdr_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),otdr_$(mode).sdc))
+HANDOFF_LOGS     = $(HANDOFF)/logs
 
-.PHONY: handoff
+.PHONY: handoff check-views check-views-lef check-views-lib check-views-sdc check-views-bad
+
 handoff: $(HANDOFF_FILES)
+	@$(MAKE) --no-print-directory -j4 -Otarget check-views
 
-$(HANDOFF)/otdr.gds: $(BUILD)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
 
-$(HANDOFF)/otdr.v: $(BUILD)/6_final.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/6_final.v $@
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_DB).,odb def v gds) $(addprefix $(HANDOFF_SPEF)/,SS.spef TT.spef FF.spef)
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/.database.stamp: FORCE
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -f $$file || { echo "$$file is missing: the views need make vt and make signoff first"; exit 1; }; \
+	done
+	@sha256sum $(HANDOFF_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The parasitics are those of the last sign-off extraction, so that the views
-# time the layout as sign-off did.
-$(HANDOFF)/otdr_ss.spef: $(HANDOFF_SPEF)/SS.spef
-$(HANDOFF)/otdr_tt.spef: $(HANDOFF_SPEF)/TT.spef
-$(HANDOFF)/otdr_ff.spef: $(HANDOFF_SPEF)/FF.spef
-$(HANDOFF)/otdr_ss.spef $(HANDOFF)/otdr_tt.spef $(HANDOFF)/otdr_ff.spef:
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_SPEF)/%.spef:
-	@echo "$@ is missing: the views need the parasitics of a sign-off run (make signoff)"
-	@exit 1
-
-$(HANDOFF)/.lef.stamp: FORCE $(BUILD)/6_final.odb flow/handoff.tcl flow/checks.tcl flow/config.mk tools/tools.mk
+$(HANDOFF)/.lef.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff.tcl flow/checks.tcl \
+    flow/config.mk tools/tools.mk
 	$(stamp)
 
-$(HANDOFF)/.lib.stamp: FORCE $(BUILD)/6_final.odb $(HANDOFF)/otdr_ss.spef $(HANDOFF)/otdr_tt.spef \
-    $(HANDOFF)/otdr_ff.spef flow/handoff.tcl flow/checks.tcl flow/config.mk tools/tools.mk \
-    $(HANDOFF_SDC) $(FLOW_SDC) $(CROSSINGS_SDC)
+$(HANDOFF)/.lib.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff.tcl flow/checks.tcl \
+    flow/config.mk tools/tools.mk $(HANDOFF_SDC) $(FLOW_SDC) $(CROSSINGS_SDC)
 	$(stamp)
+
+$(HANDOFF)/.sdc.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff_sdc.tcl flow/checks.tcl \
+    flow/config.mk tools/tools.mk $(SDC)
+	$(stamp)
+
+# ----------------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/otdr.gds: $(HANDOFF)/.database.stamp
+	cp $(HANDOFF_DB).gds $@
+
+$(HANDOFF)/otdr.v: $(HANDOFF)/.database.stamp
+	cp $(HANDOFF_DB).v $@
+
+# Sign-off extracts once, so the three corners' files are the same.
+$(HANDOFF)/otdr_%.spef: $(HANDOFF)/.database.stamp
+	cp $(HANDOFF_SPEF)/$$(echo $* | tr a-z A-Z).spef $@
+
+# ----------------------------------------------------------------------------
+# Layout tool sessions
+# ----------------------------------------------------------------------------
+
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB).odb $(LAYOUT_RUN)
 
 $(HANDOFF)/otdr.lef: $(HANDOFF)/.lef.stamp
-	HANDOFF_VIEW=lef HANDOFF_DIR=$(HANDOFF) \
-	$(LAYOUT_RUN) -log $(LOGS)/handoff_lef.log flow/handoff.tcl > /dev/null \
-	  || (tail -20 $(LOGS)/handoff_lef.log; exit 1)
+	HANDOFF_VIEW=lef $(HANDOFF_RUN) -log $(HANDOFF_LOGS)/lef.log flow/handoff.tcl > /dev/null \
+	  || (tail -20 $(HANDOFF_LOGS)/lef.log; exit 1)
 
-# One session for each corner, never several corners loaded together.
-$(HANDOFF)/otdr_%.lib: $(HANDOFF)/.lib.stamp
-	HANDOFF_VIEW=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF_SDC) \
-	$(LAYOUT_RUN) -log $(LOGS)/handoff_$*.log flow/handoff.tcl > /dev/null \
-	  || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
+# One session for each corner, never several corners loaded together. Each
+# also writes the corner's clock arrivals, which the Liberty check reads.
+$(HANDOFF)/otdr_%.lib: $(HANDOFF)/.lib.stamp $(HANDOFF)/otdr_%.spef
+	HANDOFF_VIEW=$* HANDOFF_SDC=$(HANDOFF_SDC) \
+	$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/lib_$*.log flow/handoff.tcl > /dev/null \
+	  || (tail -20 $(HANDOFF_LOGS)/lib_$*.log; exit 1)
 
+$(HANDOFF)/otdr_%.sdc: $(HANDOFF)/.sdc.stamp $(HANDOFF)/otdr_ss.spef
+	HANDOFF_MODE=$* HANDOFF_MODE_SDC=constraints/otdr_$*.sdc \
+	$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null \
+	  || (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------------
+
+# The checks read the views in HANDOFF_VIEWS, which the bad cases point
+# elsewhere. Each prints PASS and FAIL lines, and its figures, into a report.
+HANDOFF_VIEWS  ?= $(HANDOFF)
+VIEWS_REPORTS   = $(HANDOFF_VIEWS)/checks
+VIEWS_LIB_RUNS  = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)-$(mode)))
+
+check-views: check-views-lef check-views-lib check-views-sdc
+	@cat $(VIEWS_REPORTS)/lef.txt $(patsubst %,$(VIEWS_REPORTS)/lib_%.txt,$(VIEWS_LIB_RUNS)) \
+	  $(patsubst %,$(VIEWS_REPORTS)/sdc_%.txt,$(HANDOFF_MODES)) | grep -v '^\[' > $(VIEWS_REPORTS)/views.txt
+	@echo "check-views: $$(grep -c '^PASS' $(VIEWS_REPORTS)/views.txt) passed," \
+	  "$$(grep -c '^FAIL' $(VIEWS_REPORTS)/views.txt) failed; figures in $(VIEWS_REPORTS)/views.txt"
+
+check-views-lef:
+	@mkdir -p $(VIEWS_REPORTS)
+	VIEWS_LEF=$(HANDOFF_VIEWS)/otdr.lef VIEWS_DEF=$(HANDOFF_DB).def \
+	  openroad -exit -no_splash scripts/check_views_lef.tcl 2>&1 | grep -v '^\[INFO' | tee $(VIEWS_REPORTS)/lef.txt
+
+check-views-lib: $(addprefix check-views-lib-,$(VIEWS_LIB_RUNS))
+
+check-views-lib-%:
+	@mkdir -p $(VIEWS_REPORTS)
+	corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
+	VIEWS_LIB=$(HANDOFF_VIEWS)/otdr_$$corner.lib VIEWS_CORNER=$$(echo $$corner | tr a-z A-Z) \
+	  VIEWS_MODE=$$mode VIEWS_ARRIVAL=$(HANDOFF_VIEWS)/reports/clock_arrival_$$corner.txt \
+	  VIEWS_NETLIST=$(HANDOFF_VIEWS)/otdr.v VIEWS_DEF=$(HANDOFF_DB).def \
+	  SIGNOFF_TIMING=$(HANDOFF_SIGNOFF) VIEWS_WORK=$(VIEWS_REPORTS)/lib_$* \
+	  sta -no_splash -exit scripts/check_views_lib.tcl 2>&1 | grep -v 'STA-1212' | tee $(VIEWS_REPORTS)/lib_$*.txt
+
+check-views-sdc: $(addprefix check-views-sdc-,$(HANDOFF_MODES))
+
+check-views-sdc-%:
+	@mkdir -p $(VIEWS_REPORTS)
+	VIEWS_MODE=$* VIEWS_SDC=$(HANDOFF_VIEWS)/otdr_$*.sdc VIEWS_NETLIST=$(HANDOFF_VIEWS)/otdr.v \
+	  VIEWS_SPEF=$(HANDOFF_VIEWS)/otdr_ss.spef SIGNOFF_TIMING=$(HANDOFF_SIGNOFF) VIEWS_WORK=$(VIEWS_REPORTS)/sdc_$* \
+	  openroad -exit -no_splash -threads 1 scripts/check_views_sdc.tcl 2>&1 \
+	  | grep -v '^\[INFO\|STA-1212\|ORD-2011' | tee $(VIEWS_REPORTS)/sdc_$*.txt
+
+# Each bad case damages one view of a copy of the hand-off and must make its
+# check fail.
+check-views-bad:
+	tclsh scripts/check_views_bad.tcl tests/cases/views_bad $(HANDOFF) build/handoff-dev/bad

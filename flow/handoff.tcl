@@ -8,6 +8,8 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir  $platform/lib/NLDM
 set views    $::env(HANDOFF_DIR)
 set view     $::env(HANDOFF_VIEW)
+set reports  $views/reports
+file mkdir $reports
 
 # ----------------------------------------------------------------------------
 # Timing libraries, one corner
@@ -31,10 +33,10 @@ if {$view ne "lef"} {
 }
 
 # ----------------------------------------------------------------------------
-# Final database
+# Recovered database
 # ----------------------------------------------------------------------------
 
-read_db $::env(FLOW_BUILD)/6_final.odb
+read_db $::env(HANDOFF_DB)
 
 # ----------------------------------------------------------------------------
 # Abstract LEF
@@ -48,21 +50,21 @@ if {$view eq "lef"} {
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics and constraints
 # ----------------------------------------------------------------------------
 
 # A net that the file misses or names wrongly means that the parasitics
 # belong to another layout, so any warning stops the view.
-utl::teeStringBegin
-read_spef $views/otdr_$view.spef
-set messages [utl::teeStringEnd]
-if {[regexp -line {^\[(WARNING|ERROR)} $messages]} {
-  flow_fail "otdr_$view.spef does not match the final database"
+proc read_parasitics {file} {
+  utl::teeStringBegin
+  read_spef $file
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^\[(WARNING|ERROR)} $messages]} {
+    flow_fail "[file tail $file] does not match the recovered database"
+  }
 }
 
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
+read_parasitics $views/otdr_$view.spef
 
 set ::clock_tree_built 1
 utl::teeStringBegin
@@ -72,12 +74,27 @@ if {[regexp -line {^\[(WARNING|ERROR)} $messages]} {
   flow_fail "the view constraints read with warnings"
 }
 
+# The constraints set loads after the port budgets have asked for clock
+# arrivals, and those loads count only once the parasitics are read again.
+read_parasitics $views/otdr_$view.spef
+
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name otdr_$view -cell_name otdr $views/otdr_$view.lib
 
-set reports $::env(FLOW_REPORTS)
-report_checks -path_delay max -group_path_count 5 > $reports/handoff_${view}_setup.txt
-report_checks -path_delay min -group_path_count 5 > $reports/handoff_${view}_hold.txt
+# The mean clock arrival from the clock pins, without a driver, is the
+# insertion delay that the top balances to. The port budgets count from the
+# register nearest that mean, from its late arrival for a -max delay and its
+# early arrival for a -min delay.
+set arrival [open $reports/clock_arrival_$view.txt w]
+foreach clock {clk ring_clk} {
+  set pin [lindex [at_mean_arrival $clock] 3]
+  puts $arrival [format "%-9s mean %6.1f  early %6.1f  late %6.1f" $clock [mean_clock_arrival $clock] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+close $arrival
+
+report_checks -path_delay max -group_path_count 5 > $reports/${view}_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/${view}_hold.txt
