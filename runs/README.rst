@@ -18,6 +18,10 @@ flow-03     routed      +21.4     0.0       6.6       0         0      13,673   
 flow-04     GDS         +29.9     0.0       6.6       0         0      13,652      `flow-04.rst <flow-04.rst>`_
 signoff-01  sign-off    +32.2     0.0       7.0       0         0      13,523      `signoff-01.rst <signoff-01.rst>`_
 vt-01       Vt ECO      +10.3     0.0       7.0       0         0      13,523      `vt-01.rst <vt-01.rst>`_
+signoff-02  sign-off    +32.2     0.0       8.5       0         0      13,531      `signoff-02.rst <signoff-02.rst>`_
+signoff-02  Vt ECO      +32.4     0.0       8.5       0         0      13,531      `signoff-02.rst <signoff-02.rst>`_
+signoff-03  sign-off    +31.9     0.0       12.5      0         0      13,554      `signoff-03.rst <signoff-03.rst>`_
+signoff-03  Vt ECO      +32.3     0.0       12.5      0         0      13,554      `signoff-03.rst <signoff-03.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
@@ -30,3 +34,9 @@ the cell and macro area at the end of the stage. Hold before the clock tree
 The Vt ECO (vt-01) swaps cells of one footprint on the routed database of
 signoff-01, so its overflow, router DRC count and area are those of the
 closed design, and its slack is the sign-off command's.
+
+From signoff-02 on, each run is one ``make signoff`` from a fresh clone
+with an empty build folder: the layout from the RTL through the ECO stage,
+the sign-off of the closed macro (first row), the Vt recovery and the
+sign-off of the recovered macro (second row), with the own checks on both
+databases. The first row's slack is the closed macro's after the ECO stage.
