@@ -5,10 +5,12 @@ DSP. It correlates the backscatter of the live transmit signal with the
 transmit waveform over 512 range bins of 0.4 m, sums the correlation
 magnitude over frames and streams the sums out, so that breaks and bad splices
 are found while traffic runs. It is one hard macro, `otdr`, on ASAP7 at
-1.0 GHz, with about 52,000 cells (estimated) and ten SRAM macros, and it is
-placed twice in the DSP top, once for each line port.
+1.0 GHz, with ten SRAM macros, and it is placed twice in the DSP top, once for
+each line port. The plan estimated about 52,000 cells; synthesis gives
+59,446 cells at LANES = 8 (13,812 of them flops), and the routed macro holds
+67,773 placed cells.
 
-![Routed layout of the otdr macro, run flow-04](runs/flow-04/layout.png)
+![Routed layout of the otdr macro, run signoff-03](runs/signoff-03/layout.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), its
@@ -17,33 +19,33 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The whole sign-off run signoff-01 gave SIGNOFF PASS on the routed design of
-run flow-04, and the project's own checks passed on the same database. The
-Vt recovery ECO (run vt-01) then swapped 6,509 cells to RVT on the routed
-database, and its own configuration, signoff/otdr_vt.toml, gave SIGNOFF PASS
-with the Vt mix met. The targets
-and the measured figures are listed below, each with the run that gave it
-and the commit that holds the design it was measured on. Records are in
-[runs/](runs/README.rst). Timing and drop figures through the SRAMs rest on
-their typical-only views and are estimates.
+One `make signoff` from a fresh clone of commit 6e50699 (run signoff-03)
+built the closed macro from the RTL through the ECO stage, and the Vt
+recovery on it. The sign-off command gave SIGNOFF PASS for both, the closed
+macro (signoff/otdr.toml) and the recovered one (signoff/otdr_vt.toml), with
+the locked limits compared and eight planted faults caught, and the
+project's own checks passed on both databases. The recovered macro is the
+one handed off. The targets and its measured figures are listed below.
+Records are in [runs/](runs/README.rst). Timing and drop figures through the
+SRAMs rest on their typical-only views and are estimates.
 
-| Target                                         | Required                  | Measured                                   | Run        | Commit  |
-|------------------------------------------------|---------------------------|--------------------------------------------|------------|---------|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV   | 1.0 GHz                   | +32.2 ps worst slack                       | signoff-01 | 959a14b |
-| Hold at FF, 10 ps uncertainty                  | met                       | +7.0 ps worst slack                        | signoff-01 | 959a14b |
-| Ring clock, asynchronous                       | 100 MHz                   | timed at 10 ns, every slack item passes    | signoff-01 | 959a14b |
-| Scan shift, eight chains                       | 100 MHz                   | +761.8 ps setup, +7.0 ps hold; shift simulation passes | signoff-01 | 959a14b |
-| Port budgets (650, 400, 450 ps, 45% of ring)   | as specified              | constrained as specified, met              | signoff-01 | 959a14b |
-| Outline                                        | about 3:2 at 52%          | core 192.19 x 127.44 um, die 196.51 x 131.76 um | flow-04 | 959a14b |
-| Edges and layers                               | as specified, M1 to M7    | floorplan check and routing check pass     | signoff-01 | 959a14b |
-| Static IR drop per rail                        | at most 2%                | 1.907% VDD, 1.615% VSS                     | signoff-01 | 959a14b |
-| SLVT share of cells                            | at most 25%               | 5.7%                                       | signoff-01 | 959a14b |
-| RVT share of cells                             | at least 30%              | 80.3%                                      | signoff-01 | 959a14b |
-| TT leakage, closed database                    | reported                  | 1.34 mW                                    | signoff-01 | 959a14b |
-| TT leakage, recovered database                 | reported                  | 1.325 mW (standard cells 46.2 to 33.9 uW)  | vt-01      | 2f5fd36 |
-| Throughput                                     | at least 8 MACs per cycle | 8.0                                        | signoff-01 | 959a14b |
-| Results against the model                      | bit for bit               | 12 of 12 runs on RTL, 24 of 24 on netlists | signoff-01 | 959a14b |
-| Cells                                          | about 52,000 (estimate)   | 59,446 after synthesis                     | signoff-01 | 959a14b |
+| Target                                         | Required                  | Measured (signoff-03, commit 6e50699)              |
+|------------------------------------------------|---------------------------|----------------------------------------------------|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV   | 1.0 GHz                   | +32.3 ps worst slack (closed macro +31.9 ps)       |
+| Hold at FF, 10 ps uncertainty                  | met                       | +12.5 ps worst slack (both macros)                 |
+| Ring clock, asynchronous                       | 100 MHz                   | timed at 10 ns, every slack item passes            |
+| Scan shift, eight chains                       | 100 MHz                   | +761.8 ps setup, +12.5 ps hold; shift simulation passes |
+| Port budgets (650, 400, 450 ps, 45% of ring)   | as specified              | constrained as specified, met                      |
+| Outline                                        | about 3:2 at 52%          | core 192.19 x 127.44 um, die 196.51 x 131.76 um (25,892 um2, locked goal met) |
+| Edges and layers                               | as specified, M1 to M7    | floorplan check and routing check pass             |
+| Static IR drop per rail                        | at most 2%                | 1.907% VDD, 1.615% VSS                             |
+| SLVT share of cells                            | at most 25%               | 4.3% (closed macro 5.7%)                           |
+| RVT share of cells                             | at least 30%              | 88.9% (closed macro 80.4%)                         |
+| TT leakage, closed and recovered               | reported                  | 1.338 mW and 1.327 mW (standard cells 46.2 and 35.7 uW) |
+| Setup and hold kept by the Vt recovery         | no loss at either corner  | setup +31.9 to +32.3 ps, hold +12.5 to +12.5 ps    |
+| Throughput                                     | at least 8 MACs per cycle | 8.0                                                |
+| Results against the model                      | bit for bit               | 12 of 12 runs on RTL, 24 of 24 on netlists         |
+| Cells                                          | about 52,000 (estimate)   | 59,446 after synthesis                             |
 
 ## RTL freeze
 
@@ -56,37 +58,56 @@ from a report, a review or a failing test.
 
 ## Closed and open items
 
-Closed: the findings of the design reviews (R1 to R19) are settled in the
-specification, each with the test or run that covers it. signoff-01 passed
-every check of the command in both modes at SS, TT and FF, including DRC,
-LVS, static drop, gate-level simulation, coverage (100% of lines, 99.5% of
-branches) and mutants (30 of 30, 19 of 20 in control logic). The own scan
-shift simulation, four-state reset check, Vt mix and SRAM clock lead check
-passed on the same database. `otdr` is one flat level, so its sign-off
-timing is already flat.
+Closed:
 
-The recovered database (vt-01) passed a whole run of signoff/otdr_vt.toml,
-with the RTL, placement, pins, outline and clock tree frozen against the
-closed database, setup +10.3 ps at SS and hold +7.0 ps at FF, and the own
-checks passed on it; SLVT is 4.0% and RVT 90.0% of cells.
+- The findings of the design reviews (R1 to R19) are settled in the
+  specification, each with the test or run that covers it.
+- Both sign-off configurations pass every check of the command in both
+  modes at SS, TT and FF (signoff-03), including DRC, LVS, static drop,
+  gate-level simulation, coverage (100% of lines, 99.5% of branches),
+  mutants (30 of 30, 19 of 20 in control logic), the lock and the planted
+  faults. `otdr` is one flat level, so its sign-off timing is already flat.
+- The own checks pass on both databases: scan shift simulation through all
+  eight chains, four-state check of the control outputs and of every reset
+  register after reset, Vt mix, SRAM clock lead at FF, and the floorplan
+  check. Each is seen to fail on a planted fault in every whole run.
+- The ECO stage (flow/eco.tcl) is a stage of the flow. It pads hold ends
+  with spare setup slack to 10 ps at sign-off (specification, section 7.7),
+  which took the worst hold at FF from +7.0 to +12.5 ps.
+- The Vt recovery keeps the closed design's worst setup and hold as its
+  floors (specification, section 7.8) and saves 11.5 uW at TT.
+- `make handoff` builds every view from the recovered database and its own
+  sign-off extraction, and its checks of the LEF, the Liberty views and the
+  standalone SDCs pass (24 items), and fail on 14 bad inputs
+  (`make check-views-bad`).
 
-Open: the hand-off views are still written from the closed database, not
-the recovered one; the shift-mode timing of `scan_en` in the
-hand-off Liberty views, which are written from the functional constraints
-only; the thin hold
-margin at FF (+7.0 ps) and drop margin (1.907% of 2%). Surviving mutant 101
-of the canceller cannot be seen at the ports under legal traffic.
+Open:
+
+- The drop margin is thin (1.907% of 2%), and it counts the SRAMs twice, as
+  the specified macro power plus their Liberty's clock-pin energy.
+- Every figure through the SRAMs rests on their typical-only views and is an
+  estimate, the SRAM hold and clock lead included.
+- Surviving mutant 101 of the canceller cannot be seen at the ports under
+  legal traffic. Result bits 19 to 25 are never 1 in any test case.
+- The four-state check cannot see a missing reset on nine registers that
+  clear themselves while the clocks run during reset. The scan shift
+  simulation takes only the chain lengths from the chain list, and the
+  floorplan check traces the order.
+- The Liberty views carry no OCV derate, and the top applies its own. The
+  standalone SDCs hold one number per port, taken at SS.
 
 ## Build and test
 
-`build/` is a link to a folder outside the checkout, made by hand. CI runs .ci/run, which calls `make ci`; on a clean clone of commit aca80e4 with an empty HOME it passed in about 8 minutes. The
-Makefile targets are listed below.
+`build/` is a link to a folder outside the checkout, made by hand. CI runs
+.ci/run, which calls `make ci`, the test command. The Makefile targets are
+listed below, with the run times of signoff-03 on 8 cores.
 
 | Target                 | Does                                                                                                     |
 |------------------------|----------------------------------------------------------------------------------------------------------|
 | `make ci`              | the test command: testbench, coverage, mutants, unit tests, flow to placement, equivalence, early sign-off, floorplan check |
-| `make`                 | every stage from synthesis to the GDS                                                                    |
-| `make signoff`         | the whole sign-off on the GDS and the final database                                                     |
+| `make`                 | every stage from synthesis to the GDS (about 1.5 minutes)                                                |
+| `make signoff`         | layout, sign-off of the closed macro, own checks, Vt recovery, sign-off of the recovered macro, own checks (about 41 minutes) |
+| `make handoff`         | hand-off views of the recovered macro after `make signoff`, and their checks (about 2 minutes)           |
 | `make bench`           | the testbench runs under sign-off (`--only lock,design,bench`)                                           |
 | `make unit`            | unit tests of the FFT, CORDIC, canceller, ring node, input stage and range sum                           |
 | `make synth`           | synthesis                                                                                                |
@@ -94,22 +115,29 @@ Makefile targets are listed below.
 | `make place`           | placement and scan stitching                                                                             |
 | `make cts`             | clock trees and timing repair                                                                            |
 | `make grt`             | global routing                                                                                           |
-| `make route`           | detailed routing, fill and extraction                                                                    |
-| `make gds`             | the GDS of the routed design                                                                             |
-| `make handoff`         | hand-off views after `make signoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC     |
+| `make route`           | detailed routing                                                                                         |
+| `make eco`             | the ECO stage on the routed database: repairs, hold padding, fill                                        |
+| `make gds`             | the GDS of the final database                                                                            |
+| `make vt`              | the Vt recovery on the closed database, after its sign-off run                                           |
 | `make early`           | early sign-off on the placed design                                                                      |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers                                     |
 | `make equiv`           | equivalence of the placed netlist to the RTL                                                             |
-| `make picture`         | a picture of the placed design                                                                           |
+| `make check-views`     | checks of the hand-off views; `make check-views-bad` shows each failing on a bad input                   |
+| `make picture`         | pictures of the routed design and its congestion                                                         |
 | `make clean`           | removes the build folder of the design                                                                   |
 
+`make signoff SIGNOFF_FLAGS=--record` also records the figures in
+runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 The project's own checks (scan shift simulation, four-state check after
-reset, Vt mix and SRAM clock lead) are the targets `checks`, `scan-sim`,
-`xcheck`, `vt-mix` and `port-clock` of scripts/checks.mk.
+reset, Vt mix and SRAM clock lead) are the targets `checks`, `checks-vt`,
+`scan-sim`, `xcheck`, `vt-mix` and `port-clock` of scripts/checks.mk. The
+faults that the sign-off runs plant for them are in tests/faults/.
 
-The test cases in tests/cases/ are written by `python3 model/gen_cases.py`
+The model cases in tests/cases/ are written by `python3 model/gen_cases.py`
 from the reference model, and `python3 tests/model/test_model.py` checks the
-model and the committed cases against each other.
+model and the committed cases against each other. The bad floorplan and the
+bad hand-off views in tests/cases/floorplan_bad/ and tests/cases/views_bad/
+are written by hand.
 
 ## Tools
 
@@ -117,5 +145,5 @@ model and the committed cases against each other.
   off.
 - Synthesis, place and route, simulation and equivalence tools: see
   [tools/README.rst](tools/README.rst).
-- OpenROAD for the layout pictures and the floorplan check, and Python 3 for
-  the reference model.
+- OpenROAD for the layout pictures, the floorplan check and the checks of the
+  hand-off views, KLayout for the GDS, and Python 3 for the reference model.
