@@ -10,13 +10,15 @@ The two instances share their supplies and the two clocks. Each has its own
 sample ports, result stream and node on the register ring, and each is reset
 on its own.
 
-The macro that the top integrates is the recovered database of run vt-01,
-the Vt recovery ECO on the closed, routed database. It signs off with the Vt
-mix met. Every figure below comes from the hand-off views that ``make
-handoff`` builds from that database (section 3), or from the whole sign-off
-run of that database recorded with run vt-01. ``make handoff`` prints the
-view figures again into build/handoff/checks/views.txt, so they can be
-renewed from a later database.
+The macro that the top integrates is the recovered database of run
+signoff-03, the Vt recovery ECO on the closed, routed database. It signs off
+with the Vt mix met. Every figure below comes from the hand-off views that
+``make handoff`` builds from that database (section 3), or from the whole
+sign-off run of that database recorded with run signoff-03. The few figures
+that signoff-03 did not measure again are marked as those of run vt-01, the
+earlier recovered database. ``make handoff`` prints the view figures again
+into build/handoff/checks/views.txt, so they can be renewed from a later
+database.
 
 2 Placement
 ===========
@@ -130,8 +132,8 @@ whole die, so the top routes nothing across the macro.
 build/handoff. It reads the recovered database (build/otdr_vt/6_final) and
 the parasitics that the database's sign-off run extracted, which ``make
 signoff`` copies next to it. It builds and changes no database, and stops if
-one is missing. From a clean folder it took 2 min 20 s with 4 threads for the
-layout tool, checks included.
+one is missing. In run signoff-03 it took 2 min 1 s from a clean folder, with
+8 threads for the layout tool, checks included.
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +182,10 @@ functional view, and differed only in the minimum period of ``clk``, by
 against ``clk`` and ``ring_clk`` are therefore in each view. The top's
 constraints hold ``scan_en`` at 0 in its functional mode, which removes the
 ``scan_en`` arcs there. With ``scan_en`` released the SS view gives ``clk`` a
-minimum period of 990.0 ps, in line with sign-off's +10.3 ps of setup slack.
-A view written once with ``scan_en`` held, on the same database, gave
-1,016.0 ps, which a top timed at 1 ns would read as a violation.
+minimum period of 968.2 ps, in line with sign-off's +32.3 ps of setup slack.
+A view written once with ``scan_en`` held, on the database of run vt-01,
+gave 1,016.0 ps against the 990.0 ps of its released view there, which a top
+timed at 1 ns would read as a violation.
 
 3.2 Standalone constraints
 --------------------------
@@ -212,8 +215,8 @@ clock ports.
      - Late (ps)
    * - ``clk``
      - 408.3
-     - 374.3
-     - 442.2
+     - 374.4
+     - 442.1
    * - ``ring_clk``
      - 216.9
      - 197.9
@@ -222,7 +225,7 @@ clock ports.
 The clocks arrive earlier at TT and FF, so the numbers hold at SS only. Read
 at SS on the hand-off netlist and SPEF, both files give each port sign-off's
 slack within 1 ps, and the worst slack of sign-off (``func`` setup
-+10.3 ps, ``shift`` setup +761.8 ps, hold +21.8 ps). At TT or FF they time
++32.3 ps, ``shift`` setup +761.8 ps, hold +26.4 ps). At TT or FF they time
 the ports against the SS arrival, so the per-corner port timing for the top
 comes from the views.
 
@@ -250,25 +253,25 @@ the interface.
      - -130.7, 208.6
      - -102.9, 162.2
    * - ``bs_*`` in
-     - -169.9, 294.1
-     - -128.0, 214.1
-     - -99.8, 165.7
+     - -169.9, 294.3
+     - -128.0, 214.2
+     - -99.8, 165.8
    * - ``res_ready`` in
-     - 63.3, 311.5
-     - 36.3, 218.6
-     - 28.7, 165.1
+     - 39.7, 312.0
+     - 27.3, 218.9
+     - 22.1, 165.4
    * - ``ring_in_*`` in
-     - -45.7, 117.0
-     - -35.3, 87.3
-     - -29.0, 68.9
+     - -19.4, 113.3
+     - -18.6, 86.1
+     - -16.7, 66.2
    * - ``scan_in`` in
      - -151.9, 291.5
      - -120.1, 210.5
-     - -97.7, 163.4
+     - -97.6, 163.4
    * - ``scan_en`` in
-     - 1405.1, 292.3
-     - 906.8, 210.7
-     - 629.9, 165.5
+     - 1404.9, 292.2
+     - 906.7, 210.7
+     - 629.8, 165.5
 
 The clock-to-output delays are listed below as the longest and the
 shortest over the bits of each interface.
@@ -282,17 +285,17 @@ shortest over the bits of each interface.
      - TT (ps)
      - FF (ps)
    * - ``res_*`` out
-     - 508.4 to 637.5
-     - 354.7 to 438.6
-     - 267.3 to 328.0
+     - 508.2 to 637.7
+     - 354.6 to 438.7
+     - 267.4 to 328.1
    * - ``ring_out_*`` out
-     - 307.7 to 391.8
+     - 307.6 to 391.8
      - 211.2 to 265.3
      - 156.3 to 193.8
    * - ``scan_out`` out
-     - 508.1 to 720.4
-     - 353.6 to 495.1
-     - 267.2 to 367.9
+     - 508.2 to 720.6
+     - 353.6 to 495.3
+     - 267.2 to 368.0
 
 At the specified budgets the views give the port slack below, next to
 sign-off's in the functional mode at the corner where each check binds. The
@@ -308,36 +311,36 @@ top's clock tree.
      - SS setup, view / sign-off (ps)
      - FF hold, view / sign-off (ps)
    * - ``ref_*``
-     - +64.8 / +59.5
-     - +23.7 / +20.5
+     - +64.9 / +59.5
+     - +23.4 / +20.9
    * - ``bs_*``
-     - +316.0 / +310.5
-     - +20.7 / +17.5
+     - +316.0 / +310.4
+     - +20.5 / +18.0
    * - ``res_ready``
-     - +25.8 / +20.4
-     - +23.6 / +22.7
+     - +49.5 / +44.7
+     - +23.0 / +22.8
    * - ``res_*`` out
-     - +303.2 / +303.4
-     - +62.5 / +63.5
+     - +302.9 / +303.2
+     - +62.9 / +63.2
    * - ``ring_in_*``
-     - +5309.2 / +5303.0
-     - +13.8 / +11.2
+     - +5284.3 / +5277.9
+     - +16.7 / +14.1
    * - ``ring_out_*``
-     - +5280.2 / +5280.5
+     - +5280.0 / +5280.5
      - +54.9 / +55.0
    * - ``scan_in``
-     - +197.9 / +192.5
-     - +22.8 / +19.5
+     - +198.0 / +192.5
+     - +22.5 / +19.9
    * - ``scan_out``
-     - +170.3 / +170.8
-     - +62.4 / +63.3
+     - +170.0 / +170.5
+     - +62.7 / +62.9
 
 ``res_ready`` has the least setup margin at SS, and ``ring_in_*`` the least
 hold margin at FF. Sign-off holds ``scan_en`` constant in both modes, so it
 does not time it. The only comparison for its arcs is the flat timing of the
 hand-off netlist and SPEF at SS under the standalone shift constraints with
-``scan_en`` released. That gives +3134.8 ps of setup slack and +53.1 ps of
-hold slack, against +3140.4 ps and +58.8 ps in the SS view at the shift
+``scan_en`` released. That gives +3135.0 ps of setup slack and +53.2 ps of
+hold slack, against +3140.6 ps and +58.9 ps in the SS view at the shift
 budgets.
 
 The reset inputs have a setup arc to their clock in the views. Sign-off
@@ -352,8 +355,9 @@ carry that bound. The top times the reset nets as asynchronous (section 5).
 and prints a PASS or FAIL line for each item. ``make check-views-bad`` gives
 each check a damaged copy of a view, one damage for each case in
 tests/cases/views_bad, and fails unless the check fails on each case. On the
-views of run vt-01 the 24 items passed, and the 14 damaged views were all
-caught, in about 7 minutes.
+views of run signoff-03 the 24 items passed. ``make check-views-bad`` was not
+run on those views. On the views of run vt-01 it caught all 14 damaged
+views, in about 7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -427,20 +431,20 @@ pins, with an ideal edge, in the session of each view.
      - ``clk`` mean, early to late (ps)
      - ``ring_clk`` mean, early to late (ps)
    * - SS
-     - 389.5, 358.4 to 420.7
-     - 186.0, 170.1 to 202.0
+     - 389.5, 358.5 to 420.6
+     - 186.0, 170.2 to 201.8
    * - TT
-     - 275.0, 254.6 to 295.5
+     - 275.0, 254.4 to 295.7
      - 130.7, 120.0 to 141.5
    * - FF
-     - 210.0, 194.8 to 225.2
+     - 210.0, 194.5 to 225.6
      - 99.3, 91.4 to 107.3
 
 Early and late are the derated arrivals at the register nearest the mean. A
 driver on the clock pin adds a delay and slows the edge, which raised the SS
 mean of ``clk`` by 18.8 ps under the BUFx2 of the constraints (section 3.2).
 The skew between the macro's registers is 46.9 ps in the sign-off of run
-vt-01.
+signoff-03.
 
 4 What the macro expects of its neighbours
 ==========================================
@@ -531,17 +535,17 @@ The static IR drop inside the macro is signed off at 2% per rail, measured
 from its M9 pins. That 2% is the share of the DSP grid's budget that this
 level takes. The drop from the DSP supply to the macro's pins belongs to the
 top's share, and the two add at each cell of the macro. In the sign-off
-of run vt-01 the drop inside the macro is 1.907% on VDD (13.3 mV at 0.7 V)
-and 1.615% on VSS (11.3 mV), both worst at the received-bin SRAM, with
-ideal supplies at the 24 pin straps of each net. The VDD margin to the 2% is
-0.09 points. The figure counts the SRAMs twice, as the specified 3 mW and
-4 mW plus the clock-pin energy of their Liberty, so the drop at the specified
-power alone is lower.
+of run signoff-03 the drop inside the macro is 1.907% on VDD (13.3 mV at
+0.7 V) and 1.615% on VSS (11.3 mV), both worst at the received-bin SRAM,
+with ideal supplies at the 24 pin straps of each net. The VDD margin to the
+2% is 0.09 points. The figure counts the SRAMs twice, as the specified 3 mW
+and 4 mW plus the clock-pin energy of their Liberty, so the drop at the
+specified power alone is lower.
 
 6.3 Power at TT
 ---------------
 
-The sign-off of run vt-01 gives the power below at TT, in the functional
+The sign-off of run signoff-03 gives the power below at TT, in the functional
 mode, on the testbench's workload run (19.0 us with both clocks at their
 functional rates).
 
@@ -553,12 +557,12 @@ functional rates).
      - Power (mW)
    * - Ten SRAMs (specified 31 mW and their Liberty clock-pin energy)
      - 56.6
-   * - Standard cells: clock 4.4, sequential 11.3, combinational 5.4
+   * - Standard cells: clock 4.4, sequential 11.3, combinational 5.5
      - 21.2
    * - Total
      - 77.8
    * - Leakage, included above (1.289 mW of it in the SRAMs)
-     - 1.32
+     - 1.327
 
 Activity comes from a run without cell delays, so glitch power is left out.
 
@@ -602,13 +606,13 @@ an odd number of stages returns its data inverted.
      - inverted
 
 The recovered database keeps the closed database's chains, 13,812 flops in
-all, and the project's scan shift simulation on the database of run vt-01
-passed through all eight. A chain crosses between the two clocks only through
-a lockup latch, clocked by the launching domain and open while its clock is
-low, and the first stage of a synchronizer is always followed by its own
-second stage. In the shift mode of the sign-off of run vt-01 the crossings
-keep at least 4.5 ns of setup and 5.0 ns of hold slack, so in shift the
-``clk`` and ``ring_clk`` pins may arrive up to 4.5 ns apart.
+all, and the project's scan shift simulation on the database of run
+signoff-03 passed through all eight. A chain crosses between the two clocks
+only through a lockup latch, clocked by the launching domain and open while
+its clock is low, and the first stage of a synchronizer is always followed by
+its own second stage. In the shift mode of the sign-off of run signoff-03
+the crossings keep at least 4.5 ns of setup and 5.0 ns of hold slack, so in
+shift the ``clk`` and ``ring_clk`` pins may arrive up to 4.5 ns apart.
 
 ``scan_en`` also enables every clock gate, in both clock domains. It must be
 held low and static in functional mode, because it is timed as a constant
