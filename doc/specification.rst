@@ -1295,66 +1295,62 @@ testbench runs with the assertions on.
 ------------
 
 Sign-off is the ``signoff`` command on the level ``otdr`` in the modes
-``func`` and ``shift``, at the slow and fast corners, and on the Vt recovery
-of the closed database. Its figures are recorded with the run that made
-them. The early check on the placed design of run flow-01 passed its items
-(lock, placement, constraints, exceptions and SDC).
-
-The whole sign-off run signoff-01, on the database of run flow-04, gave
-SIGNOFF PASS: every check passed in both modes at SS, TT and FF. Its worst
-setup slack is +32.2 ps (``func``, SS) and its worst hold slack +7.0 ps
-(FF), the static drop 1.907% on VDD and 1.615% on VSS, the TT leakage
-1.34 mW, and gate-level simulation of the synthesized and final netlists
-passed all twelve runs from three random starts and from all ones. The
-project's scan shift simulation, four-state reset check, Vt mix (5.7% SLVT,
-80.3% RVT) and SRAM clock lead (43.8 ps or more at FF on extracted wires)
-passed on the same database. ``otdr`` is one flat level, so its sign-off
+``func`` and ``shift``, at SS, TT and FF, for two configurations: the closed
+macro (signoff/otdr.toml) and the Vt-recovered macro (signoff/otdr_vt.toml),
+which freezes the logic, placement, pins, outline and clock tree of the
+closed one. ``make signoff`` builds the closed macro from the RTL, signs it
+off, runs the project's own checks on it, runs the recovery and signs off
+and checks the recovered macro. ``otdr`` is one flat level, so its sign-off
 timing is already flat.
 
-On the routed and extracted design of run flow-03 the ``signoff`` command's
-slack and electrical checks passed, with a setup slack of +21.4 ps at SS and
-a hold slack of +6.6 ps at FF, figures that rest on the SRAMs' typical views
-and are estimates. Its clock, placement, macro, grid and routing checks
-passed as well, with no opens, shorts or router violations. The design then
-holds 67,729 cells (taps, fill and macros aside), 4,329 hold buffers and 818
-clock buffers at 56% utilization, and its Vt mix is 5.3% SLVT, 14.4% LVT and
-80.3% RVT, already inside the targets before any recovery.
+The figures of the clean run signoff-03 (commit 6e50699), which the release
+run release-01 repeated exactly, are listed below. Figures through the
+SRAMs rest on their typical-only views and are estimates.
 
-Run flow-04 rebuilt the layout from the same RTL with the final power grid
-(section 7.4) and wrote the GDS, with the SRAMs as empty cells. The
-``signoff`` command's DRC, LVS and static drop checks passed on it. DRC ran
-on 56 of the die's 280 windows, as the command draws them, and LVS traces
-metal to pins only, with the SRAMs as black boxes with their LEF pins. The
-static drop is 1.907% (section 7.4). The routed block has no router
-violation. The command's slack check gives +29.9 ps of setup slack at SS and
-+6.6 ps of hold slack at FF on extracted wires (estimates, through the SRAMs'
-typical views), and its slack, electrical, clock, placement, macro, grid,
-routing and equivalence groups pass. It holds 67,587 cells (taps, fill and
-macros aside), 4,187 of them hold buffers, with 5.4% SLVT, 14.1% LVT and
-80.5% RVT.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
 
-At placement in run flow-01 (SS, 5% OCV, 30 ps uncertainty, ideal clocks,
-before timing repair) the worst setup slack is -18.2 ps, with a total of
--178.3 ps over 15 endpoints. Twelve of them are bits of the range sum's
-write word, whose overflow flag selects the clamp of all 64 bits through
-three buffers, two are FFT twiddle products and one is a lane product. The
-worst hold slack with ideal clocks is -11.6 ps, which is not judged before
-the clock tree.
+   * - Figure
+     - Closed
+     - Recovered
+   * - Worst setup slack at SS (``func``)
+     - +31.9 ps
+     - +32.3 ps
+   * - Worst hold slack at FF
+     - +12.5 ps
+     - +12.5 ps
+   * - Worst setup slack at SS (``shift``)
+     - +761.8 ps
+     - +761.8 ps
+   * - Static drop, VDD and VSS
+     - 1.907%, 1.615%
+     - 1.907%, 1.615%
+   * - TT leakage
+     - 1.338 mW
+     - 1.327 mW
+   * - SLVT and RVT share of cells
+     - 5.7%, 80.4%
+     - 4.3%, 88.9%
+   * - Placed cells, cell area
+     - 67,773, 10,370 um\ :sup:`2`
+     - 67,773, 10,370 um\ :sup:`2`
 
-After the clock tree and repair at both corners (run flow-02, wires
-estimated from the placement) the worst setup slack at SS is 0 ps with no
-failing endpoint, and the worst hold slack at FF is +5.1 ps, with 3,159 hold
-buffers and 66,504 cells (taps and macros aside). The Vt mix is then 4.7%
-SLVT, 13.9% LVT and 81.4% RVT. Nothing has been routed yet, and the port
-budgets and the shift mode have not been judged against the clock tree.
+Both runs passed every check of the command, DRC, LVS, gate-level
+simulation (24 of 24), coverage (100% of lines, 99.5% of branches),
+mutants (30 of 30, 19 of 20 in control logic), the lock and eight planted
+faults among them. The project's scan shift simulation, four-state check,
+Vt mix, SRAM clock lead and floorplan check passed on both databases, and
+each is seen to fail on its planted fault in every whole run.
 
 9 Open figures and items
 ========================
 
-The items below are open. The Vt recovery ECO on the closed database, with
-its own sign-off configuration, has not been built, so the TT leakage of a
-recovered database is not known. The closed database already meets the Vt
-mix. The hand-off views (abstract LEF, Liberty per corner, SPEF and the
-SDC copies) are not yet Makefile targets. The hold margin at FF (+7.0 ps)
-and the drop margin (1.907% of 2%) are thin, and both rest on the SRAMs'
-typical-only views.
+The items below are open. The drop margin (1.907% of 2%) is thin, and it
+counts the SRAMs twice, as the specified macro power plus their Liberty's
+clock-pin energy (design review, R12). Every timing and power figure through
+the SRAMs rests on their typical-only views and is an estimate. Surviving
+mutant 101 of the canceller (the load condition of the error sign) cannot be
+seen at the ports under legal traffic, and result bits 19 to 25 are never 1
+in any test case. The four-state check cannot see a missing reset on nine
+registers that clear themselves while the clocks run during reset.

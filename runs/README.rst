@@ -22,6 +22,8 @@ signoff-02  sign-off    +32.2     0.0       8.5       0         0      13,531   
 signoff-02  Vt ECO      +32.4     0.0       8.5       0         0      13,531      `signoff-02.rst <signoff-02.rst>`_
 signoff-03  sign-off    +31.9     0.0       12.5      0         0      13,554      `signoff-03.rst <signoff-03.rst>`_
 signoff-03  Vt ECO      +32.3     0.0       12.5      0         0      13,554      `signoff-03.rst <signoff-03.rst>`_
+release-01  sign-off    +31.9     0.0       12.5      0         0      13,554      `release-01.rst <release-01.rst>`_
+release-01  Vt ECO      +32.3     0.0       12.5      0         0      13,554      `release-01.rst <release-01.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no

@@ -17,6 +17,21 @@ its ports and registers in [doc/interface.rst](doc/interface.rst), its
 placement in the DSP top in [doc/integration.rst](doc/integration.rst), and
 the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. From a fresh clone of commit 6fce53a,
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the closed and
+the recovered macro under the release bars, with the figures equal to those
+recorded by signoff-03, and `make handoff` then built every view and passed
+its checks (run release-01). The layout databases and the views were equal
+byte for byte to those of signoff-03. The commits after 6fce53a change
+only documents and run records. To rebuild the release, run `make signoff`
+(46 minutes on 8 cores in release-01), then `make handoff` (2 minutes).
+
+The hand-off for the DSP top is the recovered macro: GDS, abstract LEF,
+final netlist, SPEF and Liberty at SS, TT and FF, and one standalone SDC for
+each mode, in build/handoff/. doc/integration.rst describes them.
+
 ## Targets and results
 
 One `make signoff` from a fresh clone of commit 6e50699 (run signoff-03)
@@ -99,7 +114,8 @@ Open:
 ## Build and test
 
 `build/` is a link to a folder outside the checkout, made by hand. CI runs
-.ci/run, which calls `make ci`, the test command. The Makefile targets are
+.ci/run, which calls `make ci`, the test command. On a clean clone of commit
+f507bff with an empty HOME it passed in 7.8 minutes. The Makefile targets are
 listed below, with the run times of signoff-03 on 8 cores.
 
 | Target                 | Does                                                                                                     |
