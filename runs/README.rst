@@ -16,14 +16,14 @@ flow-01     placement   -18.2     -178.3    -11.6     0.099     n/a    13,157   
 flow-02     clock tree  0.0       0.0       5.1       0.099     n/a    13,563      `flow-02.rst <flow-02.rst>`_
 flow-03     routed      +21.4     0.0       6.6       0         0      13,673      `flow-03.rst <flow-03.rst>`_
 flow-04     GDS         +29.9     0.0       6.6       0         0      13,652      `flow-04.rst <flow-04.rst>`_
-signoff-01  sign-off    +32.2     0.0       7.0       0         0      13,523      `signoff-01.rst <signoff-01.rst>`_
-vt-01       Vt ECO      +10.3     0.0       7.0       0         0      13,523      `vt-01.rst <vt-01.rst>`_
-signoff-02  sign-off    +32.2     0.0       8.5       0         0      13,531      `signoff-02.rst <signoff-02.rst>`_
-signoff-02  Vt ECO      +32.4     0.0       8.5       0         0      13,531      `signoff-02.rst <signoff-02.rst>`_
-signoff-03  sign-off    +31.9     0.0       12.5      0         0      13,554      `signoff-03.rst <signoff-03.rst>`_
-signoff-03  Vt ECO      +32.3     0.0       12.5      0         0      13,554      `signoff-03.rst <signoff-03.rst>`_
-release-01  sign-off    +31.9     0.0       12.5      0         0      13,554      `release-01.rst <release-01.rst>`_
-release-01  Vt ECO      +32.3     0.0       12.5      0         0      13,554      `release-01.rst <release-01.rst>`_
+signoff-01  sign-off    +32.2     0.0       7.0       19        0      13,523      `signoff-01.rst <signoff-01.rst>`_
+vt-01       Vt ECO      +10.3     0.0       7.0       19        0      13,523      `vt-01.rst <vt-01.rst>`_
+signoff-02  sign-off    +32.2     0.0       8.5       19        0      13,531      `signoff-02.rst <signoff-02.rst>`_
+signoff-02  Vt ECO      +32.4     0.0       8.5       19        0      13,531      `signoff-02.rst <signoff-02.rst>`_
+signoff-03  sign-off    +31.9     0.0       12.5      19        0      13,554      `signoff-03.rst <signoff-03.rst>`_
+signoff-03  Vt ECO      +32.3     0.0       12.5      19        0      13,554      `signoff-03.rst <signoff-03.rst>`_
+release-01  sign-off    +31.9     0.0       12.5      19        0      13,554      `release-01.rst <release-01.rst>`_
+release-01  Vt ECO      +32.3     0.0       12.5      19        0      13,554      `release-01.rst <release-01.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
@@ -42,3 +42,13 @@ with an empty build folder: the layout from the RTL through the ECO stage,
 the sign-off of the closed macro (first row), the Vt recovery and the
 sign-off of the recovered macro (second row), with the own checks on both
 databases. The first row's slack is the closed macro's after the ECO stage.
+
+The overflow from signoff-01 on is the global router's final figure (GRT-9010
+in the log of global routing): 19 tracks over the adjusted capacity on 19
+gcell edges of M2, out of about 2.9 million track resources, each edge with
+free tracks left. Detailed routing then ends with no violation. The edges are
+single tracks scattered over the FFT and canceller, where the M2 followpins
+leave few M2 tracks in a gcell. Lower M2 adjustments, tried on the clock-tree
+database of release-01, left 9 to 11 such tracks at 0.2, 8 to 10 at 0.1 and
+3 at 0, so the flow keeps its adjustment of 0.3. The records of flow-03 and
+flow-04 gave no overflow, and their logs were not kept.

@@ -112,8 +112,10 @@ path of the recovered macro is a lane multiplier path:
 ==========
 
 Both levels share these figures: static drop 1.907% (limit 2%), 0 DRC
-markers judged (60,873 in the rules that stock blocks break too), 0 router
-violations, 67,773 placed cells with 10,370 um2 of cell area at 55.9% of the
+markers judged (60,873 in the rules that stock blocks break too), a global
+route that ends 19 tracks over the adjusted capacity on 19 M2 gcell edges
+with free tracks left (see the note under the table of runs/README.rst),
+0 router violations, 67,773 placed cells with 10,370 um2 of cell area at 55.9% of the
 core, 317,326 um of wire, register clock skew 46.9 ps, port skew 22.3 ps,
 coverage 100% of lines and 99.5% of branches, mutants 30 of 30 and 19 of 20
 in control logic (survivor 101 of the canceller, as before), and 24 of 24
