@@ -1130,6 +1130,13 @@ and only their nets are routed again. The fill is placed afterwards. A
 routed database without a miss is written through unchanged, and every
 change is listed in reports/6_eco_changes.txt.
 
+The stage does not load the shift constraints. Every shift path within one
+clock is timed in the functional constraints, at a tenth of the shift
+period, because ``scan_en`` is left free. The shift mode adds only the paths
+through the four lockup latches between ``clk`` and ``ring_clk``, which
+sign-off times with more than 4.5 ns of setup and 5.0 ns of hold slack
+(run signoff-03).
+
 Beyond those repairs the stage raises every hold end at FF to a slack of at
 least 10 ps at sign-off wherever the end's setup slack exceeds 100 ps. Flat timing at
 the top can read hold inside a block a few ps worse than the block alone,
