@@ -1358,6 +1358,9 @@ counts the SRAMs twice, as the specified macro power plus their Liberty's
 clock-pin energy (design review, R12). Every timing and power figure through
 the SRAMs rests on their typical-only views and is an estimate. Surviving
 mutant 101 of the canceller (the load condition of the error sign) cannot be
-seen at the ports under legal traffic, and result bits 19 to 25 are never 1
-in any test case. The four-state check cannot see a missing reset on nine
+seen at the ports under legal traffic. Result bits 19 to 25 are never 1 in
+the top-level cases, because bit 19 needs at least three frames at
+full-scale magnitude and bit 25 over 128. The range-sum unit testbench
+drives them, with sums preloaded near 2\ :sup:`32`, but no netlist
+simulation does. The four-state check cannot see a missing reset on nine
 registers that clear themselves while the clocks run during reset.

@@ -103,7 +103,10 @@ Open:
 - Every figure through the SRAMs rests on their typical-only views and is an
   estimate, the SRAM hold and clock lead included.
 - Surviving mutant 101 of the canceller cannot be seen at the ports under
-  legal traffic. Result bits 19 to 25 are never 1 in any test case.
+  legal traffic. Result bits 19 to 25 are never 1 in the top-level cases,
+  because bit 19 needs at least three frames at full-scale magnitude and
+  bit 25 over 128. The range-sum unit testbench drives them, with sums
+  preloaded near 2^32, but no netlist simulation does.
 - The four-state check cannot see a missing reset on nine registers that
   clear themselves while the clocks run during reset. The scan shift
   simulation takes only the chain lengths from the chain list, and the
