@@ -23,8 +23,8 @@ Release 1.0 is tagged `v1.0`. From a fresh clone of commit 6fce53a,
 `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the closed and
 the recovered macro under the release bars, with the figures equal to those
 recorded by signoff-03, and `make handoff` then built every view and passed
-its checks (run release-01). The layout databases and the views were equal
-byte for byte to those of signoff-03. The commits after 6fce53a change
+its checks (run release-01). Its final DEFs and its views, the GDS aside,
+were equal byte for byte to those of signoff-03. The commits after 6fce53a change
 only documents and run records. To rebuild the release, run `make signoff`
 (46 minutes on 8 cores in release-01), then `make handoff` (2 minutes).
 
@@ -57,7 +57,7 @@ SRAMs rest on their typical-only views and are estimates.
 | SLVT share of cells                            | at most 25%               | 4.3% (closed macro 5.7%)                           |
 | RVT share of cells                             | at least 30%              | 88.9% (closed macro 80.4%)                         |
 | TT leakage, closed and recovered               | reported                  | 1.338 mW and 1.327 mW (standard cells 46.2 and 35.7 uW) |
-| Setup and hold kept by the Vt recovery         | no loss at either corner  | setup +31.9 to +32.3 ps, hold +12.5 to +12.5 ps    |
+| Setup and hold kept by the Vt recovery         | no loss at either corner  | setup +31.9 ps before, +32.3 ps after; hold +12.5 ps before and after |
 | Throughput                                     | at least 8 MACs per cycle | 8.0                                                |
 | Results against the model                      | bit for bit               | 12 of 12 runs on RTL, 24 of 24 on netlists         |
 | Cells                                          | about 52,000 (estimate)   | 59,446 after synthesis                             |
