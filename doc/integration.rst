@@ -159,8 +159,9 @@ one is missing. In run signoff-03 it took 2 min 1 s from a clean folder, with
 
 Beside the views, build/handoff/reports holds each corner's clock arrivals
 and build/handoff/checks the reports of the checks. The checks read the
-timing of the database's sign-off run in build/signoff/otdr_vt, so they
-must run before a later run of that configuration empties the folder.
+report and timing tables of the database's sign-off run, which ``make
+signoff`` copies to build/otdr_vt/signoff, since a later run of that
+configuration empties its own output folder.
 
 Each timing view is written in a session that loads one corner alone,
 because with several corners loaded the fast view takes the slow
