@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk    Own checks of scan, reset, Vt mix and clock arrival
+# checks.mk    Own checks of scan, reset, Vt mix, clock arrival and spares
 # ============================================================================
 
 # The SRAM clock lead is judged on the parasitics that the whole sign-off
@@ -12,9 +12,9 @@ CHECK_PARASITICS ?= $(CHECK_BUILD)/parasitics
 CHECK_CHAINS     ?= $(BUILD)/scan_chains.txt
 CHECK_OUT        ?= build/checks
 
-.PHONY: checks checks-vt scan-sim xcheck vt-mix port-clock plant-fault
+.PHONY: checks checks-vt scan-sim xcheck vt-mix port-clock spares plant-fault
 
-checks: scan-sim xcheck vt-mix port-clock
+checks: scan-sim xcheck vt-mix port-clock spares
 
 # The recovered database keeps the closed one's scan chains.
 checks-vt:
@@ -38,6 +38,14 @@ vt-mix:
 	@mkdir -p $(CHECK_OUT)
 	VT_MIX_DESIGN=$(CHECK_DB) \
 	  $(LAYOUT_RUN) -log $(CHECK_OUT)/vt_mix.log scripts/vt_mix.tcl
+
+# The spares are judged against the placement stage, where they were placed.
+spares:
+	@mkdir -p $(CHECK_OUT)
+	SPARE_DB=$(CHECK_DB) SPARE_START=$(BUILD)/3_place.def \
+	  $(LAYOUT_RUN) -log $(CHECK_OUT)/spares.log scripts/check_spares.tcl > /dev/null \
+	  || { grep -v '^\[\|^read \|^generated' $(CHECK_OUT)/spares.log; exit 1; }
+	@grep -v '^\[\|^read \|^generated' $(CHECK_OUT)/spares.log
 
 # The SS run only reports. The FF run also judges the early SRAM branch.
 # CHECK_PARASITICS=extract extracts the routed wires of CHECK_DB instead,

@@ -180,3 +180,19 @@ build   = "cp tests/cases/floorplan_bad/floorplan_bad.def build/otdr/2_floorplan
 command = "make -o build/otdr/3_place.odb check-floorplan"
 says    = "FAIL macros: u_lane[1].u_mac.u_ram.u_macro is R270"
 needs   = ["build/otdr/2_floorplan.def", "build/otdr/3_place.def"]
+
+# Spare-cell check: one cluster in lane 0 is removed with its tie nets.
+[[fault]]
+name    = "spare_cluster_removed"
+build   = "make plant-fault FAULT=remove_spare_cluster FAULT_CLUSTER=spare_lane0_0 CHECK_BUILD=build/otdr_vt"
+command = "make spares CHECK_BUILD=build/otdr_vt"
+says    = "spare spare_lane0_0_tielo of the placement is gone"
+needs   = ["build/otdr_vt/6_final.odb", "build/otdr/3_place.def"]
+
+# Spare-cell check: one input of a spare NAND2 is disconnected from its tie.
+[[fault]]
+name    = "spare_input_floating"
+build   = "make plant-fault FAULT=float_spare_input FAULT_PIN=spare_fft_3_nand2x1_1/A CHECK_BUILD=build/otdr_vt"
+command = "make spares CHECK_BUILD=build/otdr_vt"
+says    = "spare input spare_fft_3_nand2x1_1/A is not tied"
+needs   = ["build/otdr_vt/6_final.odb", "build/otdr/3_place.def"]
