@@ -8,6 +8,9 @@ SYNTH_RUN  = gatesyn tools/synth.tcl
 # Placement and routing, OpenROAD's Tcl
 LAYOUT_RUN = laypnr -exit -no_splash -threads $(FLOW_THREADS)
 
+# Timer settings of the layout tool for the timing views
+VIEW_TIMING_TCL = tools/view_timing.tcl
+
 # Equivalence of a netlist with the RTL
 EQUIV_RUN  = sh tools/eqcheck.sh
 
