@@ -18,7 +18,7 @@ HANDOFF_FILES    = $(addprefix $(HANDOFF)/,otdr.gds otdr.lef otdr.v \
   $(foreach mode,$(HANDOFF_MODES),otdr_$(mode).sdc))
 HANDOFF_LOGS     = $(HANDOFF)/logs
 
-.PHONY: handoff check-views check-views-lef check-views-lib check-views-sdc check-views-bad
+.PHONY: handoff check-views check-views-lef check-views-footprint check-views-lib check-views-sdc check-views-bad
 
 handoff: $(HANDOFF_FILES)
 	@$(MAKE) --no-print-directory -j4 -Otarget check-views
@@ -42,7 +42,7 @@ $(HANDOFF)/.lef.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff.tcl flow/ch
 	$(stamp)
 
 $(HANDOFF)/.lib.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff.tcl flow/checks.tcl \
-    flow/config.mk tools/tools.mk $(HANDOFF_SDC) $(FLOW_SDC) $(CROSSINGS_SDC)
+    flow/config.mk tools/tools.mk $(VIEW_TIMING_TCL) $(HANDOFF_SDC) $(FLOW_SDC) $(CROSSINGS_SDC)
 	$(stamp)
 
 $(HANDOFF)/.sdc.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff_sdc.tcl flow/checks.tcl \
@@ -76,7 +76,7 @@ $(HANDOFF)/otdr.lef: $(HANDOFF)/.lef.stamp
 # One session for each corner, never several corners loaded together. Each
 # also writes the corner's clock arrivals, which the Liberty check reads.
 $(HANDOFF)/otdr_%.lib: $(HANDOFF)/.lib.stamp $(HANDOFF)/otdr_%.spef
-	HANDOFF_VIEW=$* HANDOFF_SDC=$(HANDOFF_SDC) \
+	HANDOFF_VIEW=$* HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_TIMING_TCL=$(VIEW_TIMING_TCL) \
 	$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/lib_$*.log flow/handoff.tcl > /dev/null \
 	  || (tail -20 $(HANDOFF_LOGS)/lib_$*.log; exit 1)
 
@@ -95,8 +95,8 @@ HANDOFF_VIEWS  ?= $(HANDOFF)
 VIEWS_REPORTS   = $(HANDOFF_VIEWS)/checks
 VIEWS_LIB_RUNS  = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)-$(mode)))
 
-check-views: check-views-lef check-views-lib check-views-sdc
-	@cat $(VIEWS_REPORTS)/lef.txt $(patsubst %,$(VIEWS_REPORTS)/lib_%.txt,$(VIEWS_LIB_RUNS)) \
+check-views: check-views-lef check-views-footprint check-views-lib check-views-sdc
+	@cat $(VIEWS_REPORTS)/lef.txt $(VIEWS_REPORTS)/footprint.txt $(patsubst %,$(VIEWS_REPORTS)/lib_%.txt,$(VIEWS_LIB_RUNS)) \
 	  $(patsubst %,$(VIEWS_REPORTS)/sdc_%.txt,$(HANDOFF_MODES)) | grep -v '^\[' > $(VIEWS_REPORTS)/views.txt
 	@echo "check-views: $$(grep -c '^PASS' $(VIEWS_REPORTS)/views.txt) passed," \
 	  "$$(grep -c '^FAIL' $(VIEWS_REPORTS)/views.txt) failed; figures in $(VIEWS_REPORTS)/views.txt"
@@ -105,6 +105,15 @@ check-views-lef:
 	@mkdir -p $(VIEWS_REPORTS)
 	VIEWS_LEF=$(HANDOFF_VIEWS)/otdr.lef VIEWS_DEF=$(HANDOFF_DB).def \
 	  openroad -exit -no_splash scripts/check_views_lef.tcl 2>&1 | grep -v '^\[INFO' | tee $(VIEWS_REPORTS)/lef.txt
+
+# The footprint (size, pins, pin layers and shapes) must stay that of
+# release 1.0, so that the DSP top takes the macro unchanged.
+FOOTPRINT_BASE ?= tests/cases/footprint/release_1.0.txt
+
+check-views-footprint:
+	@mkdir -p $(VIEWS_REPORTS)
+	tclsh scripts/check_views_footprint.tcl check $(HANDOFF_VIEWS)/otdr.lef $(FOOTPRINT_BASE) \
+	  | tee $(VIEWS_REPORTS)/footprint.txt
 
 check-views-lib: $(addprefix check-views-lib-,$(VIEWS_LIB_RUNS))
 

@@ -64,6 +64,12 @@ proc read_parasitics {file} {
   }
 }
 
+# The layout tool's own timer settings, where it has any, so that the model
+# is timed as sign-off times the macro.
+if {[info exists ::env(HANDOFF_TIMING_TCL)] && $::env(HANDOFF_TIMING_TCL) ne ""} {
+  source $::env(HANDOFF_TIMING_TCL)
+}
+
 read_parasitics $views/otdr_$view.spef
 
 set ::clock_tree_built 1
