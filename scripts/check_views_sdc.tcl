@@ -112,14 +112,28 @@ proc worst_end {side args} {
 # check_setup also lists the reset inputs and their first flops, which a
 # set_max_delay bounds: a listed port or endpoint counts as constrained where
 # a timed path reaches it.
+# The spare flops' clock pins are tied low until a metal change uses them,
+# so they may be the only unclocked register pins.
 with_output_to_variable report {check_setup -verbose}
 set bounded 0
+set unclocked 0
 set open {}
+set spares_unclocked 0
+set others_unclocked {}
 foreach line [split $report \n] {
   if {[regexp {^Warning: (.*)} $line -> heading]} {
     set bounded [regexp {missing set_(input|output)_delay|unconstrained endpoints} $heading]
-    if {!$bounded} {
+    set unclocked [regexp {unclocked register/latch pins} $heading]
+    if {!$bounded && !$unclocked} {
       fault "check_setup: $heading"
+    }
+  } elseif {$unclocked && [regexp {^\s+(\S+)$} $line -> name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[string match "$::env(SPARE_PREFIX)*/CLK" $name] && [llength $pin]
+        && [string match "$::env(SPARE_PREFIX)*" [get_full_name [get_nets -of_objects $pin]]]} {
+      incr spares_unclocked
+    } else {
+      lappend others_unclocked $name
     }
   } elseif {$bounded && [regexp {^\s+(\S+)$} $line -> name]} {
     set pattern [string map {[ \\[ ] \\]} $name]
@@ -134,6 +148,12 @@ foreach line [split $report \n] {
       lappend open $name
     }
   }
+}
+
+if {[llength $others_unclocked]} {
+  fault "check_setup: [llength $others_unclocked] unclocked register pins, such as [lindex $others_unclocked 0]"
+} else {
+  pass "check_setup: the only unclocked register pins are the $spares_unclocked tied clock pins of spare flops"
 }
 
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
