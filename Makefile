@@ -47,11 +47,11 @@ $(BUILD)/.floorplan.stamp: FORCE $(BUILD)/1_synth.v flow/setup.tcl flow/checks.t
 	$(stamp)
 
 $(BUILD)/.place.stamp: FORCE $(BUILD)/2_floorplan.odb flow/setup.tcl flow/checks.tcl flow/scan.tcl \
-    flow/place.tcl flow/spares.tcl flow/config.mk tools/tools.mk $(SDC)
+    flow/place.tcl flow/config.mk tools/tools.mk $(SDC)
 	$(stamp)
 
 $(BUILD)/.cts.stamp: FORCE $(BUILD)/3_place.odb flow/setup.tcl flow/checks.tcl \
-    flow/cts.tcl flow/config.mk tools/tools.mk $(SDC)
+    flow/cts.tcl flow/spares.tcl flow/config.mk tools/tools.mk $(SDC)
 	$(stamp)
 
 $(BUILD)/.grt.stamp: FORCE $(BUILD)/4_cts.odb flow/setup.tcl flow/checks.tcl \

@@ -55,18 +55,19 @@ export SCAN_RESET_FLOPS  = *$$_SDFF*
 # Spare cells
 # ----------------------------------------------------------------------------
 
-export SPARE_PREFIX         = spare_
-export SPARE_COLUMNS        = 8
-export SPARE_ROWS           = 5
-export SPARE_CLUSTERS       = 40
-export SPARE_MIN_UNIT       = 200
-export SPARE_REACH          = 25
-export SPARE_REACH_MARGIN   = 2
-export SPARE_SRAM_STRIP     = 4
-export SPARE_PIN_CLEARANCE  = 4
-export SPARE_ROOT_CLEARANCE = 8
-export SPARE_CELLS          = INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1 \
-                              AND2x2 1 SDFHx1 2 DFFASRHQNx1 1
+export SPARE_PREFIX          = spare_
+export SPARE_COLUMNS         = 8
+export SPARE_ROWS            = 5
+export SPARE_CLUSTERS        = 40
+export SPARE_MIN_UNIT        = 200
+export SPARE_REACH           = 25
+export SPARE_REACH_MARGIN    = 2
+export SPARE_SRAM_STRIP      = 4
+export SPARE_PIN_CLEARANCE   = 4
+export SPARE_ROOT_CLEARANCE  = 8
+export SPARE_CLOCK_CLEARANCE = 1
+export SPARE_CELLS           = INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1 \
+                               AND2x2 1 SDFHx1 2 DFFASRHQNx1 1
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair

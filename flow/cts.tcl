@@ -149,6 +149,17 @@ detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares go in once the trees stand and timing is repaired, so that the
+# trees are built on the placement without them. Legalization then moves
+# only the cells that a cluster covers.
+source $::env(FLOW_DIR)/spares.tcl
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

@@ -2,10 +2,9 @@
 # spares.tcl    Spare-cell clusters for metal-only changes
 # ============================================================================
 
-# Sourced by place.tcl after global placement, once the cells stand near
-# their final places and the scan chains are stitched. The clusters are
-# placed FIRM on legal sites with their inputs tied, so the legalization that
-# follows moves the logic around them.
+# Sourced by cts.tcl once the clock trees stand and timing is repaired. The
+# clusters are placed FIRM on legal sites with their inputs tied, and the
+# legalization that follows moves the cells that they cover.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -20,6 +19,11 @@ proc um {value} {
 proc dbu {value} {
   global dbu
   expr {round($value * $dbu)}
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -168,68 +172,12 @@ foreach unit [lsort [dict keys $unit_points]] {
 }
 
 # ----------------------------------------------------------------------------
-# Reach
-# ----------------------------------------------------------------------------
-
-# Every standard cell must lie within the reach (Manhattan) of a cluster.
-# Where one does not, a cluster is added at the farthest cell, named after
-# the unit of the nearest named cell, until none is left. The margin leaves
-# room for the move to a legal site and for the later legalization.
-set reach [expr {$::env(SPARE_REACH) - $::env(SPARE_REACH_MARGIN)}]
-set nearest [lrepeat $cell_count Inf]
-proc update_nearest {x0 y0} {
-  global cell_x cell_y nearest
-  set index 0
-  foreach x $cell_x y $cell_y {
-    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-    if {$distance < [lindex $nearest $index]} {
-      lset nearest $index $distance
-    }
-    incr index
-  }
-}
-proc nearest_unit {x0 y0} {
-  global tiles
-  set best top
-  set best_distance Inf
-  dict for {tile points} $tiles {
-    foreach point $points {
-      set distance [expr {abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)}]
-      if {$distance < $best_distance && [lindex $point 2] ne ""} {
-        set best [lindex $point 2]
-        set best_distance $distance
-      }
-    }
-  }
-  return $best
-}
-foreach target $targets {
-  update_nearest [lindex $target 1] [lindex $target 2]
-}
-set added 0
-while {1} {
-  set worst [tcl::mathfunc::max {*}$nearest]
-  if {$worst <= $reach} {
-    break
-  }
-  set index [lsearch -exact -real $nearest $worst]
-  set x [lindex $cell_x $index]
-  set y [lindex $cell_y $index]
-  lappend targets [list [nearest_unit $x $y] $x $y]
-  update_nearest $x $y
-  incr added
-}
-puts [format "spares: %d clusters by tile and unit, %d added for a reach of %.1f um" \
-  [expr {[llength $targets] - $added}] $added $reach]
-
-# ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 
 # Boxes in microns that no cluster may touch: each SRAM with its halo, the
 # strip in front of its pin edge where its nets and hold buffers run, the
-# clock ports and the core centre, where the tree builder puts its root and
-# first branch, and every other port.
+# roots of the clock trees and every port.
 set keepouts {}
 set halo $::env(FP_MACRO_HALO)
 set strip $::env(SPARE_SRAM_STRIP)
@@ -259,33 +207,80 @@ foreach inst [$block getInsts] {
 proc square {x y radius} {
   list [expr {$x - $radius}] [expr {$y - $radius}] [expr {$x + $radius}] [expr {$y + $radius}]
 }
+
+proc driven_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  return $cells
+}
+
+# The roots of a tree are the first two levels of cells below its port,
+# where the trunk splits.
 set root_clearance $::env(SPARE_ROOT_CLEARANCE)
-lappend keepouts [square [um [expr {([$core xMin] + [$core xMax]) / 2}]] \
-  [um [expr {([$core yMin] + [$core yMax]) / 2}]] $root_clearance]
+set root_count 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set box [$bterm getBBox]
-  set radius $::env(SPARE_PIN_CLEARANCE)
-  if {[$bterm getName] in {clk ring_clk}} {
-    set radius $root_clearance
+  lappend keepouts [square [um [$box xMin]] [um [$box yMin]] $::env(SPARE_PIN_CLEARANCE)]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
   }
-  lappend keepouts [square [um [$box xMin]] [um [$box yMin]] $radius]
+  set level [driven_cells $net]
+  set roots $level
+  foreach inst $level {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend roots {*}[driven_cells [$iterm getNet]]
+      }
+    }
+  }
+  foreach inst [lsort -unique $roots] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [centre_of $inst] x y
+    lappend keepouts [square $x $y $root_clearance]
+    incr root_count
+  }
 }
+puts "spares: $root_count root cells of the clock trees kept clear"
 
-# Taps, row by row, and the rows themselves, keyed by their y in dbu
+# The rows, and the spans in them that a cluster may not cover, keyed by
+# their y in dbu. Taps block their own span. A clock cell (any cell that
+# drives a clock net) blocks its rows and the rows next to them, with a
+# clearance on either side, so that legalization has no reason to move it.
 set row_spans [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
-set row_taps [dict create]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_clearance [dbu $::env(SPARE_CLOCK_CLEARANCE)]
+set row_blocks [dict create]
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
   if {[string match TAPCELL* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    dict lappend row_taps [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend row_blocks [$box yMin] [list [$box xMin] [$box xMax]]
+    continue
+  }
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {!$clock || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  for {set y [expr {[$box yMin] - $row_height}]} {$y < [$box yMax] + $row_height} {incr y $row_height} {
+    dict lappend row_blocks $y [list [expr {[$box xMin] - $clock_clearance}] [expr {[$box xMax] + $clock_clearance}]]
   }
 }
 
@@ -330,10 +325,10 @@ proc overlaps {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
-# A cluster at (x, y), in dbu, is legal if both its rows cover it, no tap is
-# in its span, and it touches no keep-out or other cluster.
+# A cluster at (x, y), in dbu, is legal if both its rows cover it, no tap or
+# clock cell blocks its span, and it touches no keep-out or other cluster.
 proc cluster_fits {x y} {
-  global row_spans row_taps cluster_w row_h keepouts placed_boxes
+  global row_spans row_blocks cluster_w row_h keepouts placed_boxes
   set box [list [um $x] [um $y] [um [expr {$x + $cluster_w}]] [um [expr {$y + 2 * $row_h}]]]
   foreach row_y [list $y [expr {$y + $row_h}]] {
     if {![dict exists $row_spans $row_y]} {
@@ -348,9 +343,9 @@ proc cluster_fits {x y} {
     if {!$covered} {
       return 0
     }
-    if {[dict exists $row_taps $row_y]} {
-      foreach tap [dict get $row_taps $row_y] {
-        if {[lindex $tap 0] < $x + $cluster_w && $x < [lindex $tap 1]} {
+    if {[dict exists $row_blocks $row_y]} {
+      foreach span [dict get $row_blocks $row_y] {
+        if {[lindex $span 0] < $x + $cluster_w && $x < [lindex $span 1]} {
           return 0
         }
       }
@@ -395,12 +390,13 @@ proc legal_site {x_um y_um} {
 # Every input is tied. A flop's clock is tied low, so that it is no sink of
 # the tree and draws no clock power. The reset flop is held in reset, so its
 # state is known. Outputs stay open. Cells and tie nets are marked
-# dont_touch, which keeps repair, resizing and buffer removal off them.
+# dont_touch, which keeps repair and resizing off them. The centre of the
+# placed cluster is returned.
 set placed_boxes {}
 set serial [dict create]
 set spare_count 0
-foreach target $targets {
-  lassign $target unit x_um y_um
+proc place_cluster {unit x_um y_um} {
+  global block prefix serial placed_boxes rows_of_cells row_spans row_h site_w cluster_w spare_count
   set index [expr {[dict exists $serial $unit] ? [dict get $serial $unit] : 0}]
   dict set serial $unit [expr {$index + 1}]
   set name ${prefix}${unit}_$index
@@ -440,8 +436,64 @@ foreach target $targets {
   }
   $low setDoNotTouch 1
   $high setDoNotTouch 1
+  list [um [expr {$x + $cluster_w / 2}]] [um [expr {$y + $row_h}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clusters and reach
+# ----------------------------------------------------------------------------
+
+# Every standard cell must lie within the reach (Manhattan) of a placed
+# cluster. Where one does not, a cluster is added at the farthest cell, named
+# after the unit of the nearest named cell, until none is left. The margin
+# leaves room for the legalization that follows.
+set reach [expr {$::env(SPARE_REACH) - $::env(SPARE_REACH_MARGIN)}]
+set nearest [lrepeat $cell_count Inf]
+proc update_nearest {x0 y0} {
+  global cell_x cell_y nearest
+  set index 0
+  foreach x $cell_x y $cell_y {
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance < [lindex $nearest $index]} {
+      lset nearest $index $distance
+    }
+    incr index
+  }
+}
+proc nearest_unit {x0 y0} {
+  global tiles
+  set best top
+  set best_distance Inf
+  dict for {tile points} $tiles {
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)}]
+      if {$distance < $best_distance && [lindex $point 2] ne ""} {
+        set best [lindex $point 2]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+foreach target $targets {
+  update_nearest {*}[place_cluster {*}$target]
+}
+set added 0
+while {1} {
+  set worst [tcl::mathfunc::max {*}$nearest]
+  if {$worst <= $reach} {
+    break
+  }
+  set index [lsearch -exact -real $nearest $worst]
+  set x [lindex $cell_x $index]
+  set y [lindex $cell_y $index]
+  update_nearest {*}[place_cluster [nearest_unit $x $y] $x $y]
+  incr added
 }
 global_connect
 
+puts [format "spares: %d clusters by tile and unit, %d added for a reach of %.1f um" \
+  [llength $targets] $added $reach]
 puts [format "spares: %d clusters, %d cells (%.2f%% of %d placed cells)" \
-  [llength $targets] $spare_count [expr {100.0 * $spare_count / $cell_count}] $cell_count]
+  [expr {[llength $targets] + $added}] $spare_count [expr {100.0 * $spare_count / $cell_count}] $cell_count]

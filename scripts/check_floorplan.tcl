@@ -344,18 +344,10 @@ proc chain_step {net chain} {
 # Each chain is traced from scan_in to scan_out over SI and QN, through lockup
 # latches, and must hold a share of the scan flops. No chain may step from a
 # synchronizer's first stage to anything but its second stage.
-# Spare flops are tied off and stand outside the chains until a metal change
-# uses them, so they are counted apart.
 if {$part eq "placement"} {
   set scan_flops 0
-  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
-      incr spare_flops
-    } else {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
       incr scan_flops
     }
   }
@@ -399,7 +391,7 @@ if {$part eq "placement"} {
   if {$chained != $scan_flops || $chains != $::env(SCAN_CHAINS)} {
     fault "scan: $chains chains hold $chained of $scan_flops scan flops"
   } else {
-    pass "scan: $chains chains hold all $scan_flops scan flops, $spare_flops spare scan flops outside them"
+    pass "scan: $chains chains hold all $scan_flops scan flops"
   }
 }
 

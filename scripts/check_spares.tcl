@@ -36,7 +36,7 @@ set reach  $::env(SPARE_REACH)
 # Spares at placement
 # ----------------------------------------------------------------------------
 
-# The placement stage's DEF is the reference: every spare that it placed
+# The clock-tree stage's DEF is the reference: every spare that it placed
 # must stand in the checked database with the same master, place and
 # orientation.
 array set orient_of {N R0 S R180 W R90 E R270 FN MY FS MX FW MX90 FE MY90}
@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
 set missing 0
 dict for {name entry} $start {
   if {![dict exists $spares $name]} {
-    fault "spare $name of the placement is gone"
+    fault "spare $name of the clock-tree stage is gone"
     incr missing
     continue
   }
@@ -271,7 +271,7 @@ puts [format "spare cells %d in %d clusters, %.2f%% of %d standard cells" [dict 
   [expr {$judged + [dict size $spares]}]]
 
 if {$missing == 0 && [dict size $spares] == [dict size $start]} {
-  pass "placement: all [dict size $start] spares of the placement stand with their masters and places"
+  pass "placement: all [dict size $start] spares of the clock-tree stage stand with their masters and places"
 }
 if {$unplaced == 0 && $touchable == 0} {
   pass "fixed: every spare is fixed and dont_touch"

@@ -39,10 +39,10 @@ vt-mix:
 	VT_MIX_DESIGN=$(CHECK_DB) \
 	  $(LAYOUT_RUN) -log $(CHECK_OUT)/vt_mix.log scripts/vt_mix.tcl
 
-# The spares are judged against the placement stage, where they were placed.
+# The spares are judged against the clock-tree stage, where they were placed.
 spares:
 	@mkdir -p $(CHECK_OUT)
-	SPARE_DB=$(CHECK_DB) SPARE_START=$(BUILD)/3_place.def \
+	SPARE_DB=$(CHECK_DB) SPARE_START=$(BUILD)/4_cts.def \
 	  $(LAYOUT_RUN) -log $(CHECK_OUT)/spares.log scripts/check_spares.tcl > /dev/null \
 	  || { grep -v '^\[\|^read \|^generated' $(CHECK_OUT)/spares.log; exit 1; }
 	@grep -v '^\[\|^read \|^generated' $(CHECK_OUT)/spares.log

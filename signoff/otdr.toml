@@ -170,8 +170,8 @@ needs   = ["build/otdr/2_floorplan.def", "build/otdr/3_place.def"]
 name    = "spare_cluster_removed"
 build   = "make plant-fault FAULT=remove_spare_cluster FAULT_CLUSTER=spare_lane0_0"
 command = "make spares"
-says    = "spare spare_lane0_0_tielo of the placement is gone"
-needs   = ["build/otdr/6_final.odb", "build/otdr/3_place.def"]
+says    = "spare spare_lane0_0_tielo of the clock-tree stage is gone"
+needs   = ["build/otdr/6_final.odb", "build/otdr/4_cts.def"]
 
 # Spare-cell check: one input of a spare NAND2 is disconnected from its tie.
 [[fault]]
@@ -179,4 +179,4 @@ name    = "spare_input_floating"
 build   = "make plant-fault FAULT=float_spare_input FAULT_PIN=spare_fft_3_nand2x1_1/A"
 command = "make spares"
 says    = "spare input spare_fft_3_nand2x1_1/A is not tied"
-needs   = ["build/otdr/6_final.odb", "build/otdr/3_place.def"]
+needs   = ["build/otdr/6_final.odb", "build/otdr/4_cts.def"]
