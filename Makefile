@@ -162,6 +162,7 @@ picture: $(BUILD)/6_final.odb
 	  IMAGE_SUPPLY=false openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(REPORTS)/congestion.png \
 	  IMAGE_SUPPLY=false IMAGE_CONGESTION=1 openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/congestion.log 2>&1
+	python3 scripts/spare_map.py $(BUILD)/6_final.def $(REPORTS)/spares.svg $(SPARE_PREFIX) $(SPARE_REACH)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
