@@ -8,7 +8,8 @@ SYNTH_RUN  = gatesyn tools/synth.tcl
 # Placement and routing, OpenROAD's Tcl
 LAYOUT_RUN = laypnr -exit -no_splash -threads $(FLOW_THREADS)
 
-# Timer settings of the layout tool for the timing views
+# Timer settings of the layout tool that time as sign-off does, for the
+# timing views and the Vt recovery
 VIEW_TIMING_TCL = tools/view_timing.tcl
 
 # Equivalence of a netlist with the RTL
