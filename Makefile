@@ -122,12 +122,12 @@ VT_SPEF  = $(BUILD)/parasitics
 vt: $(VT_BUILD)/6_final.gds
 
 $(VT_BUILD)/.vt.stamp: FORCE $(BUILD)/6_final.odb $(VT_SPEF)/SS.spef $(VT_SPEF)/FF.spef $(VT_SPEF)/TT.spef \
-    flow/vt_recovery.tcl flow/checks.tcl flow/config.mk tools/tools.mk $(SDC)
+    flow/vt_recovery.tcl flow/checks.tcl flow/config.mk tools/tools.mk $(VIEW_TIMING_TCL) $(SDC)
 	$(stamp)
 	@mkdir -p $(VT_BUILD)/logs
 
 $(VT_BUILD)/6_final.odb: $(VT_BUILD)/.vt.stamp
-	VT_START=$(BUILD)/6_final.odb VT_SPEF_DIR=$(VT_SPEF) VT_BUILD=$(VT_BUILD) \
+	VT_START=$(BUILD)/6_final.odb VT_SPEF_DIR=$(VT_SPEF) VT_BUILD=$(VT_BUILD) VT_TIMING_TCL=$(VIEW_TIMING_TCL) \
 	$(LAYOUT_RUN) -log $(VT_BUILD)/logs/vt_recovery.log flow/vt_recovery.tcl > /dev/null \
 	  || (tail -20 $(VT_BUILD)/logs/vt_recovery.log; exit 1)
 

@@ -100,3 +100,9 @@ export ECO_HOLD_MARGIN      = 0
 export ECO_HOLD_TARGET      = 14
 export ECO_HOLD_SETUP_FLOOR = 100
 export ECO_HOLD_CELL        = BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Vt recovery
+# ----------------------------------------------------------------------------
+
+export VT_FLOOR_MARGIN      = 0.5

@@ -51,6 +51,12 @@ foreach {corner tag} {ss SS ff FF tt TT} {
   read_spef -corner $corner $spef_dir/$tag.spef
 }
 
+# The layout tool's own timer settings, where it has any, so that the floors
+# below are timed as sign-off times them.
+if {[info exists ::env(VT_TIMING_TCL)] && $::env(VT_TIMING_TCL) ne ""} {
+  source $::env(VT_TIMING_TCL)
+}
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -145,9 +151,12 @@ puts "vt: $candidate_count LVT and SLVT cells may swap"
 # FF stay at least as they were in the closed design, and no slew or
 # capacitance limit is newly broken. Worst slacks are in the constraints' unit
 # (ps), pin slacks in seconds.
+# The floors stand VT_FLOOR_MARGIN above the closed figures, because the
+# layout tool and sign-off still differ by a few tenths of a ps on these
+# paths.
 lassign [timing] setup_closed hold_closed slews_closed caps_closed
-set setup_margin $setup_closed
-set hold_margin  $hold_closed
+set setup_margin [expr {$setup_closed + $::env(VT_FLOOR_MARGIN)}]
+set hold_margin  [expr {$hold_closed + $::env(VT_FLOOR_MARGIN)}]
 puts [format "vt: floors of setup %.2f ps and hold %.2f ps" $setup_margin $hold_margin]
 
 proc cell_slack {inst} {
