@@ -151,13 +151,48 @@ puts "vt: $candidate_count LVT and SLVT cells may swap"
 # FF stay at least as they were in the closed design, and no slew or
 # capacitance limit is newly broken. Worst slacks are in the constraints' unit
 # (ps), pin slacks in seconds.
-# The floors stand VT_FLOOR_MARGIN above the closed figures, because the
-# layout tool and sign-off still differ by a few tenths of a ps on these
-# paths.
 lassign [timing] setup_closed hold_closed slews_closed caps_closed
-set setup_margin [expr {$setup_closed + $::env(VT_FLOOR_MARGIN)}]
-set hold_margin  [expr {$hold_closed + $::env(VT_FLOOR_MARGIN)}]
+set setup_margin $setup_closed
+set hold_margin  $hold_closed
 puts [format "vt: floors of setup %.2f ps and hold %.2f ps" $setup_margin $hold_margin]
+
+# The layout tool and sign-off still differ by a few tenths of a ps on some
+# paths, so a path that the swaps bring down to near the floor could read
+# below it at sign-off. No setup end may therefore fall within
+# VT_FLOOR_MARGIN of the floor unless it was there in the closed design, and
+# those ends keep at least their closed slack.
+set guard [expr {$setup_closed + $::env(VT_FLOOR_MARGIN)}]
+
+proc guard_ends {} {
+  global guard
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $guard -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    dict set ends [get_full_name [$path_end pin]] [list [expr {[$path_end slack] * 1e12}] $path_end]
+  }
+  return $ends
+}
+
+set guard_closed [dict create]
+dict for {end entry} [guard_ends] {
+  dict set guard_closed $end [lindex $entry 0]
+}
+puts [format "vt: %d setup ends within %.1f ps of the floor in the closed design" \
+  [dict size $guard_closed] $::env(VT_FLOOR_MARGIN)]
+
+# Path ends that break the guard: new ends near the floor, or closed ones
+# that lost slack.
+proc guard_breaks {} {
+  global guard_closed
+  set breaks {}
+  dict for {end entry} [guard_ends] {
+    lassign $entry slack path_end
+    if {![dict exists $guard_closed $end] || $slack < [dict get $guard_closed $end] - 1e-3} {
+      lappend breaks $path_end
+    }
+  }
+  return $breaks
+}
 
 proc cell_slack {inst} {
   set worst 1.0
@@ -182,7 +217,7 @@ proc swap_all {batch index} {
 proc timing_holds {} {
   global setup_margin hold_margin
   lassign [timing] setup hold
-  expr {$setup >= $setup_margin && $hold >= $hold_margin}
+  expr {$setup >= $setup_margin && $hold >= $hold_margin && ![llength [guard_breaks]]}
 }
 
 proc limits_hold {} {
@@ -219,10 +254,13 @@ proc limit_drivers {} {
 proc worst_path_cells {} {
   global setup_margin
   set cells {}
+  set path_ends [guard_breaks]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1] {
-    if {[$path_end slack] * 1e12 >= $setup_margin} {
-      continue
+    if {[$path_end slack] * 1e12 < $setup_margin} {
+      lappend path_ends $path_end
     }
+  }
+  foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm ne "NULL" && $iterm ne ""} {
