@@ -156,7 +156,13 @@ if {[llength $others_unclocked]} {
   pass "check_setup: the only unclocked register pins are the $spares_unclocked tied clock pins of spare flops"
 }
 
-set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+# A virtual clock has no source port.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set held 0
 set ports 0
 array set flat {}
