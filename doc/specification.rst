@@ -1182,6 +1182,129 @@ limit is newly broken. On the database of run signoff-01 that still saved
 10.7 uW (standard cells 46.2 to 35.5 uW at TT), nearly all that the 10 ps
 floor saved.
 
+The floors must be timed as sign-off times them. The layout tool's default
+model of gate inputs that switch together read the closed worst setup of run
+signoff-04 0.8 ps below sign-off, and the recovered macro then signed off
+0.6 ps below the closed one. The recovery therefore times with that model
+off, as the timing views are written (Integration Notes, section 3.1). The
+two timers still differ by about 0.2 ps on some paths, so no setup end may
+come within 0.5 ps of the floor (VT_FLOOR_MARGIN) unless it was there in the
+closed design, and such ends keep their closed slack (run vt-02).
+
+7.9 Spare cells
+---------------
+
+The macro is placed twice in the DSP, and once its base layers are made a
+fault can be mended only in metal. Clusters of spare cells in the base layers
+give such a change its gates and flops. They are the only cells of the macro
+that serve no function until a change uses them, and they are kept for that
+purpose alone. The clock-tree stage puts them in with flow/spares.tcl, once
+the trees are built and timing is repaired, and legalizes the cells that the
+clusters cover. The trees are therefore built on the placement of release
+1.0, which is unchanged up to that point, and keep their cells, places and
+latency.
+
+A change to this design is most likely to be a few gates of control logic (a
+condition, an enable, a count limit), a select between two values, a bit
+flip or compare in the datapath, or a new register that delays or holds a
+signal, each next to the logic that it changes. Every cluster therefore holds
+the cells below, all RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversions, such as the QN output of a new flop
+   * - ``BUFx2``
+     - 1
+     - drive for a new load, or a delay on a new short path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - general logic, and any small function from the two
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a 2:1 select with one inverter, or an and-or term
+   * - ``XOR2x1``
+     - 1
+     - a bit flip, a compare or a parity term
+   * - ``AND2x2``
+     - 1
+     - the synchronous reset of a new flop (D gated by the domain's
+       synchronized reset), as synthesis builds it for every other flop
+   * - ``SDFHx1``
+     - 2
+     - a new register, the scan flop that every other register uses
+   * - ``DFFASRHQNx1``
+     - 1
+     - a register with a reset pin, where no gate is free for a
+       synchronous reset (its release is then timed as recovery and
+       removal)
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the ties of the cluster
+
+A cluster holds 16 cells and 2.3 um\ :sup:`2` in two rows about 4.6 um
+long. Three flops a cluster give a change two or three new registers in
+either clock domain from one cluster, and more from its neighbours.
+
+The clusters follow the logic. The core is cut into 8 x 5 tiles of 24.0 x
+25.5 um. Each tile with cells gets one cluster, and a tile that holds more
+than its share of the cells gets as many as its share of 40 clusters calls
+for. Within a tile the clusters go to the centres of k-means groups of its
+cells, and each cluster is named after the unit with most cells in its
+group. A unit of at least 200 cells that heads no cluster gets one at the
+centre of its cells. Every standard cell must then lie within 25 um
+(Manhattan) of a cluster, since 25 um of M2 or M3 wire adds about 1 kohm and
+5 fF, a few ps at SS, so that the nearest cluster does not set a changed
+path. Each cluster is placed as it is chosen, and a cell farther than 23 um
+from every placed cluster gets a cluster of its own, which leaves 2 um for
+the legalization that follows. In run signoff-04 this gave 51 clusters and
+816 cells, 1.20% of the 67,909 standard cells of the final database, and
+every standard cell within 23.2 um of a cluster.
+
+No cluster may touch an SRAM or its halo, the 4 um strip in front of an
+SRAM's pin edge where its pin nets and hold cells run, or the 4 um around a
+port. Nor may it touch a clock cell (a cell that drives a clock net), its
+rows and the rows next to them within 1 um of it, so that legalization does
+not move the tree. The roots of each tree (the first two levels of cells
+below its clock port, where the trunk splits) keep 8 um clear. A cluster is
+moved to the nearest site where both its rows are free of taps and
+keep-outs.
+
+Every input is tied to the cluster's TIELOx1, except SETN of the reset flop,
+which is tied to its TIEHIx1. The reset flop is therefore held in reset,
+and its state is known in a four-state simulation. The clock pins of the
+flops are tied low, so the flops are no sinks of the clock trees and draw
+no clock power. Every output is left open. A later change that uses a spare flop takes its CLK
+off the tie net and joins it to a leaf net of its clock next to the cluster
+(a clock buffer's output, or the output of the unit's clock gate for a gated
+register). The leaf then has one more sink, so the change must be timed
+again at SS and FF, hold included. A spare flop can also join a scan chain
+by metal, because its SI and SE pins are free.
+
+The spares are placed FIRM and marked dont_touch, with their tie nets. The
+repair of the routing and ECO stages leaves dont_touch cells and nets as
+they are, and the database refuses to remove or rewire them. Legalization
+does not move FIRM cells, the ECO stage locks only cells that are PLACED,
+and the Vt recovery swaps only LVT and SLVT cells. The spare
+check (scripts/check_spares.tcl, make spares) runs on both databases. It
+reports the spares by type and by unit region and the worst distance from a
+standard cell to a cluster, and fails unless every spare stands with the
+master, place and orientation that the clock-tree stage gave it, is fixed
+and dont_touch, has every input on a tie of its cluster and drives no load.
+
+The spare flops are outside the scan chains. The chains hold all 13,812
+functional flops, so the shift figures (chain lengths, shift cycles and the
+scan shift simulation) are those of release 1.0. The spares add 153 flops
+that are not scanned, which takes the scanned share of all flops from
+100% to 98.9%. The spare cells' own pins cannot be observed, so a stuck-at
+fault count would take them as untestable. The project has no such figure.
+
 8 Verification
 ==============
 
@@ -1310,9 +1433,11 @@ off, runs the project's own checks on it, runs the recovery and signs off
 and checks the recovered macro. ``otdr`` is one flat level, so its sign-off
 timing is already flat.
 
-The figures of the clean run signoff-03 (commit 6e50699), which the release
-run release-01 repeated exactly, are listed below. Figures through the
-SRAMs rest on their typical-only views and are estimates.
+The figures of release 1.1 are listed below. The closed macro is that of
+the clean run signoff-04 (commit acebbbe), the recovered one that of run
+vt-02, which ran the recovery again in that build (commit 63129b6). The
+release run release-02 (commit 66534bf) repeated both exactly. Figures
+through the SRAMs rest on their typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1322,33 +1447,36 @@ SRAMs rest on their typical-only views and are estimates.
      - Closed
      - Recovered
    * - Worst setup slack at SS (``func``)
-     - +31.9 ps
-     - +32.3 ps
+     - +26.0 ps
+     - +26.3 ps
    * - Worst hold slack at FF
-     - +12.5 ps
-     - +12.5 ps
+     - +11.8 ps
+     - +11.8 ps
    * - Worst setup slack at SS (``shift``)
-     - +761.8 ps
-     - +761.8 ps
-   * - Static drop, VDD and VSS
-     - 1.907%, 1.615%
-     - 1.907%, 1.615%
+     - +763.0 ps
+     - +763.0 ps
+   * - Static drop, VDD
+     - 1.907%
+     - 1.907%
    * - TT leakage
-     - 1.338 mW
-     - 1.327 mW
+     - 1.336 mW
+     - 1.324 mW
    * - SLVT and RVT share of cells
-     - 5.7%, 80.4%
-     - 4.3%, 88.9%
+     - 5.4%, 80.7%
+     - 3.9%, 89.2%
    * - Placed cells, cell area
-     - 67,773, 10,370 um\ :sup:`2`
-     - 67,773, 10,370 um\ :sup:`2`
+     - 68,528, 10,487 um\ :sup:`2`
+     - 68,528, 10,487 um\ :sup:`2`
 
 Both runs passed every check of the command, DRC, LVS, gate-level
 simulation (24 of 24), coverage (100% of lines, 99.5% of branches),
-mutants (30 of 30, 19 of 20 in control logic), the lock and eight planted
+mutants (30 of 30, 19 of 20 in control logic), the lock and ten planted
 faults among them. The project's scan shift simulation, four-state check,
-Vt mix, SRAM clock lead and floorplan check passed on both databases, and
-each is seen to fail on its planted fault in every whole run.
+Vt mix, SRAM clock lead, spare-cell check and floorplan check passed on both
+databases, and each is seen to fail on its planted fault in every whole run.
+Release 1.0 (run signoff-03) had +31.9 and +32.3 ps of setup, +12.5 ps of
+hold and 10,370 um\ :sup:`2` of cells. The record of run signoff-04 lists the cost of the
+spare cells.
 
 9 Open figures and items
 ========================
@@ -1363,4 +1491,7 @@ the top-level cases, because bit 19 needs at least three frames at
 full-scale magnitude and bit 25 over 128. The range-sum unit testbench
 drives them, with sums preloaded near 2\ :sup:`32`, but no netlist
 simulation does. The four-state check cannot see a missing reset on nine
-registers that clear themselves while the clocks run during reset.
+registers that clear themselves while the clocks run during reset. No
+metal-only change has been made on the spare cells, so their use is
+described (section 7.9) but not shown, and their own pins would count as
+untestable in a stuck-at fault figure, which the project does not have.
