@@ -10,13 +10,18 @@ The two instances share their supplies and the two clocks. Each has its own
 sample ports, result stream and node on the register ring, and each is reset
 on its own.
 
-The macro that the top integrates is the recovered database of run
-signoff-03, the Vt recovery ECO on the closed, routed database. It signs off
-with the Vt mix met. Every figure below comes from the hand-off views that
-``make handoff`` builds from that database (section 3), or from the whole
-sign-off run of that database recorded with run signoff-03. The few figures
-that signoff-03 did not measure again are marked as those of run vt-01, the
-earlier recovered database. ``make handoff`` prints the view figures again
+The macro that the top integrates is release 1.1, the recovered database of
+run vt-02. That run is the Vt recovery on the closed, routed database of run
+signoff-04, with its floors timed as sign-off times them, and the macro
+signs off with the Vt mix met. Release 1.1 adds clusters of spare cells to
+the base layers for metal-only changes (section 8). The ports, outline, pin
+positions, power grid and clock tree are those of release 1.0.
+
+The release run release-02 builds the database again from a clean checkout
+of commit 66534bf and writes the views from it. Every figure below comes
+from those hand-off views (section 3), or from the sign-off of the recovered
+database in run release-02. A figure that release-02 did not measure again
+names the run that made it. ``make handoff`` prints the view figures again
 into build/handoff/checks/views.txt, so they can be renewed from a later
 database.
 
@@ -148,7 +153,7 @@ one is missing. In run signoff-03 it took 2 min 1 s from a clean folder, with
        M9 as pins, and M1 to M9 blocked over the die, written by the layout
        tool from the database
    * - ``otdr.v``
-     - final netlist with scan, fill and tap cells
+     - final netlist with scan, fill, tap and spare cells
    * - ``otdr_ss.spef``, ``otdr_tt.spef``, ``otdr_ff.spef``
      - parasitics of the sign-off extraction, which is run once, so the
        three files are the same
@@ -182,11 +187,19 @@ functional view, and differed only in the minimum period of ``clk``, by
 0.0003 ps. The shift arcs of ``scan_en``, ``scan_in`` and ``scan_out``
 against ``clk`` and ``ring_clk`` are therefore in each view. The top's
 constraints hold ``scan_en`` at 0 in its functional mode, which removes the
-``scan_en`` arcs there. With ``scan_en`` released the SS view gives ``clk`` a
-minimum period of 968.2 ps, in line with sign-off's +32.3 ps of setup slack.
-A view written once with ``scan_en`` held, on the database of run vt-01,
-gave 1,016.0 ps against the 990.0 ps of its released view there, which a top
-timed at 1 ns would read as a violation.
+``scan_en`` arcs there.
+
+The view sessions turn off the layout tool's model of gate inputs that
+switch together, because sign-off's timer has no such model. With the model
+on and ``scan_en`` held, flops that share one D net and one clock were taken
+as one signal, and a gate fed by several of them was given the delay of an
+edge that cannot occur. On the database of release 1.0, an SS view written
+with ``scan_en`` held gave ``clk`` a minimum period 19.1 ps longer than the
+released view (run views-01). With the model off, the SS view gives ``clk``
+a minimum period of 973.75 ps whether ``scan_en`` is held or released.
+Sign-off's timer needs 973.71 ps, which is 1 ns less its +26.29 ps of setup
+slack at SS. A held view differs from a released one only by the
+``scan_en`` arcs.
 
 3.2 Standalone constraints
 --------------------------
@@ -215,9 +228,9 @@ clock ports.
      - Early (ps)
      - Late (ps)
    * - ``clk``
-     - 408.3
-     - 374.4
-     - 442.1
+     - 408.7
+     - 375.0
+     - 442.4
    * - ``ring_clk``
      - 216.9
      - 197.9
@@ -226,7 +239,7 @@ clock ports.
 The clocks arrive earlier at TT and FF, so the numbers hold at SS only. Read
 at SS on the hand-off netlist and SPEF, both files give each port sign-off's
 slack within 1 ps, and the worst slack of sign-off (``func`` setup
-+32.3 ps, ``shift`` setup +761.8 ps, hold +26.4 ps). At TT or FF they time
++26.3 ps, ``shift`` setup +763.0 ps, hold +28.3 ps). At TT or FF they time
 the ports against the SS arrival, so the per-corner port timing for the top
 comes from the views.
 
@@ -250,29 +263,29 @@ the interface.
      - TT setup, hold (ps)
      - FF setup, hold (ps)
    * - ``ref_*`` in
-     - -168.6, 289.3
-     - -130.7, 208.6
-     - -102.9, 162.2
+     - -166.2, 276.6
+     - -129.3, 201.3
+     - -100.1, 156.9
    * - ``bs_*`` in
-     - -169.9, 294.3
-     - -128.0, 214.2
-     - -99.8, 165.8
+     - -165.0, 290.6
+     - -126.5, 209.4
+     - -98.9, 164.5
    * - ``res_ready`` in
-     - 39.7, 312.0
-     - 27.3, 218.9
-     - 22.1, 165.4
+     - 37.5, 306.4
+     - 26.5, 214.7
+     - 22.1, 162.2
    * - ``ring_in_*`` in
-     - -19.4, 113.3
-     - -18.6, 86.1
-     - -16.7, 66.2
+     - -18.8, 113.1
+     - -18.2, 86.0
+     - -16.4, 66.3
    * - ``scan_in`` in
-     - -151.9, 291.5
-     - -120.1, 210.5
-     - -97.6, 163.4
+     - -140.9, 295.7
+     - -113.3, 213.4
+     - -93.0, 164.8
    * - ``scan_en`` in
-     - 1404.9, 292.2
-     - 906.7, 210.7
-     - 629.8, 165.5
+     - 1386.3, 291.6
+     - 896.9, 209.5
+     - 623.4, 164.8
 
 The clock-to-output delays are listed below as the longest and the
 shortest over the bits of each interface.
@@ -286,17 +299,17 @@ shortest over the bits of each interface.
      - TT (ps)
      - FF (ps)
    * - ``res_*`` out
-     - 508.2 to 637.7
-     - 354.6 to 438.7
-     - 267.4 to 328.1
+     - 508.6 to 640.1
+     - 354.6 to 439.2
+     - 266.9 to 327.6
    * - ``ring_out_*`` out
-     - 307.6 to 391.8
-     - 211.2 to 265.3
-     - 156.3 to 193.8
+     - 307.5 to 390.2
+     - 211.1 to 264.3
+     - 156.3 to 193.0
    * - ``scan_out`` out
-     - 508.2 to 720.6
-     - 353.6 to 495.3
-     - 267.2 to 368.0
+     - 508.7 to 714.0
+     - 353.8 to 490.8
+     - 267.1 to 364.9
 
 At the specified budgets the views give the port slack below, next to
 sign-off's in the functional mode at the corner where each check binds. The
@@ -312,36 +325,36 @@ top's clock tree.
      - SS setup, view / sign-off (ps)
      - FF hold, view / sign-off (ps)
    * - ``ref_*``
-     - +64.9 / +59.5
-     - +23.4 / +20.9
+     - +62.7 / +57.2
+     - +28.8 / +27.4
    * - ``bs_*``
-     - +316.0 / +310.4
-     - +20.5 / +18.0
+     - +309.1 / +303.7
+     - +21.2 / +19.9
    * - ``res_ready``
-     - +49.5 / +44.7
-     - +23.0 / +22.8
+     - +52.9 / +47.5
+     - +26.1 / +24.6
    * - ``res_*`` out
-     - +302.9 / +303.2
-     - +62.9 / +63.2
+     - +300.7 / +301.0
+     - +62.4 / +61.6
    * - ``ring_in_*``
-     - +5284.3 / +5277.9
-     - +16.7 / +14.1
+     - +5283.6 / +5277.3
+     - +16.8 / +14.2
    * - ``ring_out_*``
-     - +5280.0 / +5280.5
-     - +54.9 / +55.0
+     - +5281.7 / +5282.1
+     - +54.9 / +54.8
    * - ``scan_in``
-     - +198.0 / +192.5
-     - +22.5 / +19.9
+     - +186.7 / +181.2
+     - +21.4 / +19.9
    * - ``scan_out``
-     - +170.0 / +170.5
-     - +62.7 / +62.9
+     - +176.8 / +177.4
+     - +62.6 / +61.8
 
 ``res_ready`` has the least setup margin at SS, and ``ring_in_*`` the least
 hold margin at FF. Sign-off holds ``scan_en`` constant in both modes, so it
 does not time it. The only comparison for its arcs is the flat timing of the
 hand-off netlist and SPEF at SS under the standalone shift constraints with
-``scan_en`` released. That gives +3135.0 ps of setup slack and +53.2 ps of
-hold slack, against +3140.6 ps and +58.9 ps in the SS view at the shift
+``scan_en`` released. That gives +3153.3 ps of setup slack and +54.4 ps of
+hold slack, against +3159.0 ps and +60.2 ps in the SS view at the shift
 budgets.
 
 The reset inputs have a setup arc to their clock in the views. Sign-off
@@ -356,9 +369,8 @@ carry that bound. The top times the reset nets as asynchronous (section 5).
 and prints a PASS or FAIL line for each item. ``make check-views-bad`` gives
 each check a damaged copy of a view, one damage for each case in
 tests/cases/views_bad, and fails unless the check fails on each case. On the
-views of run signoff-03 the 24 items passed. On the same views, rebuilt by
-run release-01, ``make check-views-bad`` caught all 14 damaged views, in
-about 7 minutes.
+views of run release-02 the 27 items passed, and ``make check-views-bad``
+caught all 16 damaged views, in about 7 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -370,15 +382,19 @@ about 7 minutes.
      - The size is the database's die, and the pin names are the database's.
        Each pin has the database's edge, layer and shapes. M1 to M7 are
        obstructed over the whole die.
+   * - Footprint
+     - The size, the 119 pins and their 165 shapes equal those of the
+       release 1.0 abstract, kept in tests/cases/footprint.
    * - Liberty
      - The sign-off run judged the views' database. Each port's setup and
        hold slack lies within 10 ps of sign-off's at the same corner, in both
        modes at SS, TT and FF.
    * - SDC
      - The file sources nothing and names no helper or reference pin. The
-       netlist, SPEF and SDC read without a warning, and no port or endpoint
-       is unconstrained. Each port's slack lies within 1 ps of sign-off's at
-       SS.
+       netlist, SPEF and SDC read without a warning. The only register clock
+       pins without a clock are the tied clock pins of the 153 spare flops,
+       and no port or endpoint is unconstrained. Each port's slack lies
+       within 1 ps of sign-off's at SS.
 
 The damaged views are listed below by check.
 
@@ -391,12 +407,15 @@ The damaged views are listed below by check.
    * - LEF
      - size one site short, a pin renamed, a pin moved to another edge, a pin
        on another layer, the M3 obstruction left out
+   * - Footprint
+     - ``res_last`` moved by one M4 track from its release 1.0 place
    * - Liberty
      - a setup arc 30 ps too long, a clock-to-output 30 ps too short, a hold
        arc left out, a view missing
    * - SDC
      - the helper sourced, a name that matches nothing, a port without a
-       delay, a budget 50 ps short, the reset inputs without their bound
+       delay, a budget 50 ps short, the reset inputs without their bound,
+       ``ring_clk`` made virtual so that its flops have no clock
 
 The Liberty check times each view in a harness netlist with sign-off's
 record of the corner's constraints (clocks, uncertainty, derates, drivers
@@ -412,10 +431,12 @@ this database). The reset inputs are not compared.
 
 The SDC check reads the hand-off netlist, which holds fill and tap cells.
 The kit has no timing view for those, and the link reports each of them
-once. These messages are the only ones that the check lets pass. OpenSTA
-passes no clock through an ICG whose scan enable is held at 1, so for the
-shift mode the check reads copies of the kit's sequential libraries in which
-the ICG's condition on its clock arcs is dropped, as sign-off does.
+once. These messages are the only ones that the check lets pass. It accepts
+a register clock pin without a clock only on a spare flop whose clock pin is
+on a tie net of its spare cluster. OpenSTA passes no clock through an ICG
+whose scan enable is held at 1, so for the shift mode the check reads copies
+of the kit's sequential libraries in which the ICG's condition on its clock
+arcs is dropped, as sign-off does.
 
 3.5 Clock insertion delay
 -------------------------
@@ -432,20 +453,20 @@ pins, with an ideal edge, in the session of each view.
      - ``clk`` mean, early to late (ps)
      - ``ring_clk`` mean, early to late (ps)
    * - SS
-     - 389.5, 358.5 to 420.6
-     - 186.0, 170.2 to 201.8
+     - 390.0, 359.1 to 420.8
+     - 186.1, 170.3 to 201.9
    * - TT
-     - 275.0, 254.4 to 295.7
-     - 130.7, 120.0 to 141.5
+     - 275.3, 254.3 to 296.4
+     - 130.8, 120.0 to 141.5
    * - FF
-     - 210.0, 194.5 to 225.6
-     - 99.3, 91.4 to 107.3
+     - 210.2, 194.5 to 226.0
+     - 99.4, 91.4 to 107.3
 
 Early and late are the derated arrivals at the register nearest the mean. A
 driver on the clock pin adds a delay and slows the edge, which raised the SS
-mean of ``clk`` by 18.8 ps under the BUFx2 of the constraints (section 3.2).
-The skew between the macro's registers is 46.9 ps in the sign-off of run
-signoff-03.
+mean of ``clk`` by 18.7 ps under the BUFx2 of the constraints (section 3.2).
+The skew between the macro's registers is 45.8 ps in the sign-off of run
+release-02.
 
 4 What the macro expects of its neighbours
 ==========================================
@@ -461,10 +482,10 @@ The sample ports expect the following of the DSP:
   the same cycle or up to 16 cycles (4 samples) ahead of it. A reference that
   comes later, or more than 4 samples ahead, causes slips, which SLIPS counts.
 
-The reference port meets its 650 ps budget with about 60 ps of setup slack
-at SS (section 3.3). If the top needs a register stage on the
-reference path to meet 650 ps, it must add one to the backscatter path as
-well, or keep the reference within the pairing rule above.
+The reference port meets its 650 ps budget with about 57 ps of setup slack
+at SS (section 3.3). If the top needs a register stage on the reference path
+to meet 650 ps, it must add one to the backscatter path as well, or keep the
+reference within the pairing rule above.
 
 The result consumer may hold ``res_ready`` low at any time. A finished set
 must be read out completely before the range-sum pass of a later frame
@@ -536,7 +557,7 @@ The static IR drop inside the macro is signed off at 2% per rail, measured
 from its M9 pins. That 2% is the share of the DSP grid's budget that this
 level takes. The drop from the DSP supply to the macro's pins belongs to the
 top's share, and the two add at each cell of the macro. In the sign-off
-of run signoff-03 the drop inside the macro is 1.907% on VDD (13.3 mV at
+of run release-02 the drop inside the macro is 1.907% on VDD (13.3 mV at
 0.7 V) and 1.615% on VSS (11.3 mV), both worst at the received-bin SRAM,
 with ideal supplies at the 24 pin straps of each net. The VDD margin to the
 2% is 0.09 points. The figure counts the SRAMs twice, as the specified 3 mW
@@ -546,7 +567,7 @@ specified power alone is lower.
 6.3 Power at TT
 ---------------
 
-The sign-off of run signoff-03 gives the power below at TT, in the functional
+The sign-off of run release-02 gives the power below at TT, in the functional
 mode, on the testbench's workload run (19.0 us with both clocks at their
 functional rates).
 
@@ -563,7 +584,7 @@ functional rates).
    * - Total
      - 77.8
    * - Leakage, included above (1.289 mW of it in the SRAMs)
-     - 1.327
+     - 1.324
 
 Activity comes from a run without cell delays, so glitch power is left out.
 
@@ -607,29 +628,78 @@ an odd number of stages returns its data inverted.
      - inverted
 
 The recovered database keeps the closed database's chains, 13,812 flops in
-all, and the project's scan shift simulation on the database of run
-signoff-03 passed through all eight. A chain crosses between the two clocks
-only through a lockup latch, clocked by the launching domain and open while
-its clock is low, and the first stage of a synchronizer is always followed by
-its own second stage. In the shift mode of the sign-off of run signoff-03
-the crossings keep at least 4.5 ns of setup and 5.0 ns of hold slack, so in
-shift the ``clk`` and ``ring_clk`` pins may arrive up to 4.5 ns apart.
+all, and the project's scan shift simulation on the recovered database of
+run release-02 passed through all eight. The 153 spare flops (section 8) are
+in no chain. A chain crosses between the two clocks only through a lockup
+latch, clocked by the launching domain and open while its clock is low, and
+the first stage of a synchronizer is always followed by its own second
+stage. In the shift mode of the sign-off of run release-02 the crossings
+keep at least 4.5 ns of setup and 5.0 ns of hold slack, so in shift the
+``clk`` and ``ring_clk`` pins may arrive up to 4.5 ns apart.
 
 ``scan_en`` also enables every clock gate, in both clock domains. It must be
 held low and static in functional mode, because it is timed as a constant
-there. In shift it has a setup time of 1,405 ps at SS against the clock pins
+there. In shift it has a setup time of 1,386 ps at SS against the clock pins
 (section 3.3), well inside the 10 ns shift cycle.
 
 The top may bring each instance's chains out separately, 16 chains in all,
 or join them as eight chains of about 3,450 flops, with instance A's
 ``scan_out[k]`` driving instance B's ``scan_in[k]``. Joined directly, the
-link times from A's clock-to-output to B's hold time at FF: 267.2 ps less
-163.4 ps less the 10 ps hold uncertainty leaves 93.8 ps, so B's ``clk`` pin
-may arrive up to 93 ps after A's, plus the wire delay of the link. Where the
+link times from A's clock-to-output to B's hold time at FF: 267.1 ps less
+164.8 ps less the 10 ps hold uncertainty leaves 92.3 ps, so B's ``clk`` pin
+may arrive up to 92 ps after A's, plus the wire delay of the link. Where the
 two instances' clock pins are farther apart, a lockup latch clocked by A's
 clock goes between them.
 
-8 Estimates
+8 Spare cells
+=============
+
+Release 1.1 holds 51 clusters of spare cells in its base layers, 816 cells
+in all (1.20% of the 67,909 standard cells). They serve no function until a
+change uses them. A fault found after the base layers of the two instances
+are made can then be mended by a change to the metal and vias alone, which
+is what the 1.1 base is for. Each cluster holds 16 RVT cells: two
+inverters, a buffer, two NAND2 and two NOR2 gates, an AOI22, an OAI22, an
+XOR2, an AND2, two scan flops, a flop with asynchronous set and reset, and
+a tie-low and a tie-high cell. The clusters stand next to the logic that
+they would change, and in run release-02 every standard cell lies within
+23.2 um of one. The Carpolite-OTDR Specification, section 7.9, gives their
+choice and placement.
+
+Every spare input is tied to the tie-low cell of its cluster, except the
+set input of the reset flop, which is tied high. The clock pins of the
+spare flops are tied low as well, so the 153 spare flops are no sinks of
+the clock trees, and every spare output is open. The spares are fixed and
+marked dont_touch. They switch nothing, and the sign-off of run release-02
+gives all 816 of them 0.1 uW of leakage at TT, which section 6.3 includes.
+A check of the top for register clock pins without a clock will report the
+153 spare flops, and the SDC check of section 3.4 holds them as the only
+such pins in the macro. The spares cannot be observed from the scan chains,
+so a stuck-at fault count of the top takes their faults as untestable.
+
+The spares go in after the clock trees are built, so the trees are those of
+release 1.0. Run signoff-04 found 920 of their 926 cells where release 1.0
+put them. The abstract LEF equals that of release 1.0 byte for byte, so the
+outline, the pins of section 2.2 and the supply straps of section 6.1 are
+unchanged. The timing views are new, because the placement around the
+clusters and the repair after it changed cells near some ports. Against
+release 1.0, the figures of section 3.3 for the functional interfaces are at
+most 4.9 ps worse (the setup time of ``bs_*`` at SS), and the setup time of
+``scan_in`` at SS is 11.0 ps worse. The mean ``clk`` arrival at SS is 0.5 ps
+later (section 3.5). A top timed with the views of release 1.0 must be timed
+again with these.
+
+A metal-only change rewires spare cells in the metal and via layers and
+leaves the base layers as they are. A spare flop is clocked by joining its
+clock pin to a leaf net of its clock next to the cluster, and it can join a
+scan chain through its free scan pins. The change must move no pin, and the
+footprint check of section 3.4 holds its abstract to that of release 1.0. It
+does change the macro's timing, and a new flop loads a leaf of the clock
+tree, so the views must be written again from the changed database and the
+top timed again with them at SS and FF, hold included. No metal-only change
+has been made on this base.
+
+9 Estimates
 ===========
 
 The ASAP7 SRAMs used here have only a typical timing view and no layout. The
