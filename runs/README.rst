@@ -24,6 +24,14 @@ signoff-03  sign-off    +31.9     0.0       12.5      19        0      13,554   
 signoff-03  Vt ECO      +32.3     0.0       12.5      19        0      13,554      `signoff-03.rst <signoff-03.rst>`_
 release-01  sign-off    +31.9     0.0       12.5      19        0      13,554      `release-01.rst <release-01.rst>`_
 release-01  Vt ECO      +32.3     0.0       12.5      19        0      13,554      `release-01.rst <release-01.rst>`_
+spares-01   sign-off    +26.1     0.0       12.8      16        0      13,659      `signoff-04.rst <signoff-04.rst>`_
+spares-01   Vt ECO      +25.9     0.0       12.8      16        0      13,659      `signoff-04.rst <signoff-04.rst>`_
+signoff-04  sign-off    +26.0     0.0       11.8      19        0      13,671      `signoff-04.rst <signoff-04.rst>`_
+signoff-04  Vt ECO      +25.3     0.0       11.8      19        0      13,671      `signoff-04.rst <signoff-04.rst>`_
+vt-02       Vt ECO      +26.3     0.0       11.8      19        0      13,671      `signoff-04.rst <signoff-04.rst>`_
+views-01    views       n/a       n/a       n/a       n/a       n/a    n/a         `views-01.rst <views-01.rst>`_
+release-02  sign-off    +26.0     0.0       11.8      19        0      13,671      `release-02.rst <release-02.rst>`_
+release-02  Vt ECO      +26.3     0.0       11.8      19        0      13,671      `release-02.rst <release-02.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
@@ -52,3 +60,12 @@ leave few M2 tracks in a gcell. Lower M2 adjustments, tried on the clock-tree
 database of release-01, left 9 to 11 such tracks at 0.2, 8 to 10 at 0.1 and
 3 at 0, so the flow keeps its adjustment of 0.3. The records of flow-03 and
 flow-04 gave no overflow, and their logs were not kept.
+
+From signoff-04 on the layout holds the spare cells of release 1.1. Run
+spares-01 was a ``make signoff`` in a working checkout, with the spares put
+in after global placement. It showed that the clock trees then differ from
+release 1.0's, and the spares were moved to the clock-tree stage
+(signoff-04.rst, section 2). Its overflow of 16 tracks on 15 edges is that
+layout's. vt-02 ran the recovery again on the closed database of signoff-04
+with floors timed as sign-off times them, and views-01 studied the minimum
+period of the timing views on the databases of release-01 and vt-02.
