@@ -392,9 +392,11 @@ reset.
      - pairing slips
    * - 0x20
      - FLAGS
-     - [0] CFG_VALID, [1] FRAME_OPEN, [2] SET_UNREAD, [3] PASS_BUSY
+     - [0] CFG_VALID, [1] FRAME_OPEN, [2] SET_UNREAD, [3] PASS_BUSY,
+       [4] ACC_SAT
      -
-     - state at the snapshot
+     - state at the snapshot, and ACC_SAT for the snapshot's window
+       (section 6.3)
 
 Counters are little-endian, start at 0 after a core reset and saturate at
 their largest value. Reads of 0x00 to 0x04 return the ring register as
@@ -458,6 +460,37 @@ not in the snapshot. The host reads a consistent set by writing SNAPSHOT,
 polling BUSY until it reads 0 and then reading the status bytes, which no
 later event changes until the next snapshot.
 
+6.3 Accumulator saturation
+--------------------------
+
+ACC_SAT reads 1 when at least one accumulator write in the snapshot's window
+saturated the I or the Q part of its accumulator, that is, when the sum
+acc + rnd(P, 6) of section 3.5 of the specification lay outside the 24-bit
+range and the lane wrote the largest or smallest value instead. Every MAC
+lane counts. A write whose sum is exactly the largest or smallest value does
+not saturate. The first block of a frame writes rnd(P, 6) alone and cannot
+saturate, and cycles in which a lane reads for a pass or is idle write
+nothing. The range sums are not counted, because legal traffic cannot
+saturate them.
+
+The window of a snapshot holds exactly the accumulator writes that its
+ACC_WRITES counts and the previous snapshot's ACC_WRITES did not. The first
+window after a core reset starts at the reset. In core cycles, with w the
+cycle in which a lane's SRAM write enable is high and L the load cycle of a
+snapshot, the write enters both ACC_WRITES and ACC_SAT in cycle w + 2. The
+snapshot loaded in cycle L therefore holds the writes of cycles L - 2 and
+earlier, and a saturating write of cycle L - 1 or L is reported by the next
+snapshot. Each saturating write is reported by exactly one snapshot, once
+one is taken and copied, and a window without a saturating write reads 0
+even if an earlier window read 1.
+
+ACC_SAT is loaded, copied and read like the other flags. It reads 0 after a
+ring reset until the next snapshot is copied. A core reset empties the
+window, so a snapshot loaded after a core reset reports only writes made
+after it. A ring reset between a snapshot's load and the ring's copy cancels
+the copy (section 7.3), and the writes of that snapshot's window are then
+never reported, because the load has already emptied the window.
+
 7 Resets
 ========
 
@@ -509,8 +542,8 @@ The core reset clears the state listed below.
      - empty or zero
    * - Frame state and gap history
      - no frame open, the last frame taken as long ago
-   * - Counters
-     - 0
+   * - Counters and the ACC_SAT window
+     - 0, empty
    * - Set state, pass and result stream
      - the next added frame starts a set, no pass, nothing to stream
    * - Holding register and CFG_VALID
@@ -583,6 +616,14 @@ address or resource.
    * - Counters
      - an event and a snapshot load in one cycle
      - the event is not in that snapshot
+   * - ACC_SAT window
+     - a saturating write and a snapshot load
+     - a write of cycle L - 1 or L is in the next snapshot, as in ACC_WRITES
+       (section 6.3)
+   * - ACC_SAT window
+     - a ring reset between a snapshot's load and its copy
+     - the snapshot is not copied, and its window's saturating writes are
+       not reported (section 6.3)
    * - Frame state
      - a marker and an open frame
      - the open frame is aborted first, then the marker is judged
