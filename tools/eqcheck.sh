@@ -6,7 +6,8 @@
 # tools/eqcheck.sh WORK SYNTH_NETLIST PLACED_NETLIST
 # The synthesized netlist is proved against the RTL with the synthesis stages
 # as hints, then the placed netlist against the synthesized one, in capture
-# mode. Exit 0 only if both proofs pass.
+# mode. Exit 0 only if both proofs pass. EQUIV_RTL names other RTL sources
+# (default rtl/*.sv).
 
 set -eu
 
@@ -49,7 +50,7 @@ lib_args=$(for lib in $lib_files; do printf ' --lib %s' "$lib"; done)
 # Reference of the RTL, and of the synthesized netlist without the scan outputs
 cd "$root"
 gatesyn ref --top "$top" $lib_args -o "$work/in/rtl_ref.v" \
-  --findings "$work/in/rtl_ref.findings" rtl/*.sv
+  --findings "$work/in/rtl_ref.findings" ${EQUIV_RTL:-rtl/*.sv}
 gatesyn ref --top "$top" $lib_args -o "$work/in/synth_ref.v" \
   --findings "$work/in/synth_ref.findings" --remove-port scan_out "$synth"
 
