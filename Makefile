@@ -136,11 +136,18 @@ $(VT_BUILD)/6_final.gds: $(VT_BUILD)/6_final.odb scripts/write_gds.py
 	  -rd platform=$(PLATFORM_DIR) > $(VT_BUILD)/logs/gds.log 2>&1 || (tail -20 $(VT_BUILD)/logs/gds.log; exit 1)
 
 # ----------------------------------------------------------------------------
+# Release 1.2, the metal change on both bases
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
+# The early check judges the base's placement, which the 1.1 flow makes.
 early: $(BUILD)/3_place.odb
-	signoff run signoff/otdr.toml --early $(BUILD)/3_place.def --out build/signoff-early
+	signoff run signoff/otdr_base.toml --early $(BUILD)/3_place.def --out build/signoff-early
 
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_PART=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def \
@@ -179,11 +186,16 @@ include flow/handoff.mk
 # whether it passed. SIGNOFF_FLAGS passes options to both sign-off runs (for
 # example --record or --release). The core count is pinned, so that a run
 # repeats exactly.
+#
+# The release 1.1 bases come first: the closed database, its parasitics from
+# the sign-off extraction, and the Vt recovery, which times with them. The
+# metal change then goes on both bases, and each changed database is signed
+# off and checked.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
-SIGNOFF_STEPS  = layout signoff-closed checks check-floorplan vt signoff-vt checks-vt
+SIGNOFF_STEPS  = layout base-parasitics vt eco signoff-closed checks check-floorplan signoff-vt checks-vt
 
-.PHONY: signoff-layout signoff-closed signoff-vt
+.PHONY: signoff-layout base-parasitics signoff-closed signoff-vt
 
 signoff:
 	@failed=; \
@@ -200,43 +212,53 @@ signoff:
 
 signoff-layout: $(BUILD)/6_final.gds
 
-# The recovery and the SRAM clock-lead check read the parasitics that a
-# sign-off run extracted. The next run of the same configuration empties its
-# output folder, so they are copied next to the database they belong to.
-signoff-closed:
+# The Vt recovery times the closed base with the parasitics of sign-off's own
+# extraction. Only that extraction is run on the base, which release 1.1
+# signed off whole.
+base-parasitics: $(BUILD)/6_final.gds
+	status=0; signoff run signoff/otdr_base.toml --only parasitics -j $(SIGNOFF_CORES) \
+	  --out build/signoff/otdr_base || status=1; \
+	mkdir -p $(VT_SPEF); \
+	cp build/signoff/otdr_base/parasitics/{SS,TT,FF}.spef $(VT_SPEF)/ || status=1; \
+	exit $$status
+
+# The SRAM clock-lead check reads the parasitics that a sign-off run
+# extracted. The next run of the same configuration empties its output
+# folder, so they are copied next to the database they belong to.
+signoff-closed: $(ECO_DESIGN)
 	status=0; signoff run signoff/otdr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	mkdir -p $(BUILD)/parasitics; \
-	cp build/signoff/otdr/parasitics/{SS,TT,FF}.spef $(BUILD)/parasitics/ || status=1; \
+	mkdir -p $(ECO_BUILD)/parasitics; \
+	cp build/signoff/otdr/parasitics/{SS,TT,FF}.spef $(ECO_BUILD)/parasitics/ || status=1; \
 	exit $$status
 
 # The hand-off views are checked against the recovered run's port timing, so
 # its report and timing tables are kept as well.
-signoff-vt:
+signoff-vt: $(ECO_DESIGN)
 	status=0; signoff run signoff/otdr_vt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	mkdir -p $(VT_BUILD)/parasitics; \
-	cp build/signoff/otdr_vt/parasitics/{SS,TT,FF}.spef $(VT_BUILD)/parasitics/ || status=1; \
+	mkdir -p $(ECO_VT_BUILD)/parasitics; \
+	cp build/signoff/otdr_vt/parasitics/{SS,TT,FF}.spef $(ECO_VT_BUILD)/parasitics/ || status=1; \
 	for table in build/signoff/otdr_vt/timing/*/*/sta.tsv; do \
-	  mkdir -p $(VT_BUILD)/signoff/$$(dirname $${table#build/signoff/otdr_vt/}); \
-	  cp $$table $(VT_BUILD)/signoff/$${table#build/signoff/otdr_vt/} || status=1; \
+	  mkdir -p $(ECO_VT_BUILD)/signoff/$$(dirname $${table#build/signoff/otdr_vt/}); \
+	  cp $$table $(ECO_VT_BUILD)/signoff/$${table#build/signoff/otdr_vt/} || status=1; \
 	done; \
-	cp build/signoff/otdr_vt/report.json $(VT_BUILD)/signoff/ || status=1; \
+	cp build/signoff/otdr_vt/report.json $(ECO_VT_BUILD)/signoff/ || status=1; \
 	exit $$status
 
 unit:
 	@set -e; for runner in tests/unit/run_*.sh; do echo "== $$runner"; sh $$runner; done
 
-bench:
+bench: $(ECO_DESIGN)
 	signoff run signoff/otdr.toml --only lock,design,bench --out build/signoff-bench
 
-coverage:
+coverage: $(ECO_DESIGN)
 	signoff run signoff/otdr.toml --only coverage --out build/signoff-coverage
 
-mutants:
+mutants: $(ECO_DESIGN)
 	signoff run signoff/otdr.toml --only mutants --out build/signoff-mutants
 
-ci: bench coverage mutants unit place equiv early check-floorplan
+ci: bench coverage mutants unit eco-unit place equiv early check-floorplan
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(VT_BUILD) $(ECO_BUILD) $(ECO_VT_BUILD) build/eco
 
 FORCE:
