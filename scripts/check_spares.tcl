@@ -33,6 +33,41 @@ set prefix $::env(SPARE_PREFIX)
 set reach  $::env(SPARE_REACH)
 
 # ----------------------------------------------------------------------------
+# Plan of a metal change
+# ----------------------------------------------------------------------------
+
+# Each row puts one pin on one net. A spare named in the plan is used, and
+# every other spare is free. Without a plan every spare is free.
+set plan [dict create]
+set plan_file [expr {[info exists ::env(SPARE_PLAN)] ? $::env(SPARE_PLAN) : ""}]
+if {$plan_file ne ""} {
+  if {![file isfile $plan_file]} {
+    stop "no plan $plan_file"
+  }
+  set channel [open $plan_file]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    lassign $fields kind name pin net
+    if {[llength $fields] != 5 || $kind ni {input output clock}} {
+      stop "line $number of $plan_file is no plan row: $line"
+    }
+    if {[dict exists $plan $name $pin]} {
+      stop "the plan moves $name/$pin twice"
+    }
+    dict set plan $name $pin [list $kind $net]
+  }
+  close $channel
+  if {![dict size $plan]} {
+    stop "no rows in $plan_file"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Spares at placement
 # ----------------------------------------------------------------------------
 
@@ -129,7 +164,8 @@ dict for {cluster cells} $clusters {
 # ----------------------------------------------------------------------------
 
 # A tie net is driven by its cluster's tie cell and reaches spare inputs
-# alone. Every other spare output is open or drives nothing.
+# alone. Every other spare output is open or drives nothing. Pins of the
+# plan are left to the next section.
 proc tie_driver {net} {
   global prefix
   set driver ""
@@ -163,12 +199,21 @@ dict for {name inst} $spares {
     incr touchable
   }
   set tie [string match {TIE*} [[$inst getMaster] getName]]
+  set moved [expr {[dict exists $plan $name] ? [dict get $plan $name] : {}}]
   foreach iterm [$inst getITerms] {
-    set pin "$name/[[$iterm getMTerm] getName]"
+    set terminal [[$iterm getMTerm] getName]
+    if {[dict exists $moved $terminal]} {
+      continue
+    }
+    set pin "$name/$terminal"
     set net [$iterm getNet]
     if {[$iterm isInputSignal]} {
-      if {$net eq "NULL" || [tie_driver $net] eq ""} {
+      set driver [expr {$net eq "NULL" ? "" : [tie_driver $net]}]
+      if {$driver eq ""} {
         fault "spare input $pin is not tied"
+        incr untied
+      } elseif {[$iterm isClocked] && ![string match TIELO* [[$driver getMaster] getName]]} {
+        fault "spare clock $pin is not tied low"
         incr untied
       }
     } elseif {[$iterm isOutputSignal] && !$tie && $net ne "NULL"} {
@@ -177,6 +222,73 @@ dict for {name inst} $spares {
         incr loaded
       }
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pins of the plan
+# ----------------------------------------------------------------------------
+
+# Each pin of the plan must be on the plan's net, and each net of the plan
+# must have one driver. A clock row must land on a net of a clock tree.
+proc drivers {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set astray 0
+set rows   0
+set others 0
+set plan_nets [dict create]
+dict for {name pins} $plan {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault "the plan names $name, which the database does not hold"
+    incr astray
+    continue
+  }
+  set owner "used spare"
+  if {![string match "$prefix*" $name]} {
+    set owner cell
+    incr others
+  }
+  dict for {terminal row} $pins {
+    lassign $row kind net_name
+    incr rows
+    set iterm [$inst findITerm $terminal]
+    set net [$block findNet $net_name]
+    if {$iterm eq "NULL" || $net eq "NULL"} {
+      fault "the plan puts $name/$terminal on $net_name, which the database does not hold"
+      incr astray
+      continue
+    }
+    set actual [$iterm getNet]
+    if {$actual ne $net} {
+      set on [expr {$actual eq "NULL" ? "open" : "on [$actual getName]"}]
+      fault "$owner $kind $name/$terminal is $on, not on $net_name"
+      incr astray
+    }
+    if {$kind eq "clock" && [$net getSigType] ne "CLOCK"} {
+      fault "clock $name/$terminal of the plan is on $net_name, which is no clock net"
+      incr astray
+    }
+    dict set plan_nets [$net getName] $net
+  }
+}
+dict for {net_name net} $plan_nets {
+  if {[drivers $net] != 1} {
+    fault "net $net_name of the plan has [drivers $net] drivers"
+    incr astray
   }
 }
 
@@ -254,14 +366,23 @@ foreach entry $centres {
 # Report
 # ----------------------------------------------------------------------------
 
-set types [dict create]
+array set used {}
+array set free {}
 dict for {name inst} $spares {
-  dict incr types [[$inst getMaster] getName]
+  set type [[$inst getMaster] getName]
+  set planned [dict exists $plan $name]
+  incr used($type) $planned
+  incr free($type) [expr {!$planned}]
 }
-puts "spare cells by type:"
-foreach type [lsort [dict keys $types]] {
-  puts [format "  %-26s %5d" $type [dict get $types $type]]
+puts [format "spare cells by type:         %5s %5s" used free]
+set used_total 0
+set free_total 0
+foreach type [lsort [array names used]] {
+  puts [format "  %-26s %5d %5d" $type $used($type) $free($type)]
+  incr used_total $used($type)
+  incr free_total $free($type)
 }
+puts [format "  %-26s %5d %5d" total $used_total $free_total]
 puts "clusters by unit region (unit with most cells within 10 um):"
 foreach region [lsort [dict keys $regions]] {
   puts [format "  %-26s %5d" $region [llength [dict get $regions $region]]]
@@ -276,11 +397,16 @@ if {$missing == 0 && [dict size $spares] == [dict size $start]} {
 if {$unplaced == 0 && $touchable == 0} {
   pass "fixed: every spare is fixed and dont_touch"
 }
+set scope [expr {[dict size $plan] ? " off the plan" : ""}]
 if {$untied == 0} {
-  pass "tied: every spare input is driven by a tie cell of its cluster"
+  pass "tied: every spare input$scope is driven by a tie cell of its cluster"
 }
 if {$loaded == 0} {
-  pass "unloaded: no spare output drives a load"
+  pass "unloaded: no spare output$scope drives a load"
+}
+if {[dict size $plan] && $astray == 0} {
+  set spares_used [expr {[dict size $plan] - $others}]
+  pass "plan: all $rows pins on their nets ($spares_used used spares, $others [expr {$others == 1 ? "other cell" : "other cells"}])"
 }
 if {$worst > $reach} {
   fault [format "reach: %s is %.1f um from the nearest cluster, over %.1f um" $worst_cell $worst $reach]

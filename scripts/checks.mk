@@ -5,20 +5,25 @@
 # The SRAM clock lead is judged on the parasitics that the whole sign-off
 # run extracts. make signoff copies them next to the database, since the
 # next run of the same configuration empties the sign-off output folder.
-CHECK_BUILD      ?= $(BUILD)
+CHECK_BUILD      ?= $(ECO_BUILD)
 CHECK_NETLIST    ?= $(CHECK_BUILD)/6_final.v
 CHECK_DB         ?= $(CHECK_BUILD)/6_final.odb
 CHECK_PARASITICS ?= $(CHECK_BUILD)/parasitics
-CHECK_CHAINS     ?= $(BUILD)/scan_chains.txt
+CHECK_CHAINS     ?= $(ECO_BUILD)/scan_chains.txt
 CHECK_OUT        ?= build/checks
+
+# The plan of the metal change, which both changed databases share. An empty
+# plan judges a base database, whose spares are all free.
+SPARE_PLAN       ?= $(ECO_BUILD)/plan.tsv
 
 .PHONY: checks checks-vt scan-sim xcheck vt-mix port-clock spares plant-fault
 
 checks: scan-sim xcheck vt-mix port-clock spares
 
-# The recovered database keeps the closed one's scan chains.
+# The checks judge the changed databases of release 1.2. The recovered one
+# keeps the closed one's scan chains, and the change adds no flop to them.
 checks-vt:
-	$(MAKE) checks CHECK_BUILD=$(VT_BUILD) CHECK_OUT=build/checks-vt
+	$(MAKE) checks CHECK_BUILD=$(ECO_VT_BUILD) CHECK_OUT=build/checks-vt
 
 # ----------------------------------------------------------------------------
 # Simulations of the netlist
@@ -42,7 +47,7 @@ vt-mix:
 # The spares are judged against the clock-tree stage, where they were placed.
 spares:
 	@mkdir -p $(CHECK_OUT)
-	SPARE_DB=$(CHECK_DB) SPARE_START=$(BUILD)/4_cts.def \
+	SPARE_DB=$(CHECK_DB) SPARE_START=$(BUILD)/4_cts.def SPARE_PLAN=$(SPARE_PLAN) \
 	  $(LAYOUT_RUN) -log $(CHECK_OUT)/spares.log scripts/check_spares.tcl > /dev/null \
 	  || { grep -v '^\[\|^read \|^generated' $(CHECK_OUT)/spares.log; exit 1; }
 	@grep -v '^\[\|^read \|^generated' $(CHECK_OUT)/spares.log
