@@ -1,27 +1,28 @@
 # ============================================================================
-# otdr_vt.toml    Sign-off configuration of the Vt-recovered macro
+# otdr_vt.toml    Sign-off of the Vt-recovered macro, release 1.2
 # ============================================================================
 
 include = "signoff/otdr.limits.toml"
-design  = "design.json"
+design  = "build/eco/design.json"
 
 # ----------------------------------------------------------------------------
 # Implementation results
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/otdr/1_synth.v"
-def   = "build/otdr_vt/6_final.def"
-gds   = "build/otdr_vt/6_final.gds"
+synth = "build/otdr_eco/1_synth.v"
+def   = "build/otdr_vt_eco/6_final.def"
+gds   = "build/otdr_vt_eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Recovery against the closed design
+# Metal change on the recovered release 1.1
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/otdr/6_final.def"
-keep   = ["logic", "placement", "pins", "outline", "clock_tree"]
-reason = "the recovery only swaps cells between threshold flavours of one footprint, so cells, places, pins and wires stay as routed"
+start  = "build/otdr_vt/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.2 is a metal-only change on release 1.1: spare cells are joined by new wires on M1 to M4, so every cell stands where it stood and the upper masks keep their shapes"
 
 # The recovered macro must leak less at TT than the closed one (1.34 mW in the
 # sign-off run of the closed database). The Vt mix itself is not a figure of
@@ -36,11 +37,11 @@ max    = 1.33
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/otdr_func.sdc"]
+sdc  = ["eco/otdr_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/otdr_shift.sdc"]
+sdc  = ["eco/otdr_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories
@@ -103,9 +104,9 @@ reason = "configuration held still from the write that flips the update toggle; 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.snapshot"]
-to     = ["u_ring_node.status_ring"]
-reason = "snapshot held still while the request is high; the ring copies it only once the acknowledge is synchronized"
+from   = ["u_ring_node.snapshot", "spare_ring_node_0_sdfhx1_1"]
+to     = ["u_ring_node.status_ring", "spare_ring_node_0_sdfhx1_0"]
+reason = "snapshot held still while the request is high; the ring copies it only once the acknowledge is synchronized. The spare flops are ACC_SAT's snapshot and status bits (bit 132)"
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -114,63 +115,63 @@ reason = "snapshot held still while the request is high; the ring copies it only
 # Scan shift simulation: two chains of equal length swap their links midway.
 [[fault]]
 name    = "scan_links_swapped"
-build   = "make plant-fault FAULT=swap_scan_links CHECK_BUILD=build/otdr_vt"
-command = "make scan-sim CHECK_BUILD=build/otdr_vt"
+build   = "make plant-fault FAULT=swap_scan_links CHECK_BUILD=build/otdr_vt_eco"
+command = "make scan-sim CHECK_BUILD=build/otdr_vt_eco"
 says    = "SCAN SHIFT FAIL"
-needs   = ["build/otdr_vt/6_final.odb", "build/otdr_vt/6_final.v"]
+needs   = ["build/otdr_vt_eco/6_final.odb", "build/otdr_vt_eco/6_final.v"]
 
 # Four-state check: the result stream's last flag, a control output, loses
 # its reset.
 [[fault]]
 name    = "control_output_unreset"
-build   = "make plant-fault FAULT=unreset_control FAULT_REGISTER=u_range_sum.u_res_stream.res_last CHECK_BUILD=build/otdr_vt"
-command = "make xcheck CHECK_BUILD=build/otdr_vt"
+build   = "make plant-fault FAULT=unreset_control FAULT_REGISTER=u_range_sum.u_res_stream.res_last CHECK_BUILD=build/otdr_vt_eco"
+command = "make xcheck CHECK_BUILD=build/otdr_vt_eco"
 says    = "XCHECK res_last unknown"
-needs   = ["build/otdr_vt/6_final.odb", "build/otdr_vt/6_final.v"]
+needs   = ["build/otdr_vt_eco/6_final.odb", "build/otdr_vt_eco/6_final.v"]
 
 # Four-state check: the result stream's valid, a control output, loses its
 # reset. The testbench holds res_ready low until well after reset, so that
 # the handshake cannot clear it.
 [[fault]]
 name    = "valid_output_unreset"
-build   = "make plant-fault FAULT=unreset_control FAULT_REGISTER=u_range_sum.u_res_stream.res_valid CHECK_BUILD=build/otdr_vt"
-command = "make xcheck CHECK_BUILD=build/otdr_vt"
+build   = "make plant-fault FAULT=unreset_control FAULT_REGISTER=u_range_sum.u_res_stream.res_valid CHECK_BUILD=build/otdr_vt_eco"
+command = "make xcheck CHECK_BUILD=build/otdr_vt_eco"
 says    = "XCHECK res_valid unknown"
-needs   = ["build/otdr_vt/6_final.odb", "build/otdr_vt/6_final.v"]
+needs   = ["build/otdr_vt_eco/6_final.odb", "build/otdr_vt_eco/6_final.v"]
 
 # Four-state check: a bit of the input stage's FIFO count loses its reset.
 # No port shows it in this simulation, only the register check does.
 [[fault]]
 name    = "control_counter_unreset"
-build   = "make plant-fault FAULT=unreset_control FAULT_REGISTER=\"u_in_stage.fifo_count[0]\" CHECK_BUILD=build/otdr_vt"
-command = "make xcheck CHECK_BUILD=build/otdr_vt"
+build   = "make plant-fault FAULT=unreset_control FAULT_REGISTER=\"u_in_stage.fifo_count[0]\" CHECK_BUILD=build/otdr_vt_eco"
+command = "make xcheck CHECK_BUILD=build/otdr_vt_eco"
 says    = "XCHECK register u_in_stage.fifo_count[0]"
-needs   = ["build/otdr_vt/6_final.odb", "build/otdr_vt/6_final.v"]
+needs   = ["build/otdr_vt_eco/6_final.odb", "build/otdr_vt_eco/6_final.v"]
 
 # Vt mix: RVT cells swapped to SLVT until SLVT is 30% of the cells.
 [[fault]]
 name    = "vt_mix_slvt_over"
-build   = "make plant-fault FAULT=shift_vt_mix FAULT_FLAVOUR=SL CHECK_BUILD=build/otdr_vt"
-command = "make vt-mix CHECK_BUILD=build/otdr_vt"
+build   = "make plant-fault FAULT=shift_vt_mix FAULT_FLAVOUR=SL CHECK_BUILD=build/otdr_vt_eco"
+command = "make vt-mix CHECK_BUILD=build/otdr_vt_eco"
 says    = "VT MIX FAIL: SLVT 30.0%"
-needs   = ["build/otdr_vt/6_final.odb"]
+needs   = ["build/otdr_vt_eco/6_final.odb"]
 
 # Vt mix: RVT cells swapped to LVT until RVT is 25% of the cells.
 [[fault]]
 name    = "vt_mix_rvt_under"
-build   = "make plant-fault FAULT=shift_vt_mix FAULT_FLAVOUR=L CHECK_BUILD=build/otdr_vt"
-command = "make vt-mix CHECK_BUILD=build/otdr_vt"
+build   = "make plant-fault FAULT=shift_vt_mix FAULT_FLAVOUR=L CHECK_BUILD=build/otdr_vt_eco"
+command = "make vt-mix CHECK_BUILD=build/otdr_vt_eco"
 says    = "RVT 25.0% (at least 30%)"
-needs   = ["build/otdr_vt/6_final.odb"]
+needs   = ["build/otdr_vt_eco/6_final.odb"]
 
 # SRAM clock lead: lane 0's SRAM moves to the result stream's leaf. No
 # sign-off SPEF of this database exists yet, so the check extracts the wires.
 [[fault]]
 name    = "sram_clock_late_leaf"
-build   = "make plant-fault FAULT=late_sram_clock CHECK_BUILD=build/otdr_vt"
-command = "make port-clock CHECK_BUILD=build/otdr_vt CHECK_PARASITICS=extract"
+build   = "make plant-fault FAULT=late_sram_clock CHECK_BUILD=build/otdr_vt_eco"
+command = "make port-clock CHECK_BUILD=build/otdr_vt_eco CHECK_PARASITICS=extract"
 says    = "PORT CLOCK FAIL: SRAM clock lead"
-needs   = ["build/otdr_vt/6_final.odb"]
+needs   = ["build/otdr_vt_eco/6_final.odb"]
 
 # Floorplan check: the recovered macro keeps the closed one's floorplan and
 # placement, which the hand-written bad floorplan replaces here.
@@ -184,15 +185,31 @@ needs   = ["build/otdr/2_floorplan.def", "build/otdr/3_place.def"]
 # Spare-cell check: one cluster in lane 0 is removed with its tie nets.
 [[fault]]
 name    = "spare_cluster_removed"
-build   = "make plant-fault FAULT=remove_spare_cluster FAULT_CLUSTER=spare_lane0_0 CHECK_BUILD=build/otdr_vt"
-command = "make spares CHECK_BUILD=build/otdr_vt"
+build   = "make plant-fault FAULT=remove_spare_cluster FAULT_CLUSTER=spare_lane0_0 CHECK_BUILD=build/otdr_vt_eco"
+command = "make spares CHECK_BUILD=build/otdr_vt_eco SPARE_PLAN=build/otdr_eco/plan.tsv"
 says    = "spare spare_lane0_0_tielo of the clock-tree stage is gone"
-needs   = ["build/otdr_vt/6_final.odb", "build/otdr/4_cts.def"]
+needs   = ["build/otdr_vt_eco/6_final.odb", "build/otdr/4_cts.def", "build/otdr_eco/plan.tsv"]
 
 # Spare-cell check: one input of a spare NAND2 is disconnected from its tie.
 [[fault]]
 name    = "spare_input_floating"
-build   = "make plant-fault FAULT=float_spare_input FAULT_PIN=spare_fft_3_nand2x1_1/A CHECK_BUILD=build/otdr_vt"
-command = "make spares CHECK_BUILD=build/otdr_vt"
+build   = "make plant-fault FAULT=float_spare_input FAULT_PIN=spare_fft_3_nand2x1_1/A CHECK_BUILD=build/otdr_vt_eco"
+command = "make spares CHECK_BUILD=build/otdr_vt_eco SPARE_PLAN=build/otdr_eco/plan.tsv"
 says    = "spare input spare_fft_3_nand2x1_1/A is not tied"
-needs   = ["build/otdr_vt/6_final.odb", "build/otdr/4_cts.def"]
+needs   = ["build/otdr_vt_eco/6_final.odb", "build/otdr/4_cts.def", "build/otdr_eco/plan.tsv"]
+
+# Spare-cell check: an input of a used spare NOR2 goes back onto its tie.
+[[fault]]
+name    = "spare_used_input_retied"
+build   = "make plant-fault FAULT=move_spare_pin FAULT_PIN=spare_seq_0_nor2x1_0/B FAULT_NET=spare_seq_0_lo CHECK_BUILD=build/otdr_vt_eco"
+command = "make spares CHECK_BUILD=build/otdr_vt_eco SPARE_PLAN=build/otdr_eco/plan.tsv"
+says    = "used spare input spare_seq_0_nor2x1_0/B is on spare_seq_0_lo, not on eco_acc_sat_none"
+needs   = ["build/otdr_vt_eco/6_final.odb", "build/otdr/4_cts.def", "build/otdr_eco/plan.tsv"]
+
+# Spare-cell check: the ring-side status flop is clocked from a core clock leaf.
+[[fault]]
+name    = "spare_used_clock_moved"
+build   = "make plant-fault FAULT=move_spare_pin FAULT_PIN=spare_ring_node_0_sdfhx1_0/CLK FAULT_NET=clknet_leaf_1__0397_ CHECK_BUILD=build/otdr_vt_eco"
+command = "make spares CHECK_BUILD=build/otdr_vt_eco SPARE_PLAN=build/otdr_eco/plan.tsv"
+says    = "used spare clock spare_ring_node_0_sdfhx1_0/CLK is on clknet_leaf_1__0397_, not on clknet_leaf_2__0396_"
+needs   = ["build/otdr_vt_eco/6_final.odb", "build/otdr/4_cts.def", "build/otdr_eco/plan.tsv"]
