@@ -164,12 +164,17 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/write_gds.py
 	klayout -b -r scripts/write_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds=$@ \
 	  -rd platform=$(PLATFORM_DIR) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
-picture: $(BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(REPORTS)/layout.png \
-	  IMAGE_SUPPLY=false openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(REPORTS)/congestion.png \
-	  IMAGE_SUPPLY=false IMAGE_CONGESTION=1 openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/congestion.log 2>&1
-	python3 scripts/spare_map.py $(BUILD)/6_final.def $(REPORTS)/spares.svg $(SPARE_PREFIX) $(SPARE_REACH)
+# PICTURE_BUILD names the database drawn, the closed base by default
+PICTURE_BUILD ?= $(BUILD)
+
+picture:
+	@mkdir -p $(PICTURE_BUILD)/reports $(PICTURE_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PICTURE_BUILD)/6_final.def IMAGE_FILE=$(PICTURE_BUILD)/reports/layout.png \
+	  IMAGE_SUPPLY=false openroad -exit -no_splash scripts/layout_image.tcl > $(PICTURE_BUILD)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PICTURE_BUILD)/6_final.def IMAGE_FILE=$(PICTURE_BUILD)/reports/congestion.png \
+	  IMAGE_SUPPLY=false IMAGE_CONGESTION=1 openroad -exit -no_splash scripts/layout_image.tcl \
+	  > $(PICTURE_BUILD)/logs/congestion.log 2>&1
+	python3 scripts/spare_map.py $(PICTURE_BUILD)/6_final.def $(PICTURE_BUILD)/reports/spares.svg $(SPARE_PREFIX) $(SPARE_REACH)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -20,6 +20,10 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["data"] = [moved(path) for path in bench["data"]]
 
+# The change's constraints read the 1.1 ones and add the crossing of its
+# spare flops
+design["flow"]["sdc"] = ["eco/otdr_func.sdc"]
+
 # The testbench reads its cases below the project root unless told where
 bench["plusargs"] = [f"{args} +cases={root}/tests/cases/" for args in bench["plusargs"]]
 
