@@ -694,7 +694,8 @@ domains, and it is held static in functional mode.
        configuration into a holding register once the synchronized toggle
        changes
    * - Status
-     - four-phase request and acknowledge around a core snapshot register
+     - four-phase request and acknowledge around a core snapshot register,
+       ACC_SAT's bit (bit 132) included
 
 The configuration data are multi-bit and are not synchronized bit by bit.
 A copy is safe because the ring keeps them stable for at least 3 ring cycles
@@ -706,6 +707,15 @@ cycles after its copy, and copies again on any change. A write that could
 tear the copy flips the toggle in the same ring cycle, and the change reaches
 the core within 3 core cycles, inside the 6-cycle window. A torn copy is
 therefore replaced before a frame can use it.
+
+ACC_SAT's window register (section 7.10) is the one register of the ring
+node's core side that runs on the free core clock, because saturating
+writes go on while the core gate of the node is closed. It crosses nothing
+itself: the snapshot takes it in the load cycle, and the ring copies the
+snapshot bit like the others. In release 1.2 the bit's snapshot and status
+flops are spare cells, so the crossing constraints name them by the nets
+that the change gives their outputs (eco/acc_sat.sdc), because the RTL-path
+patterns of the other snapshot bits do not match them.
 
 The snapshot register has no reset, and its load is blocked while the core
 is in reset. A core reset during a status transfer therefore cannot change
@@ -1298,12 +1308,140 @@ standard cell to a cluster, and fails unless every spare stands with the
 master, place and orientation that the clock-tree stage gave it, is fixed
 and dont_touch, has every input on a tie of its cluster and drives no load.
 
-The spare flops are outside the scan chains. The chains hold all 13,812
-functional flops, so the shift figures (chain lengths, shift cycles and the
-scan shift simulation) are those of release 1.0. The spares add 153 flops
-that are not scanned, which takes the scanned share of all flops from
-100% to 98.9%. The spare cells' own pins cannot be observed, so a stuck-at
+Free spare flops are outside the scan chains. In release 1.1 the chains
+hold all 13,812 functional flops, so the shift figures (chain lengths, shift
+cycles and the scan shift simulation) are those of release 1.0, and the 153
+spare flops take the scanned share of all flops from 100% to 98.9%. In
+release 1.2 the twelve spare flops that the change uses join the chains in
+metal (section 7.10). The spare cells' own pins cannot be observed, so a stuck-at
 fault count would take them as untestable. The project has no such figure.
+
+In a changed database the check also reads the change's plan. Every pin
+that the plan names must be on the plan's net, the other inputs of a used
+spare stay tied, and the spares are listed as used and free by type.
+
+7.10 Metal change of release 1.2
+--------------------------------
+
+Release 1.2 adds ACC_SAT (Interface, section 6.3) in metal only. Its base
+layers are those of release 1.1, whose closed and recovered databases the
+flow of the 1.1 sources still builds, and the same change is made on each.
+The RTL, model and testbench of the flag are a patch (eco/acc_sat.patch),
+which make applies to a copy of the sources (section 10). The change's
+logic is listed below, by the RTL register that it builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Register
+     - Clock
+     - Next state and cells
+   * - ``write_sat`` of each lane
+     - the lane's gate
+     - write & (pos_i | neg_i | pos_q | neg_q), from the lane's four
+       overflow selects of the accumulator multiplexer and the next state of
+       its write enable (~rst & acc_5): AND2, NOR2, INV, AOI22, SDFH
+   * - ``st_sat_seen`` (sequencer)
+     - the sequencer's gate
+     - ~rst & OR of the eight lane flags: four NAND2 and two NOR2 on the
+       way from the lanes, AND2, NOR2, SDFH
+   * - ``acc_sat_window`` (ring node)
+     - ``clk``, ungated
+     - ~rst & (st_sat_seen | window & ~load): OAI22, INV, NOR2, SDFH
+   * - ``snapshot[132]``
+     - the core gate of the ring node
+     - load ? window : snapshot, through five BUFx2 on the window's output:
+       AOI22, SDFH
+   * - ``status_ring[132]``
+     - the ring gate
+     - ~ring_rst & (copy ? snapshot : status): INV, AOI22, INV, NOR2, SDFH
+   * - ``ring_out_data[4]``
+     - the ring gate
+     - the old next state ORed with (read of FLAGS) & ~ring_rst & status:
+       two NOR2, AOI22, INV, and the register's D moved to its output
+
+The window runs on the free core clock, because the ring node's core gate
+is closed between snapshot requests while saturating writes go on. The free
+clock reaches its flop about 90 ps before the gated clock reaches the
+snapshot flop, so five spare buffers delay the window for hold.
+
+eco/acc_sat_plan.py writes the plan from the closed base. It finds each net
+that the change taps by simulating the cone in front of the registers that
+already use it, 4,096 random vectors against the RTL's own function (the
+overflow selects against the 25-bit sum of section 3.5, for example), and
+it takes the cells from the nearest clusters with the type free. Where
+several nets carry the function (the buffered reset trees, say), it takes
+one wired no higher than M4, so that adding a pin does not move wires on the
+upper masks. Each new flop is clocked from the leaf of its domain's tree
+nearest to it, and each lane's flag from the leaf of its nearest
+accumulator data register. The plan's own check compares the new lane
+logic and the FLAGS read with the RTL over the same vectors. The clusters
+used are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Cluster
+     - Cells
+     - Job
+   * - ``spare_lane0_0``, ``lane1_0``, ``lane2_0``, ``lane3_0``,
+       ``lane4_1``, ``lane5_1``, ``lane6_0``, ``lane7_0``
+     - 5 each
+     - the lane's flag (one SDFH, AND2, NOR2, INVx2 and AOI22), and a hold
+       buffer in ``lane4_1``
+   * - ``spare_lane2_1``, ``lane5_0``, ``lane5_2``, ``lane6_1``,
+       ``ref_fifo_1``, ``ref_fifo_2``
+     - 1 each
+     - the OR of the lane flags on its way to the sequencer
+   * - ``spare_seq_0``
+     - 10
+     - ``st_sat_seen`` and the window, a hold buffer, the snapshot's AOI22
+       and the copy select's inverter
+   * - ``spare_ring_node_0``
+     - 6
+     - the status bit and the snapshot flop, a hold buffer
+   * - ``spare_seq_1``
+     - 5
+     - the FLAGS read, a hold buffer
+   * - ``spare_seq_2``
+     - 1
+     - a hold buffer
+
+The change uses 69 of the 816 spares (12 of 102 SDFH, 9 of 51 AND2, 15 of
+102 NOR2, 4 of 102 NAND2, 12 of 102 INVx2, 11 of 51 AOI22, 1 of 51 OAI22, 5
+of 51 BUFx2) and moves 251 pins (including the scan links below).
+eco/acc_sat.tcl moves the pins on the routed base, takes out the wire of
+each net that lost a pin (the tie nets of the 17 clusters used, the old D
+net of ``ring_out_data[4]`` and the scan links that were cut), and routes
+the changed nets in the layout tool's session for small edits, held to M2 to
+M4. The nets that only gained a pin keep their wires. No cell is added,
+removed, moved, resized or swapped, and sign-off's frozen check holds the
+base layers, pins, pin order, outline, ports and the masks M6 to M9 with
+their vias to the 1.1 database. M1 to M5 change. The router also moved two
+or three neighbouring nets, with a few segments on M5.
+
+Every new flop joins a scan chain of its clock in metal. It is linked in
+front of the nearest chain flop on the same clock tree whose scan input
+comes from a flop and whose scan nets are wired no higher than M4, and it
+takes that flop's scan enable. The window's scan output is its delayed copy,
+linked in front of a snapshot flop of the gated core clock, so that the link
+meets hold as the snapshot bit does. No link is made behind a
+synchronizer's first stage. The chains grow from 1,726 to 1,730 flops to
+1,726 to 1,734, the scan shift simulation runs on the new lengths from the
+plan's chain list, and all 13,824 functional flops are scanned.
+
+The change was short of nothing at the lanes: each lane's cluster held
+every type that its flag needs. Three findings stand against the spare
+design of section 7.9. The ring node has one cluster of its own, so its three
+AOI22 terms come from three clusters up to 26 um apart. A cluster has one
+BUFx2, so the five hold buffers of the window come from five clusters, up
+to 28 um from the snapshot flop. The x1 RVT gates behind the lanes' late
+overflow selects leave the thinnest new paths of the recovered macro
+(section 8.4). A next base would give the ring node and the sequencer two
+clusters each, each cluster two BUFx2 or a delay cell, and clusters at the
+lane adders an AOI211 or AO22 to take the four selects in one stage.
 
 8 Verification
 ==============
@@ -1337,13 +1475,21 @@ Its twelve runs are listed below by their plusargs.
        ``res_ready`` high, no frame dropped, and the throughput figure
    * - ``+case=reset_core``
      - a core reset of 64 cycles in mid-frame, and a frame 400 cycles after
-       it accepted because the gap history is cleared
+       it accepted because the gap history is cleared. In release 1.2 also
+       frames that end exactly on a rail or one step past it, with ACC_SAT
+       windows in which each lane 0 to 7 saturates alone next to windows
+       that read 0, a lone saturating write in cycles L - 2, L - 1, L and
+       L + 1 of a snapshot load, sums exactly at a rail that read 0, and a
+       core reset in mid-window with a snapshot loaded after it
    * - ``+case=reset_ring``
      - a ring reset of 4 ring cycles in a 136-block frame with saturating
-       accumulators, then a frame with the defaults
+       accumulators, then a frame with the defaults. In release 1.2 a
+       second ring reset in mid-window, FLAGS read in the first ring cycle
+       after it, and a window that reads 0 after one that read 1
    * - ``+case=reset_both``
      - both resets together at their minimum lengths in mid-frame, from a
-       random start
+       random start. In release 1.2 also in mid-window, after frames on the
+       I low rail, with FLAGS read in the first ring cycle after the reset
    * - ``+case=cfg_boundary``
      - a write 50 cycles before a marker (either value allowed), ENABLE
        cleared and set again
@@ -1356,7 +1502,8 @@ Its twelve runs are listed below by their plusargs.
    * - ``+case=slip``
      - late, missing and surplus reference samples
    * - ``+case=last_partition``
-     - reflectors in partition 15 at F' = 17
+     - reflectors in partition 15 at F' = 17, and in release 1.2 a frame
+       whose only saturating write is its last one (lane 7, bin 63)
    * - ``+case=nec_converge``
      - canceller convergence on a strong connector echo
    * - ``+case=abort``
@@ -1369,6 +1516,13 @@ Its twelve runs are listed below by their plusargs.
        ring write, a configuration transfer and a status snapshot, an access
        in the first cycle after each reset, and a FRAME_BLOCKS write swept
        over 51 distances around a marker
+
+From release 1.2 the model lists every saturating accumulator write with
+its place among the writes that ACC_WRITES counts, and the testbench
+predicts ACC_SAT for every snapshot from that list and the window of the
+Interface document, section 6.3. It checks bit 4 in every FLAGS read, and
+fails a case that misses a window edge or a lone lane that it aims at. The
+cases of release 1.2 are written by the patched generator at build time.
 
 The workload run prints ``FIGURE macs_per_cycle``, the accumulator writes read
 from ACC_WRITES over the sum of 128 F' cycles of its accepted frames, which
@@ -1425,58 +1579,87 @@ testbench runs with the assertions on.
 ------------
 
 Sign-off is the ``signoff`` command on the level ``otdr`` in the modes
-``func`` and ``shift``, at SS, TT and FF, for two configurations: the closed
-macro (signoff/otdr.toml) and the Vt-recovered macro (signoff/otdr_vt.toml),
-which freezes the logic, placement, pins, outline and clock tree of the
-closed one. ``make signoff`` builds the closed macro from the RTL, signs it
-off, runs the project's own checks on it, runs the recovery and signs off
-and checks the recovered macro. ``otdr`` is one flat level, so its sign-off
-timing is already flat.
+``func`` and ``shift``, at SS, TT and FF, for two configurations of release
+1.2: the changed closed macro (signoff/otdr.toml) and the changed recovered
+macro (signoff/otdr_vt.toml). Each compares its netlist with the
+resynthesized patched RTL and with that RTL, and freezes the base layers,
+pins, pin order, outline, ports and the masks M6 to M9 of its own release
+1.1 base. ``make signoff`` builds the closed 1.1 base from the RTL, extracts
+it with sign-off's extraction, runs the Vt recovery, makes the change on
+both bases (section 7.10), and signs off and checks each changed macro.
+``otdr`` is one flat level, so its sign-off timing is already flat.
 
-The figures of release 1.1 are listed below. The closed macro is that of
-the clean run signoff-04 (commit acebbbe), the recovered one that of run
-vt-02, which ran the recovery again in that build (commit 63129b6). The
-release run release-02 (commit 66534bf) repeated both exactly. Figures
-through the SRAMs rest on their typical-only views and are estimates.
+The figures of release 1.2 are listed below, from the clean run signoff-05
+(commit 2b12b50), with release 1.1 (runs signoff-04 and vt-02) beside them.
+New paths are those that start or end at a used spare or end at
+``ring_out_data[4]``. Figures through the SRAMs rest on their typical-only
+views and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - Closed
-     - Recovered
+     - 1.1 closed
+     - 1.2 closed
+     - 1.1 recovered
+     - 1.2 recovered
    * - Worst setup slack at SS (``func``)
      - +26.0 ps
+     - +26.0 ps
      - +26.3 ps
+     - +12.8 ps
+   * - Worst setup slack at SS, new paths
+     -
+     - +166.1 ps
+     -
+     - +12.8 ps
    * - Worst hold slack at FF
      - +11.8 ps
+     - +11.9 ps
      - +11.8 ps
+     - +11.9 ps
+   * - Worst hold slack at FF, new paths
+     -
+     - +14.9 ps
+     -
+     - +14.6 ps
    * - Worst setup slack at SS (``shift``)
      - +763.0 ps
+     - +762.1 ps
      - +763.0 ps
+     - +762.1 ps
    * - Static drop, VDD
+     - 1.907%
+     - 1.907%
      - 1.907%
      - 1.907%
    * - TT leakage
      - 1.336 mW
+     - 1.336 mW
+     - 1.324 mW
      - 1.324 mW
    * - SLVT and RVT share of cells
      - 5.4%, 80.7%
+     - 5.4%, 80.7%
      - 3.9%, 89.2%
-   * - Placed cells, cell area
-     - 68,528, 10,487 um\ :sup:`2`
-     - 68,528, 10,487 um\ :sup:`2`
+     - 3.9%, 89.2%
+   * - Wire length
+     - 318,341 um
+     - 320,044 um
+     - 318,341 um
+     - 320,048 um
 
-Both runs passed every check of the command, DRC, LVS, gate-level
-simulation (24 of 24), coverage (100% of lines, 99.5% of branches),
-mutants (30 of 30, 19 of 20 in control logic), the lock and ten planted
-faults among them. The project's scan shift simulation, four-state check,
-Vt mix, SRAM clock lead, spare-cell check and floorplan check passed on both
-databases, and each is seen to fail on its planted fault in every whole run.
-Release 1.0 (run signoff-03) had +31.9 and +32.3 ps of setup, +12.5 ps of
-hold and 10,370 um\ :sup:`2` of cells. The record of run signoff-04 lists the cost of the
-spare cells.
+Placed cells (68,528) and cell area (10,487 um\ :sup:`2`) are those of
+release 1.1. Both runs of signoff-05 passed every check of the command,
+the frozen check, DRC, LVS, gate-level simulation (24 of 24), coverage
+(100% of lines, 99.5% of branches), mutants (30 of 30, 19 of 20 in control
+logic), the lock and twelve planted faults among them. The project's scan
+shift simulation, four-state check, Vt mix, SRAM clock lead, spare-cell
+check and floorplan check passed on both changed databases. The recovered
+macro's worst path is now lane 5's new flag, behind the accumulator's late
+overflow select (section 7.10). Release 1.0 (run signoff-03) had +31.9 and
++32.3 ps of setup and +12.5 ps of hold.
 
 9 Open figures and items
 ========================
@@ -1491,7 +1674,47 @@ the top-level cases, because bit 19 needs at least three frames at
 full-scale magnitude and bit 25 over 128. The range-sum unit testbench
 drives them, with sums preloaded near 2\ :sup:`32`, but no netlist
 simulation does. The four-state check cannot see a missing reset on nine
-registers that clear themselves while the clocks run during reset. No
-metal-only change has been made on the spare cells, so their use is
-described (section 7.9) but not shown, and their own pins would count as
-untestable in a stuck-at fault figure, which the project does not have.
+registers that clear themselves while the clocks run during reset. The
+spare cells' own pins would count as untestable in a stuck-at fault figure,
+which the project does not have.
+
+Release 1.2 leaves these open. The recovered macro's setup margin fell from
++26.3 to +12.8 ps, to the new flag of lane 5, because the spares behind the
+accumulator's overflow selects are x1 RVT gates (section 7.10). Each lane
+saturates alone in only one window of the top-level testbench, on one rail,
+and the sweep of the load cycle uses lone writes of a few lanes. A ring
+reset between a snapshot's load and its copy loses that window's saturating
+writes (Interface, section 6.3). The testbench aims its snapshot loads from
+the latency that the RTL showed (the synchronizers at fixed clock phases),
+and the case generator must be run again if that latency changes. The
+router moved a few neighbouring nets on M5, so the frozen check holds M6 to
+M9 with the vias V6 to V8 only, and V5 is not checked.
+
+10 Changes after RTL freeze
+===========================
+
+The RTL was frozen at commit 11b3cbb, and releases 1.0 and 1.1 were built
+from it. Release 1.1 added spare cells in the base layers (section 7.9) and
+changed no RTL. The only change of function since the freeze is listed
+below. It was made for the DSP's host, which must know when a correlation
+that it reads was clipped: a MAC lane accumulator that saturates (as long
+frames do, in run ``+case=reset_ring``) gives wrong range bins with no sign
+of it at the ports. The base layers of release 1.1 are taken as made, so
+the change is in metal only. The range sums cannot saturate under legal
+traffic (section 8.2), so only the lanes count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Release
+     - Change
+     - RTL, model and tests
+   * - 1.2
+     - FLAGS bit 4, ACC_SAT (Interface, section 6.3)
+     - ``mac_lane`` gains ``write_sat``, ``otdr_seq`` ``st_sat_seen`` and
+       ``ring_node`` ``acc_sat_window`` with status bit 132. The model
+       records the saturating writes, the testbench predicts ACC_SAT for
+       every snapshot, and the lane and ring-node unit testbenches check
+       it. All of it is the patch eco/acc_sat.patch on the frozen sources,
+       and the layout is the metal change of section 7.10.
