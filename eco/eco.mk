@@ -110,4 +110,6 @@ $(ECO_VT_BUILD)/6_final.gds: $(ECO_VT_BUILD)/.eco.stamp
 
 eco-closed: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v
 eco-vt: $(ECO_VT_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v
+
+# make eco also names the base's own ECO stage, so it builds that first
 eco: eco-closed eco-vt

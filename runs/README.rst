@@ -32,6 +32,9 @@ vt-02       Vt ECO      +26.3     0.0       11.8      19        0      13,671   
 views-01    views       n/a       n/a       n/a       n/a       n/a    n/a         `views-01.rst <views-01.rst>`_
 release-02  sign-off    +26.0     0.0       11.8      19        0      13,671      `release-02.rst <release-02.rst>`_
 release-02  Vt ECO      +26.3     0.0       11.8      19        0      13,671      `release-02.rst <release-02.rst>`_
+eco-01      metal ECO   +13.9     0.0       11.9      19        0      13,671      `eco-01.rst <eco-01.rst>`_
+signoff-05  sign-off    +26.0     0.0       11.9      19        0      13,671      `signoff-05.rst <signoff-05.rst>`_
+signoff-05  Vt ECO      +12.8     0.0       11.9      19        0      13,671      `signoff-05.rst <signoff-05.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
@@ -69,3 +72,11 @@ release 1.0's, and the spares were moved to the clock-tree stage
 layout's. vt-02 ran the recovery again on the closed database of signoff-04
 with floors timed as sign-off times them, and views-01 studied the minimum
 period of the timing views on the databases of release-01 and vt-02.
+
+From signoff-05 on, each ``make signoff`` builds both release 1.1 bases and
+makes the metal change of release 1.2 on each: the first row is the changed
+closed macro, the second the changed recovered one. The overflow is that of
+the base's global route, which the change keeps; its own routing of the
+changed nets ends with no violation. eco-01 lists the partial sign-off of
+the first trial of the change on the recovered base (section 4 of its
+record).
