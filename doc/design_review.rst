@@ -195,3 +195,83 @@ same way. The four findings are listed below.
        and the minimum core reset of 64 core cycles covers at least 4 ring
        cycles (Interface 7.1).
      - ``+test=resets`` (core reset in each cycle of a status snapshot)
+
+2 Review of release 1.2
+=======================
+
+The ACC_SAT change of release 1.2 (Spec 7.10 and 10, Interface 6.3) was
+reviewed after its first clean sign-off run (signoff-05), with the
+requirements, the documents, the patch, the plan script and the built plan
+at hand, by working cases through it. One small simulation of the ring node
+confirmed R20. No fault was found in the RTL or in the logic of the changed
+netlists. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R20
+     - A core reset first sampled in the cycle after a snapshot load clears
+       the acknowledge before the ring samples it. The core loads the
+       snapshot again after the reset from an empty window, so a saturating
+       write of the first window is reported by no snapshot, which Interface
+       7.2 and 6.3 did not say.
+     - minor
+     - The outcome is now specified (Interface 6.3, 7.2 and 8). The RTL is
+       kept, because a merge of the lost window into the next would need
+       logic that the spares of the ring node do not hold.
+     - not covered: no bench run saturates a window across a core reset in
+       the handshake (open, Spec 9)
+   * - R21
+     - Once ACC_WRITES saturates (after about 0.6 s of traffic), the window
+       defined as the difference of two ACC_WRITES values is empty, while
+       the RTL still reports the writes between the loads.
+     - minor
+     - The window is now defined by the load cycles, and the ACC_WRITES
+       rule stated for an unsaturated count (Interface 6.3).
+     - not covered: no bench run saturates ACC_WRITES
+   * - R22
+     - The plan's own check rebuilds the lane function from the nets that
+       it matched and does not simulate the spare cells, and its random
+       sums land exactly on a rail about once in 60 lanes, so an inverted
+       ring-side output or a select of >= instead of > would pass it.
+     - minor
+     - Spec 7.10 now says what the plan checks. Sign-off's equivalence and
+       RTL checks are the proof, and they caught the inverted status bit in
+       run eco-01.
+     - signoff-05 (equiv, rtl) and eco-01, section 4
+   * - R23
+     - The plan's scan-link rules look only at the cell that drives a
+       follower's SI. Behind a hold buffer, a synchronizer's first stage or
+       a lockup latch would pass them. Four of the twelve chosen followers
+       are fed through hold buffers, none of them from such a cell.
+     - minor
+     - No link of this build is behind a synchronizer or a lockup latch.
+       The rule is kept as it is for release 1.2, and a next change
+       should trace back through buffers first.
+     - scan shift simulation on the new chains (signoff-05), crossings check
+   * - R24
+     - The loss of a window under a ring reset between load and copy
+       (Interface 6.3) is specified but no bench run saturates a window
+       around a ring reset in the handshake.
+     - minor
+     - Listed as open (Spec 9).
+     - not covered
+   * - R25
+     - Document facts differed from the build: 17 clusters (18 used), 70
+       new nets (69), chains of 1,726 to 1,730 flops before the change
+       (1,725 to 1,729), nets that only gained a pin said to keep their
+       wires (four were routed again), the window said to be the node's
+       only free-clock register (the synchronizers are too), the spare flops
+       said to be found by net (they are named), and the frozen reason in
+       the sign-off configurations naming wires on M1 to M4 (M5 changed
+       too).
+     - minor
+     - Corrected in the specification, the run record and the
+       configurations.
+     - this review

@@ -473,14 +473,17 @@ saturate, and cycles in which a lane reads for a pass or is idle write
 nothing. The range sums are not counted, because legal traffic cannot
 saturate them.
 
-The window of a snapshot holds exactly the accumulator writes that its
-ACC_WRITES counts and the previous snapshot's ACC_WRITES did not. The first
-window after a core reset starts at the reset. In core cycles, with w the
-cycle in which a lane's SRAM write enable is high and L the load cycle of a
-snapshot, the write enters both ACC_WRITES and ACC_SAT in cycle w + 2. The
-snapshot loaded in cycle L therefore holds the writes of cycles L - 2 and
-earlier, and a saturating write of cycle L - 1 or L is reported by the next
-snapshot. Each saturating write is reported by exactly one snapshot, once
+The window of a snapshot holds the accumulator writes made after the
+previous snapshot's load, or after the core reset for the first, up to its
+own load. In core cycles, with w the cycle in which a lane's SRAM write
+enable is high and L the load cycle of a snapshot, the write enters both
+ACC_WRITES and ACC_SAT in cycle w + 2. The snapshot loaded in cycle L
+therefore holds the writes of cycles L - 2 and earlier, and a saturating
+write of cycle L - 1 or L is reported by the next snapshot. While ACC_WRITES
+has not saturated, the window is exactly the writes that its ACC_WRITES
+counts and the previous snapshot's did not. Once ACC_WRITES stands at its
+largest value (after about 0.6 s of traffic), it no longer marks the
+window, and ACC_SAT still reports the writes between the two loads. Each saturating write is reported by exactly one snapshot, once
 one is taken and copied, and a window without a saturating write reads 0
 even if an earlier window read 1.
 
@@ -490,6 +493,12 @@ window, so a snapshot loaded after a core reset reports only writes made
 after it. A ring reset between a snapshot's load and the ring's copy cancels
 the copy (section 7.3), and the writes of that snapshot's window are then
 never reported, because the load has already emptied the window.
+
+A core reset can also lose a window. If it clears the core's acknowledge
+before the ring has taken it, the ring keeps its request, and the core
+loads the snapshot again after the reset, from an empty window (section
+7.2). The writes of the window loaded before the reset are then not
+reported.
 
 7 Resets
 ========
@@ -553,8 +562,9 @@ The core reset clears the state listed below.
 
 The snapshot register has no reset, and it is not loaded while the core is
 in reset. A status handshake in progress completes with the snapshot taken
-before the reset, or, if the core had not yet acknowledged, with a snapshot
-taken after it.
+before the reset if the ring took the core's acknowledge before the reset
+cleared it. Otherwise the core loads the snapshot again once it leaves
+reset, and the handshake completes with a snapshot taken after the reset.
 
 7.3 Ring reset alone
 --------------------
@@ -624,6 +634,11 @@ address or resource.
      - a ring reset between a snapshot's load and its copy
      - the snapshot is not copied, and its window's saturating writes are
        not reported (section 6.3)
+   * - ACC_SAT window
+     - a core reset that clears the acknowledge before the ring takes it
+     - the snapshot is loaded again after the reset, from an empty window,
+       and the earlier window's saturating writes are not reported (section
+       6.3)
    * - Frame state
      - a marker and an open frame
      - the open frame is aborted first, then the marker is judged

@@ -708,13 +708,13 @@ tear the copy flips the toggle in the same ring cycle, and the change reaches
 the core within 3 core cycles, inside the 6-cycle window. A torn copy is
 therefore replaced before a frame can use it.
 
-ACC_SAT's window register (section 7.10) is the one register of the ring
-node's core side that runs on the free core clock, because saturating
-writes go on while the core gate of the node is closed. It crosses nothing
+ACC_SAT's window register (section 7.10) runs on the free core clock, as
+the node's synchronizers do, because saturating writes go on while the core
+gate of the node is closed. It crosses nothing
 itself: the snapshot takes it in the load cycle, and the ring copies the
 snapshot bit like the others. In release 1.2 the bit's snapshot and status
-flops are spare cells, so the crossing constraints name them by the nets
-that the change gives their outputs (eco/acc_sat.sdc), because the RTL-path
+flops are spare cells, so the crossing constraints name the two cells as
+the change's plan uses them (eco/acc_sat.sdc), because the RTL-path
 patterns of the other snapshot bits do not match them.
 
 The snapshot register has no reset, and its load is blocked while the core
@@ -1375,8 +1375,12 @@ several nets carry the function (the buffered reset trees, say), it takes
 one wired no higher than M4, so that adding a pin does not move wires on the
 upper masks. Each new flop is clocked from the leaf of its domain's tree
 nearest to it, and each lane's flag from the leaf of its nearest
-accumulator data register. The plan's own check compares the new lane
-logic and the FLAGS read with the RTL over the same vectors. The clusters
+accumulator data register. The plan checks that the nets it taps carry
+their functions over the same vectors, and that FLAGS reads gave 0 in bit
+4. It does not simulate the spare cells that it connects, and its random
+sums seldom land exactly on a rail, so sign-off's equivalence and RTL checks
+are the proof of the change (run eco-01 shows a fault that only they
+caught). The clusters
 used are listed below.
 
 .. list-table::
@@ -1413,10 +1417,12 @@ The change uses 69 of the 816 spares (12 of 102 SDFH, 9 of 51 AND2, 15 of
 102 NOR2, 4 of 102 NAND2, 12 of 102 INVx2, 11 of 51 AOI22, 1 of 51 OAI22, 5
 of 51 BUFx2) and moves 251 pins (including the scan links below).
 eco/acc_sat.tcl moves the pins on the routed base, takes out the wire of
-each net that lost a pin (the tie nets of the 17 clusters used, the old D
+each net that lost a pin (the tie nets of the 18 clusters used, the old D
 net of ``ring_out_data[4]`` and the scan links that were cut), and routes
 the changed nets in the layout tool's session for small edits, held to M2 to
-M4. The nets that only gained a pin keep their wires. No cell is added,
+M4. The nets that only gained a pin keep their global routes, and most keep
+their wires as well. The session took out the detailed wires of four of
+them, which were then routed again. No cell is added,
 removed, moved, resized or swapped, and sign-off's frozen check holds the
 base layers, pins, pin order, outline, ports and the masks M6 to M9 with
 their vias to the 1.1 database. M1 to M5 change. The router also moved two
@@ -1428,7 +1434,7 @@ comes from a flop and whose scan nets are wired no higher than M4, and it
 takes that flop's scan enable. The window's scan output is its delayed copy,
 linked in front of a snapshot flop of the gated core clock, so that the link
 meets hold as the snapshot bit does. No link is made behind a
-synchronizer's first stage. The chains grow from 1,726 to 1,730 flops to
+synchronizer's first stage. The chains grow from 1,725 to 1,729 flops to
 1,726 to 1,734, the scan shift simulation runs on the new lengths from the
 plan's chain list, and all 13,824 functional flops are scanned.
 
@@ -1683,8 +1689,11 @@ Release 1.2 leaves these open. The recovered macro's setup margin fell from
 accumulator's overflow selects are x1 RVT gates (section 7.10). Each lane
 saturates alone in only one window of the top-level testbench, on one rail,
 and the sweep of the load cycle uses lone writes of a few lanes. A ring
-reset between a snapshot's load and its copy loses that window's saturating
-writes (Interface, section 6.3). The testbench aims its snapshot loads from
+reset between a snapshot's load and its copy, and a core reset that clears
+the acknowledge before the ring takes it, lose that window's saturating
+writes (Interface, section 6.3, and design review R20 and R24); no bench run
+saturates a window around either. The plan's scan-link rules look only at
+the cell that drives a follower's scan input (design review R23). The testbench aims its snapshot loads from
 the latency that the RTL showed (the synchronizers at fixed clock phases),
 and the case generator must be run again if that latency changes. The
 router moved a few neighbouring nets on M5, so the frozen check holds M6 to

@@ -22,7 +22,7 @@ gds   = "build/otdr_vt_eco/6_final.gds"
 start  = "build/otdr_vt/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2 is a metal-only change on release 1.1: spare cells are joined by new wires on M1 to M4, so every cell stands where it stood and the upper masks keep their shapes"
+reason = "release 1.2 is a metal-only change on release 1.1: spare cells are joined by new wires on M2 to M4, with a few neighbouring nets moved on M5, so every cell stands where it stood and the masks M6 to M9 keep their shapes"
 
 # The recovered macro must leak less at TT than the closed one (1.34 mW in the
 # sign-off run of the closed database). The Vt mix itself is not a figure of
