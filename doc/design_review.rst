@@ -225,8 +225,9 @@ netlists. The findings are listed below.
      - The outcome is now specified (Interface 6.3, 7.2 and 8). The RTL is
        kept, because a merge of the lost window into the next would need
        logic that the spares of the ring node do not hold.
-     - not covered: no bench run saturates a window across a core reset in
-       the handshake (open, Spec 9)
+     - ring-node unit testbench: a 64-cycle core reset started in each of
+       70 core cycles across the handshake of a saturating window, both
+       outcomes reached; not in a top-level run
    * - R21
      - Once ACC_WRITES saturates (after about 0.6 s of traffic), the window
        defined as the difference of two ACC_WRITES values is empty, while
@@ -260,8 +261,10 @@ netlists. The findings are listed below.
        (Interface 6.3) is specified but no bench run saturates a window
        around a ring reset in the handshake.
      - minor
-     - Listed as open (Spec 9).
-     - not covered
+     - The outcome is specified (Interface 6.3 and 8).
+     - ring-node unit testbench: a 4-cycle ring reset started in each ring
+       cycle of the handshake of a saturating window, from two core phases;
+       not in a top-level run
    * - R25
      - Document facts differed from the build: 17 clusters (18 used), 70
        new nets (69), chains of 1,726 to 1,730 flops before the change

@@ -1691,8 +1691,9 @@ saturates alone in only one window of the top-level testbench, on one rail,
 and the sweep of the load cycle uses lone writes of a few lanes. A ring
 reset between a snapshot's load and its copy, and a core reset that clears
 the acknowledge before the ring takes it, lose that window's saturating
-writes (Interface, section 6.3, and design review R20 and R24); no bench run
-saturates a window around either. The plan's scan-link rules look only at
+writes (Interface, section 6.3, and design review R20 and R24). The
+ring-node unit testbench sweeps both resets across the handshake of a
+saturating window, and no top-level run does. The plan's scan-link rules look only at
 the cell that drives a follower's scan input (design review R23). The testbench aims its snapshot loads from
 the latency that the RTL showed (the synchronizers at fixed clock phases),
 and the case generator must be run again if that latency changes. The
