@@ -10,20 +10,30 @@ The two instances share their supplies and the two clocks. Each has its own
 sample ports, result stream and node on the register ring, and each is reset
 on its own.
 
-The macro that the top integrates is release 1.1, the recovered database of
-run vt-02. That run is the Vt recovery on the closed, routed database of run
-signoff-04, with its floors timed as sign-off times them, and the macro
-signs off with the Vt mix met. Release 1.1 adds clusters of spare cells to
-the base layers for metal-only changes (section 8). The ports, outline, pin
-positions, power grid and clock tree are those of release 1.0.
+The macro that the top integrates is release 1.2, the changed recovered
+database of run signoff-05. Release 1.2 adds FLAGS bit 4, ACC_SAT, which tells
+the host that a MAC lane accumulator saturated (Carpolite-OTDR Interface
+document, section 6.3). It is a metal-only change on the base layers of
+release 1.1: spare cells of that base are connected to the logic in the metal
+and via layers, and no cell is added, removed, moved or resized (section 8).
+The same change is made on the closed and on the Vt-recovered database of
+release 1.1, and both sign off, the recovered one with the Vt mix met. The
+ports, outline, pin positions and power grid are those of release 1.1, which
+kept them from release 1.0, and the abstract LEF is the same file as in both.
+The clock trees keep their cells, and 12 of their leaf nets each gain one
+sink.
 
-The release run release-02 builds the database again from a clean checkout
-of commit 66534bf and writes the views from it. Every figure below comes
-from those hand-off views (section 3), or from the sign-off of the recovered
-database in run release-02. A figure that release-02 did not measure again
-names the run that made it. ``make handoff`` prints the view figures again
-into build/handoff/checks/views.txt, so they can be renewed from a later
-database.
+Run signoff-05 is a clean ``make signoff --record`` from a fresh clone of
+commit 2b12b50. It builds the 1.1 databases again, makes the change on both
+and signs them off, and ``make handoff`` then writes the views from the
+changed recovered database. Every figure below comes from those hand-off
+views (section 3), or from the sign-off of that database in run signoff-05.
+A figure that signoff-05 did not measure names the run that made it. The
+release run release-03 (commit b0804f2) repeated both sign-off runs under
+the release bars, and its hand-off views equal those of signoff-05 byte for
+byte, so every figure stands for it too. ``make handoff``
+prints the view figures again into build/handoff/checks/views.txt, so they
+can be renewed from a later database.
 
 2 Placement
 ===========
@@ -134,11 +144,11 @@ whole die, so the top routes nothing across the macro.
 -------------------------------
 
 ``make handoff`` runs after ``make signoff`` and writes the views below into
-build/handoff. It reads the recovered database (build/otdr_vt/6_final) and
-the parasitics that the database's sign-off run extracted, which ``make
-signoff`` copies next to it. It builds and changes no database, and stops if
-one is missing. In run signoff-03 it took 2 min 1 s from a clean folder, with
-8 threads for the layout tool, checks included.
+build/handoff. It reads the changed recovered database
+(build/otdr_vt_eco/6_final) and the parasitics that the database's sign-off
+run extracted, which ``make signoff`` copies next to it. It builds and changes
+no database, and stops if one is missing. In run signoff-03 it took 2 min 1 s
+from a clean folder, with 8 threads for the layout tool, checks included.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +157,7 @@ one is missing. In run signoff-03 it took 2 min 1 s from a clean folder, with
    * - File
      - Contents and source
    * - ``otdr.gds``
-     - layout, the recovered database's GDS
+     - layout, the changed recovered database's GDS
    * - ``otdr.lef``
      - abstract with the signal pins on M4 and M5, the VDD and VSS straps on
        M9 as pins, and M1 to M9 blocked over the die, written by the layout
@@ -165,7 +175,7 @@ one is missing. In run signoff-03 it took 2 min 1 s from a clean folder, with
 Beside the views, build/handoff/reports holds each corner's clock arrivals
 and build/handoff/checks the reports of the checks. The checks read the
 report and timing tables of the database's sign-off run, which ``make
-signoff`` copies to build/otdr_vt/signoff, since a later run of that
+signoff`` copies to build/otdr_vt_eco/signoff, since a later run of that
 configuration empties its own output folder.
 
 Each timing view is written in a session that loads one corner alone,
@@ -195,25 +205,33 @@ on and ``scan_en`` held, flops that share one D net and one clock were taken
 as one signal, and a gate fed by several of them was given the delay of an
 edge that cannot occur. On the database of release 1.0, an SS view written
 with ``scan_en`` held gave ``clk`` a minimum period 19.1 ps longer than the
-released view (run views-01). With the model off, the SS view gives ``clk``
-a minimum period of 973.75 ps whether ``scan_en`` is held or released.
-Sign-off's timer needs 973.71 ps, which is 1 ns less its +26.29 ps of setup
-slack at SS. A held view differs from a released one only by the
-``scan_en`` arcs.
+released view (run views-01). With the model off, the views of release 1.1
+gave the same minimum period whether ``scan_en`` was held or released, and
+a held view differed from a released one only by the ``scan_en`` arcs. That
+comparison was not repeated on release 1.2.
+
+The SS view of release 1.2 gives ``clk`` a minimum period of 987.23 ps.
+Sign-off's timer needs 987.18 ps, which is 1 ns less its +12.82 ps of setup
+slack at SS, on the path into lane 5's new saturation flag. The period is
+13.5 ps longer than in release 1.1, because the change's lane flags follow
+the adders' late overflow selects through x1 RVT spare gates. The view gives
+``ring_clk`` 819.29 ps at SS (747.98 ps in release 1.1), which matches
+sign-off's worst full-cycle ``ring_clk`` path, from the ring reset
+synchronizer to a status register, and lies far inside the 10 ns period.
 
 3.2 Standalone constraints
 --------------------------
 
 The constraints of the modes count each port budget from the mean clock
 arrival at the registers, through a helper of the sign-off command. The
-standalone files are written by flow/handoff_sdc.tcl from the same
-constraint files, with each port delay as a number against its clock port,
-and they source nothing. The script reads a mode's constraints on the
-recovered database at SS as sign-off does, and takes the register nearest
-the mean arrival. A budget then counts from that register's late arrival for
-a ``-max`` delay and from its early arrival for a ``-min`` delay, as sign-off
-times it. An input delay is the budget plus that arrival, and an output delay
-the budget less it. Each file says so in its header.
+standalone files are written by flow/handoff_sdc.tcl from the same constraint
+files, with each port delay as a number against its clock port, and they
+source nothing. The script reads a mode's constraints on the changed recovered
+database at SS as sign-off does, and takes the register nearest the mean
+arrival. A budget then counts from that register's late arrival for a ``-max``
+delay and from its early arrival for a ``-min`` delay, as sign-off times it.
+An input delay is the budget plus that arrival, and an output delay the budget
+less it. Each file says so in its header.
 
 The clock insertion delays that the files assume are listed below. They are
 taken at SS with the ``set_driving_cell`` lines of the constraints on the
@@ -228,20 +246,27 @@ clock ports.
      - Early (ps)
      - Late (ps)
    * - ``clk``
-     - 408.7
-     - 375.0
-     - 442.4
+     - 408.8
+     - 374.9
+     - 442.7
    * - ``ring_clk``
-     - 216.9
-     - 197.9
-     - 235.9
+     - 217.2
+     - 198.2
+     - 236.2
 
 The clocks arrive earlier at TT and FF, so the numbers hold at SS only. Read
 at SS on the hand-off netlist and SPEF, both files give each port sign-off's
 slack within 1 ps, and the worst slack of sign-off (``func`` setup
-+26.3 ps, ``shift`` setup +763.0 ps, hold +28.3 ps). At TT or FF they time
++12.8 ps, ``shift`` setup +762.1 ps, hold +28.3 ps). At TT or FF they time
 the ports against the SS arrival, so the per-corner port timing for the top
 comes from the views.
+
+Both files also carry the two exceptions of the change. The path from the
+ACC_SAT snapshot bit to its copy in the ring clock domain is bounded at 1 ns
+without clock latency and has no hold check, as for the other snapshot
+bits. The two exceptions name the spare flops that hold these bits
+(``spare_ring_node_0_sdfhx1_1`` and ``spare_ring_node_0_sdfhx1_0``), because
+the register patterns of the other crossing constraints do not match them.
 
 3.3 Port timing per corner
 --------------------------
@@ -269,23 +294,23 @@ the interface.
    * - ``bs_*`` in
      - -165.0, 290.6
      - -126.5, 209.4
-     - -98.9, 164.5
+     - -98.9, 165.6
    * - ``res_ready`` in
-     - 37.5, 306.4
-     - 26.5, 214.7
-     - 22.1, 162.2
+     - 37.3, 306.6
+     - 26.4, 214.8
+     - 22.1, 162.3
    * - ``ring_in_*`` in
-     - -18.8, 113.1
-     - -18.2, 86.0
-     - -16.4, 66.3
+     - -18.7, 113.3
+     - -18.3, 86.2
+     - -16.5, 66.4
    * - ``scan_in`` in
      - -140.9, 295.7
      - -113.3, 213.4
      - -93.0, 164.8
    * - ``scan_en`` in
-     - 1386.3, 291.6
-     - 896.9, 209.5
-     - 623.4, 164.8
+     - 1397.3, 291.6
+     - 903.5, 209.5
+     - 628.2, 164.8
 
 The clock-to-output delays are listed below as the longest and the
 shortest over the bits of each interface.
@@ -299,21 +324,21 @@ shortest over the bits of each interface.
      - TT (ps)
      - FF (ps)
    * - ``res_*`` out
-     - 508.6 to 640.1
-     - 354.6 to 439.2
-     - 266.9 to 327.6
+     - 508.7 to 640.3
+     - 354.7 to 439.3
+     - 267.0 to 327.7
    * - ``ring_out_*`` out
-     - 307.5 to 390.2
-     - 211.1 to 264.3
-     - 156.3 to 193.0
+     - 307.6 to 392.3
+     - 211.2 to 265.6
+     - 156.3 to 194.0
    * - ``scan_out`` out
-     - 508.7 to 714.0
-     - 353.8 to 490.8
-     - 267.1 to 364.9
+     - 508.7 to 714.2
+     - 353.8 to 490.9
+     - 267.1 to 365.0
 
 At the specified budgets the views give the port slack below, next to
 sign-off's in the functional mode at the corner where each check binds. The
-inputs read up to 6.5 ps better in the views, because sign-off drives the
+inputs read up to 6.4 ps better in the views, because sign-off drives the
 clock pin through a BUFx2 with a 5% derate, which the views leave to the
 top's clock tree.
 
@@ -325,37 +350,43 @@ top's clock tree.
      - SS setup, view / sign-off (ps)
      - FF hold, view / sign-off (ps)
    * - ``ref_*``
-     - +62.7 / +57.2
-     - +28.8 / +27.4
+     - +62.4 / +56.9
+     - +28.8 / +26.5
    * - ``bs_*``
-     - +309.1 / +303.7
-     - +21.2 / +19.9
+     - +308.8 / +303.4
+     - +20.1 / +17.9
    * - ``res_ready``
-     - +52.9 / +47.5
-     - +26.1 / +24.6
+     - +52.7 / +47.4
+     - +26.1 / +23.6
    * - ``res_*`` out
-     - +300.7 / +301.0
-     - +62.4 / +61.6
+     - +300.8 / +301.1
+     - +62.5 / +62.6
    * - ``ring_in_*``
-     - +5283.6 / +5277.3
-     - +16.8 / +14.2
+     - +5283.3 / +5277.1
+     - +16.8 / +14.1
    * - ``ring_out_*``
-     - +5281.7 / +5282.1
-     - +54.9 / +54.8
+     - +5279.8 / +5280.2
+     - +54.8 / +54.8
    * - ``scan_in``
-     - +186.7 / +181.2
-     - +21.4 / +19.9
+     - +186.4 / +181.0
+     - +21.4 / +19.0
    * - ``scan_out``
-     - +176.8 / +177.4
-     - +62.6 / +61.8
+     - +176.9 / +177.5
+     - +62.6 / +62.7
 
 ``res_ready`` has the least setup margin at SS, and ``ring_in_*`` the least
 hold margin at FF. Sign-off holds ``scan_en`` constant in both modes, so it
 does not time it. The only comparison for its arcs is the flat timing of the
 hand-off netlist and SPEF at SS under the standalone shift constraints with
-``scan_en`` released. That gives +3153.3 ps of setup slack and +54.4 ps of
-hold slack, against +3159.0 ps and +60.2 ps in the SS view at the shift
+``scan_en`` released. That gives +3142.0 ps of setup slack and +54.3 ps of
+hold slack, against +3147.7 ps and +60.0 ps in the SS view at the shift
 budgets.
+
+Against release 1.1, the setup and hold times of the functional inputs move
+by 1.1 ps at most (the hold time of ``bs_*`` at FF), and the longest
+clock-to-output of ``ring_out_*`` grows by 2.1 ps at SS. Every other
+functional figure above moves by 0.2 ps or less, and no port slack by more
+than 2.0 ps. The setup time of ``scan_en`` grows by 11.0 ps at SS.
 
 The reset inputs have a setup arc to their clock in the views. Sign-off
 bounds them instead by a 1 ns delay without clock latency to the first flop
@@ -369,8 +400,9 @@ carry that bound. The top times the reset nets as asynchronous (section 5).
 and prints a PASS or FAIL line for each item. ``make check-views-bad`` gives
 each check a damaged copy of a view, one damage for each case in
 tests/cases/views_bad, and fails unless the check fails on each case. On the
-views of run release-02 the 27 items passed, and ``make check-views-bad``
-caught all 16 damaged views, in about 7 minutes.
+views of run signoff-05 the 27 items passed, and on the same views in run
+release-03 ``make check-views-bad`` caught all 16 damaged views in about 8
+minutes.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +424,8 @@ caught all 16 damaged views, in about 7 minutes.
    * - SDC
      - The file sources nothing and names no helper or reference pin. The
        netlist, SPEF and SDC read without a warning. The only register clock
-       pins without a clock are the tied clock pins of the 153 spare flops,
-       and no port or endpoint is unconstrained. Each port's slack lies
+       pins without a clock are the tied clock pins of the 141 free spare
+       flops, and no port or endpoint is unconstrained. Each port's slack lies
        within 1 ps of sign-off's at SS.
 
 The damaged views are listed below by check.
@@ -426,7 +458,7 @@ startpoint. That gives each output's slack at the port, and each input's
 slack at the endpoints whose worst path it starts. Where another startpoint
 sets an endpoint's worst path, the listed figure lies above the input's
 worst, so the difference shows as a miss and never as a pass. The 10 ps
-allow for the clock pin's driver that sign-off counts (up to 6.5 ps at SS on
+allow for the clock pin's driver that sign-off counts (up to 6.4 ps at SS on
 this database). The reset inputs are not compared.
 
 The SDC check reads the hand-off netlist, which holds fill and tap cells.
@@ -453,20 +485,30 @@ pins, with an ideal edge, in the session of each view.
      - ``clk`` mean, early to late (ps)
      - ``ring_clk`` mean, early to late (ps)
    * - SS
-     - 390.0, 359.1 to 420.8
-     - 186.1, 170.3 to 201.9
+     - 390.0, 358.9 to 421.1
+     - 186.2, 170.4 to 202.1
    * - TT
-     - 275.3, 254.3 to 296.4
-     - 130.8, 120.0 to 141.5
+     - 275.4, 254.5 to 296.2
+     - 130.9, 120.2 to 141.6
    * - FF
      - 210.2, 194.5 to 226.0
-     - 99.4, 91.4 to 107.3
+     - 99.4, 91.5 to 107.3
 
 Early and late are the derated arrivals at the register nearest the mean. A
 driver on the clock pin adds a delay and slows the edge, which raised the SS
-mean of ``clk`` by 18.7 ps under the BUFx2 of the constraints (section 3.2).
-The skew between the macro's registers is 45.8 ps in the sign-off of run
-release-02.
+mean of ``clk`` by 18.8 ps under the BUFx2 of the constraints (section 3.2).
+The change adds 12 sinks to leaf nets of the trees, 11 on ``clk`` and one on
+``ring_clk``, and the mean arrivals move by 0.3 ps at most against release
+1.1.
+
+The skew between the macro's registers is 129.1 ps at SS in the sign-off of
+run signoff-05, against 45.8 ps in release 1.1. The ACC_SAT window register
+sets it. It runs on a leaf of the ungated ``clk`` tree and gets its clock at
+306.2 ps at SS, 82.7 ps before any other register, so its output passes five
+spare buffers on its way to the snapshot bit to meet hold (Carpolite-OTDR
+Specification, section 7.10). Without it the spread is 46.4 ps. The port
+registers still lie within 22.3 ps of the mean arrival at SS (22.2 ps in
+release 1.1).
 
 4 What the macro expects of its neighbours
 ==========================================
@@ -557,19 +599,21 @@ The static IR drop inside the macro is signed off at 2% per rail, measured
 from its M9 pins. That 2% is the share of the DSP grid's budget that this
 level takes. The drop from the DSP supply to the macro's pins belongs to the
 top's share, and the two add at each cell of the macro. In the sign-off
-of run release-02 the drop inside the macro is 1.907% on VDD (13.3 mV at
+of run signoff-05 the drop inside the macro is 1.907% on VDD (13.3 mV at
 0.7 V) and 1.615% on VSS (11.3 mV), both worst at the received-bin SRAM,
-with ideal supplies at the 24 pin straps of each net. The VDD margin to the
-2% is 0.09 points. The figure counts the SRAMs twice, as the specified 3 mW
-and 4 mW plus the clock-pin energy of their Liberty, so the drop at the
-specified power alone is lower.
+with ideal supplies at the 24 pin straps of each net. These equal the
+figures of release 1.1, and the VDD margin to the 2% is still 0.09 points.
+The figure counts the SRAMs twice, as the specified 3 mW and 4 mW plus the
+clock-pin energy of their Liberty, so the drop at the specified power alone
+is lower.
 
 6.3 Power at TT
 ---------------
 
-The sign-off of run release-02 gives the power below at TT, in the functional
-mode, on the testbench's workload run (19.0 us with both clocks at their
-functional rates).
+The sign-off of run signoff-05 gives the power below at TT, in the functional
+mode, on the testbench's workload run (19.1 us with both clocks at their
+functional rates). Every figure equals that of release 1.1 to the precision
+given.
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +631,8 @@ functional rates).
      - 1.324
 
 Activity comes from a run without cell delays, so glitch power is left out.
+The changed closed database, which is not handed off, has 1.336 mW of
+leakage at TT.
 
 7 Scan
 ======
@@ -607,15 +653,15 @@ an odd number of stages returns its data inverted.
      - Lockup latches
      - Returns data
    * - 0
-     - 1,725
+     - 1,729
      - none
      - inverted
-   * - 1, 2, 3, 5
+   * - 1, 2, 3
      - 1,726 each
      - none
      - true
-   * - 4
-     - 1,727
+   * - 4, 5
+     - 1,727 each
      - none
      - inverted
    * - 6
@@ -623,81 +669,161 @@ an odd number of stages returns its data inverted.
      - 2
      - inverted
    * - 7
-     - 1,727
+     - 1,734
      - 2
-     - inverted
+     - true
 
-The recovered database keeps the closed database's chains, 13,812 flops in
-all, and the project's scan shift simulation on the recovered database of
-run release-02 passed through all eight. The 153 spare flops (section 8) are
-in no chain. A chain crosses between the two clocks only through a lockup
-latch, clocked by the launching domain and open while its clock is low, and
-the first stage of a synchronizer is always followed by its own second
-stage. In the shift mode of the sign-off of run release-02 the crossings
-keep at least 4.5 ns of setup and 5.0 ns of hold slack, so in shift the
-``clk`` and ``ring_clk`` pins may arrive up to 4.5 ns apart.
+The chains hold 13,824 flops. Each of the 12 flops that the change takes from
+the spares is linked into a chain of its own clock in metal: four into chain
+0, one into chain 5 and seven into chain 7. Chains 0, 5 and 7 are therefore
+longer than in release 1.1 (1,725, 1,726 and 1,727 flops), and chains 5 and 7
+now return their data with the opposite polarity. The closed and the recovered
+database have the same chains, and the project's scan shift simulation on both
+changed databases of run signoff-05 passed through all eight. The 141 free
+spare flops (section 8) are in no chain. A chain crosses between the two
+clocks only through a lockup latch, clocked by the launching domain and open
+while its clock is low, and the first stage of a synchronizer is always
+followed by its own second stage. In the shift mode of the sign-off of run
+signoff-05 the crossings keep at least 4.5 ns of setup and 5.0 ns of hold
+slack, as in release 1.1, so in shift the ``clk`` and ``ring_clk`` pins may
+arrive up to 4.5 ns apart.
 
 ``scan_en`` also enables every clock gate, in both clock domains. It must be
 held low and static in functional mode, because it is timed as a constant
-there. In shift it has a setup time of 1,386 ps at SS against the clock pins
+there. In shift it has a setup time of 1,397 ps at SS against the clock pins
 (section 3.3), well inside the 10 ns shift cycle.
 
 The top may bring each instance's chains out separately, 16 chains in all,
-or join them as eight chains of about 3,450 flops, with instance A's
+or join them as eight chains of 3,452 to 3,468 flops, with instance A's
 ``scan_out[k]`` driving instance B's ``scan_in[k]``. Joined directly, the
-link times from A's clock-to-output to B's hold time at FF: 267.1 ps less
-164.8 ps less the 10 ps hold uncertainty leaves 92.3 ps, so B's ``clk`` pin
-may arrive up to 92 ps after A's, plus the wire delay of the link. Where the
-two instances' clock pins are farther apart, a lockup latch clocked by A's
-clock goes between them.
+link times from A's clock-to-output to B's hold time at FF, both the same as
+in release 1.1: 267.1 ps less 164.8 ps less the 10 ps hold uncertainty
+leaves 92.3 ps, so B's ``clk`` pin may arrive up to 92 ps after A's, plus the
+wire delay of the link. Where the two instances' clock pins are farther
+apart, a lockup latch clocked by A's clock goes between them.
 
 8 Spare cells
 =============
 
-Release 1.1 holds 51 clusters of spare cells in its base layers, 816 cells
-in all (1.20% of the 67,909 standard cells). They serve no function until a
-change uses them. A fault found after the base layers of the two instances
-are made can then be mended by a change to the metal and vias alone, which
-is what the 1.1 base is for. Each cluster holds 16 RVT cells: two
+The base layers hold 51 clusters of spare cells, 816 cells in all (1.20% of
+the 67,909 standard cells), which release 1.1 put in so that a fault found
+after the base layers of the two instances are made can be mended by a
+change to the metal and vias alone. Each cluster holds 16 RVT cells: two
 inverters, a buffer, two NAND2 and two NOR2 gates, an AOI22, an OAI22, an
 XOR2, an AND2, two scan flops, a flop with asynchronous set and reset, and
 a tie-low and a tie-high cell. The clusters stand next to the logic that
-they would change, and in run release-02 every standard cell lies within
-23.2 um of one. The Carpolite-OTDR Specification, section 7.9, gives their
-choice and placement.
+they would change, and in run signoff-05, as in release 1.1, every standard
+cell lies within 23.2 um of one. The Carpolite-OTDR Specification, section
+7.9, gives their choice and placement.
 
-Every spare input is tied to the tie-low cell of its cluster, except the
-set input of the reset flop, which is tied high. The clock pins of the
-spare flops are tied low as well, so the 153 spare flops are no sinks of
-the clock trees, and every spare output is open. The spares are fixed and
-marked dont_touch. They switch nothing, and the sign-off of run release-02
-gives all 816 of them 0.1 uW of leakage at TT, which section 6.3 includes.
-A check of the top for register clock pins without a clock will report the
-153 spare flops, and the SDC check of section 3.4 holds them as the only
-such pins in the macro. The spares cannot be observed from the scan chains,
-so a stuck-at fault count of the top takes their faults as untestable.
+Release 1.2 builds ACC_SAT from 69 of the spares, taken from 18 clusters: one
+flag register with its logic at each MAC lane, the OR of the lane flags on its
+way to the sequencer, and the window, snapshot and status bits and the FLAGS
+read at the sequencer and the ring node. The Carpolite-OTDR Specification,
+section 7.10, lists the logic and the clusters. The spares used and those left
+free are listed below by type, from the spare check of run signoff-05.
 
-The spares go in after the clock trees are built, so the trees are those of
-release 1.0. Run signoff-04 found 920 of their 926 cells where release 1.0
-put them. The abstract LEF equals that of release 1.0 byte for byte, so the
-outline, the pins of section 2.2 and the supply straps of section 6.1 are
-unchanged. The timing views are new, because the placement around the
-clusters and the repair after it changed cells near some ports. Against
-release 1.0, the figures of section 3.3 for the functional interfaces are at
-most 4.9 ps worse (the setup time of ``bs_*`` at SS), and the setup time of
-``scan_in`` at SS is 11.0 ps worse. The mean ``clk`` arrival at SS is 0.5 ps
-later (section 3.5). A top timed with the views of release 1.0 must be timed
-again with these.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-A metal-only change rewires spare cells in the metal and via layers and
-leaves the base layers as they are. A spare flop is clocked by joining its
-clock pin to a leaf net of its clock next to the cluster, and it can join a
-scan chain through its free scan pins. The change must move no pin, and the
-footprint check of section 3.4 holds its abstract to that of release 1.0. It
-does change the macro's timing, and a new flop loads a leaf of the clock
-tree, so the views must be written again from the changed database and the
-top timed again with them at SS and FF, hold included. No metal-only change
-has been made on this base.
+   * - Cell
+     - In the base
+     - Used by 1.2
+     - Free
+   * - ``SDFHx1`` (scan flop)
+     - 102
+     - 12
+     - 90
+   * - ``DFFASRHQNx1`` (flop with set and reset)
+     - 51
+     - 0
+     - 51
+   * - ``INVx2``
+     - 102
+     - 12
+     - 90
+   * - ``BUFx2``
+     - 51
+     - 5
+     - 46
+   * - ``NAND2x1``
+     - 102
+     - 4
+     - 98
+   * - ``NOR2x1``
+     - 102
+     - 15
+     - 87
+   * - ``AND2x2``
+     - 51
+     - 9
+     - 42
+   * - ``AOI22x1``
+     - 51
+     - 11
+     - 40
+   * - ``OAI22x1``
+     - 51
+     - 1
+     - 50
+   * - ``XOR2x1``
+     - 51
+     - 0
+     - 51
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 102
+     - 0
+     - 102
+   * - Total
+     - 816
+     - 69
+     - 747
+
+The 747 free spares keep their places and ties, and remain available for a
+later metal change. The tie cells are counted as free, because the change uses
+none of them as logic and they still tie the free inputs. The change took most
+from the clusters of the sequencer and the ring node. ``spare_seq_0`` and
+``spare_ring_node_0`` have no scan flop left, and ``spare_ring_node_0`` no
+buffer or AOI22 either, so a later change there takes its registers from
+``spare_seq_1`` (two scan flops free) or from the reset flops. The other 33
+clusters are untouched.
+
+Every input of a free spare is tied to the tie-low cell of its cluster, except
+the set input of the reset flop, which is tied high. The clock pins of the 141
+free spare flops are tied low as well, so they are no sinks of the clock
+trees, and every free spare output is open. All 816 spares, used or not, are
+fixed and marked dont_touch.
+
+The spare check passed on both changed databases of run signoff-05: every
+spare stands with the master and place that the clock-tree stage gave it, and
+all 251 pins that the change's plan names are on their nets. The sign-off of
+run signoff-05 gives all 816 spares 0.1 uW of leakage at TT, and the 69 used
+ones draw 6.9 uW in all on the workload run, both included in section 6.3. A
+check of the top for register clock pins without a clock will report the 141
+free spare flops, and the SDC check of section 3.4 holds them as the only such
+pins in the macro. The free spares cannot be observed from the scan chains, so
+a stuck-at fault count of the top takes their faults as untestable. The 12
+used flops are in the chains (section 7).
+
+The spares went in after the clock trees were built, so the trees are those of
+release 1.0. Run signoff-04 found 920 of their 926 cells where release 1.0 put
+them. The change of release 1.2 adds, removes, moves and resizes no cell.
+Sign-off's frozen check of run signoff-05 compared the changed databases with
+the release 1.1 databases that the same run built, and found the base layers,
+the pins and their order, the outline, the ports, and the masks M6 to M9 with
+their vias unchanged. The masks M1 to M5 change, and the router rerouted 174
+nets of the closed and 173 of the recovered database. The abstract LEF equals
+that of releases 1.0 and 1.1 byte for byte, and the footprint check of section
+3.4 passed, so the outline, the pins of section 2.2 and the supply straps of
+section 6.1 are unchanged.
+
+The timing views are new, because the change loads 12 leaves of the clock
+trees, puts new logic in front of the port register ``ring_out_data[4]``
+and reroutes nets on M1 to M5. Section 3.3 compares the port figures with
+those of release 1.1, and section 3.5 the clock arrivals. A top timed with
+the views of release 1.1 must be timed again with these, at SS and FF, hold
+included.
 
 9 Estimates
 ===========
