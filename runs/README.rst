@@ -35,6 +35,8 @@ release-02  Vt ECO      +26.3     0.0       11.8      19        0      13,671   
 eco-01      metal ECO   +13.9     0.0       11.9      19        0      13,671      `eco-01.rst <eco-01.rst>`_
 signoff-05  sign-off    +26.0     0.0       11.9      19        0      13,671      `signoff-05.rst <signoff-05.rst>`_
 signoff-05  Vt ECO      +12.8     0.0       11.9      19        0      13,671      `signoff-05.rst <signoff-05.rst>`_
+release-03  sign-off    +26.0     0.0       11.9      19        0      13,671      `release-03.rst <release-03.rst>`_
+release-03  Vt ECO      +12.8     0.0       11.9      19        0      13,671      `release-03.rst <release-03.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no

@@ -8,88 +8,106 @@ are found while traffic runs. It is one hard macro, `otdr`, on ASAP7 at
 1.0 GHz, with ten SRAM macros, and it is placed twice in the DSP top, once for
 each line port. The plan estimated about 52,000 cells; synthesis gives
 59,446 cells at LANES = 8 (13,812 of them flops), and the routed macro holds
-68,528 placed cells, 816 of them spare cells for metal-only changes.
+68,528 placed cells, 816 of them spare cells for metal-only changes, of which
+release 1.2 uses 69.
 
-![Routed layout of the otdr macro, run signoff-04](runs/signoff-04/layout.png)
+![Routed layout of the otdr macro, release 1.2, run signoff-05](runs/signoff-05/layout.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), its
 placement in the DSP top in [doc/integration.rst](doc/integration.rst), and
 the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.1
+## Releases
 
-Release 1.1 is tagged `v1.1`. It adds 51 clusters of spare cells (816 RVT
-cells: inverters, buffer, NAND2, NOR2, AOI22, OAI22, XOR2, AND2, scan flops,
-a set/reset flop and ties) to the base layers, so that a fault found once
-the base layers are made can be mended in metal alone. The clock-tree stage
-places them after the trees are built, fixed, dont_touch, inputs tied and
-outputs open, clear of the SRAM halos, the SRAM pin strips, the ports and
-the clock cells, with every standard cell within 25 um of a cluster
-(specification, section 7.9, and the [spare map](runs/signoff-04/spares.svg)).
-Function, ports, outline, pin positions, power grid and clock tree are those
-of release 1.0: the abstract LEF is byte-identical to release 1.0's, the
-footprint check holds it so, and 920 of the 926 clock cells stand where
-release 1.0 put them. `make spares` checks the spares on both databases.
+Each release is named by its commit. The repository holds no tags.
 
-Release 1.1 also mends how the timing views are written and how the Vt
-recovery times its floors. The layout tool's model of gate inputs that
-switch together made a view written with `scan_en` held report a longer
-`clk` minimum period than one written with it released (987.3 against
-968.2 ps on the release 1.0 database). With the model off, held and released
-views agree and give sign-off's period: 973.75 ps at SS on the 1.1 database,
-where sign-off's timer needs 973.71 ps (run views-01). The shipped views are
-therefore the period that the top meets in its functional mode.
+| Release | Commit  | What it is                                                                 | Signed off in          |
+|---------|---------|----------------------------------------------------------------------------|------------------------|
+| 1.0     | 9e93779 | the macro as first signed off                                              | signoff-03, release-01 |
+| 1.1     | 6461ddd | 1.0 with 816 spare cells in the base layers                                | signoff-04, release-02 |
+| 1.2     | b0804f2 | 1.1 with FLAGS bit 4, ACC_SAT, made in metal only on the spare cells        | signoff-05, release-03 |
 
-The cost against release 1.0 (signoff-03), from runs signoff-04 and vt-02:
+Commits after b0804f2 change documents, run records, the reason text of
+the sign-off configurations' frozen sections and the ring-node unit
+testbench of the patch, and no input of the layout or of the top-level
+testbench. To rebuild an earlier release, clone the repository, check out its commit
+and run `make signoff` and `make handoff` there, with build/ a link to an
+empty folder. A fresh clone of 1.0 rebuilt its closed DEF byte for byte
+(`make gds`, 1.6 minutes), and release 1.2's own build rebuilds both 1.1
+databases byte for byte (run signoff-05).
 
-| Figure                 | 1.0 closed | 1.1 closed | 1.0 recovered | 1.1 recovered |
+## Release 1.2
+
+Release 1.2 adds ACC_SAT, FLAGS bit 4, which reads 1 when an accumulator
+write of a MAC lane saturated in the window of the snapshot (Interface,
+section 6.3), so that the DSP's host knows when a correlation that it reads
+was clipped. It is a metal-only change on the base layers of release 1.1.
+The 1.1 RTL, constraints and flow stay as they were and rebuild both 1.1
+databases, with DEFs equal byte for byte to those of release 1.1. The RTL,
+model and testbench changes are a patch (eco/acc_sat.patch) that make
+applies to a copy of the sources. The layout change (eco/acc_sat.tcl)
+connects 69 of the 816 spare cells, twelve of them flops, next to the logic
+they extend, on the closed and on the recovered base alike: no cell is
+added, removed, moved, resized or swapped, the new flops join the scan
+chains in metal, and the new nets are routed on M2 to M4. The masks M6 to
+M9 and their vias are unchanged, as sign-off's frozen check shows; M1 to M5
+change. The abstract LEF is byte-identical to that of release 1.0 and 1.1.
+The specification lists the change in section 10 and describes it, with
+the spares used and the findings against the spare design, in section
+7.10.
+
+The cost against release 1.1 (release-02), from run signoff-05:
+
+| Figure                 | 1.1 closed | 1.2 closed | 1.1 recovered | 1.2 recovered |
 |------------------------|------------|------------|---------------|---------------|
-| Placed cells           | 67,773     | 68,528     | 67,773        | 68,528        |
-| Cell area (um2)        | 10,370     | 10,487     | 10,370        | 10,487        |
-| Utilization            | 55.85%     | 56.33%     | 55.85%        | 56.33%        |
-| Wire length (um)       | 317,326    | 318,341    | 317,326       | 318,341       |
-| Global route overflow  | 19 tracks  | 19 tracks  | 19 tracks     | 19 tracks     |
-| Setup at SS (ps)       | +31.9      | +26.0      | +32.3         | +26.3         |
-| Hold at FF (ps)        | +12.5      | +11.8      | +12.5         | +11.8         |
+| Setup at SS (ps)       | +26.0      | +26.0      | +26.3         | +12.8         |
+| Setup at SS, new paths | n/a        | +166.1     | n/a           | +12.8         |
+| Hold at FF (ps)        | +11.8      | +11.9      | +11.8         | +11.9         |
+| Hold at FF, new paths  | n/a        | +14.9      | n/a           | +14.6         |
 | Static drop, VDD       | 1.907%     | 1.907%     | 1.907%        | 1.907%        |
-| TT leakage (mW)        | 1.338      | 1.336      | 1.327         | 1.324         |
-| SLVT / RVT share       | 5.7 / 80.4% | 5.4 / 80.7% | 4.3 / 88.9% | 3.9 / 89.2%   |
+| TT leakage (mW)        | 1.336      | 1.336      | 1.324         | 1.324         |
+| SLVT / RVT share       | 5.4 / 80.7% | 5.4 / 80.7% | 3.9 / 89.2% | 3.9 / 89.2%   |
+| Wire length (um)       | 318,341    | 320,044    | 318,341       | 320,048       |
+| Nets rerouted          | n/a        | 174        | n/a           | 173           |
+| Spares used / free     | 0 / 816    | 69 / 747   | 0 / 816       | 69 / 747      |
 
-From a fresh clone of commit 66534bf, `make signoff SIGNOFF_FLAGS=--release`
-gave SIGNOFF PASS for the closed and the recovered macro under the release
-bars, with the record compared (16 of 16) and ten planted faults caught in
-each, and `make handoff` then built every view and passed its 27 checks;
-`make check-views-bad` caught 16 of 16 bad views (run release-02, 46 minutes
-in all). Its DEFs and views equal those of signoff-04 and vt-02 byte for
-byte. To rebuild the release, run `make signoff` (38 minutes on 8 cores in
-release-02), then `make handoff` (2 minutes). Commits after 66534bf change
-documents and run records, and mend the SDC check's handling of a virtual
-clock in a bad case.
+The recovered macro's setup margin went to the new flag of lane 5: the
+spares behind the accumulator's late overflow selects are x1 RVT gates,
+and the Vt recovery had already spent that path's slack.
 
-Release 1.0 stays tagged `v1.0` (commit 9e93779). A fresh clone of that tag
-rebuilt the closed database with a DEF byte-identical to that of release-01
-(`make gds`, 1.6 minutes).
+From a fresh clone of commit 2b12b50, `make signoff SIGNOFF_FLAGS=--record`
+built the 1.1 bases, made the change on both and gave SIGNOFF PASS for
+`otdr` and `otdr_vt`, with twelve planted faults caught in each and the own
+checks passing on both changed databases (run signoff-05, 48.8 minutes on
+8 cores). `make handoff` then built every view from the changed recovered
+database and passed its 27 checks (2.4 minutes). The release run
+release-03 at commit b0804f2 repeated it under the release bars: SIGNOFF
+PASS for both, with the record compared (16 of 16) and twelve faults caught
+in each, every figure and hand-off view equal to those of signoff-05, and
+16 of 16 bad views caught by `make check-views-bad`
+([runs/release-03.rst](runs/release-03.rst)). To rebuild release 1.2, run
+`make signoff` (about 49 minutes), then `make handoff` (about 2 minutes).
 
-The hand-off for the DSP top is the recovered macro: GDS, abstract LEF,
-final netlist, SPEF and Liberty at SS, TT and FF, and one standalone SDC for
-each mode, in build/handoff/. doc/integration.rst describes them.
+The hand-off for the DSP top is the changed recovered macro: GDS, abstract
+LEF, final netlist, SPEF and Liberty at SS, TT and FF, and one standalone
+SDC for each mode, in build/handoff/. doc/integration.rst describes them.
 
 ## Targets and results
 
-The closed macro of run signoff-04 (commit acebbbe) and the recovered macro
-of run vt-02 (commit 63129b6), repeated exactly by release-02, gave SIGNOFF
-PASS with the locked limits compared, and the project's own checks passed
-on both databases. The recovered macro is the one handed off. Records are
-in [runs/](runs/README.rst). Timing and drop figures through the SRAMs rest
-on their typical-only views and are estimates.
+The changed closed and recovered macros of run signoff-05 (commit 2b12b50),
+repeated by release-03 under the release bars, gave SIGNOFF PASS with the
+locked limits compared, and the project's own
+checks passed on both databases. The recovered macro is the one handed off.
+Records are in [runs/](runs/README.rst). Timing and drop figures through
+the SRAMs rest on their typical-only views and are estimates.
 
-| Target                                         | Required                  | Measured (vt-02 and signoff-04, repeated by release-02) |
+| Target                                         | Required                  | Measured (signoff-05 and release-03, release 1.2)   |
 |------------------------------------------------|---------------------------|----------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV   | 1.0 GHz                   | +26.3 ps worst slack (closed macro +26.0 ps)       |
-| Hold at FF, 10 ps uncertainty                  | met                       | +11.8 ps worst slack (both macros)                 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV   | 1.0 GHz                   | +12.8 ps worst slack (closed macro +26.0 ps)       |
+| Hold at FF, 10 ps uncertainty                  | met                       | +11.9 ps worst slack (both macros)                 |
 | Ring clock, asynchronous                       | 100 MHz                   | timed at 10 ns, every slack item passes            |
-| Scan shift, eight chains                       | 100 MHz                   | +763.0 ps setup, +11.8 ps hold; shift simulation passes |
+| Scan shift, eight chains                       | 100 MHz                   | +762.1 ps setup, +11.9 ps hold; shift simulation passes |
 | Port budgets (650, 400, 450 ps, 45% of ring)   | as specified              | constrained as specified, met                      |
 | Outline                                        | about 3:2 at 52%          | core 192.19 x 127.44 um, die 196.51 x 131.76 um (25,892 um2, locked goal met) |
 | Edges and layers                               | as specified, M1 to M7    | floorplan check and routing check pass             |
@@ -97,10 +115,10 @@ on their typical-only views and are estimates.
 | SLVT share of cells                            | at most 25%               | 3.9% (closed macro 5.4%)                           |
 | RVT share of cells                             | at least 30%              | 89.2% (closed macro 80.7%)                         |
 | TT leakage, closed and recovered               | reported                  | 1.336 mW and 1.324 mW                              |
-| Setup and hold kept by the Vt recovery         | no loss at either corner  | setup +26.0 ps before, +26.3 ps after; hold +11.8 ps before and after |
+| Setup and hold kept by the Vt recovery         | no loss at either corner  | in release 1.1 setup +26.0 ps before and +26.3 ps after, hold +11.8 ps both (vt-02); the 1.2 change then costs the recovered macro 13.5 ps of setup |
 | Throughput                                     | at least 8 MACs per cycle | 8.0                                                |
 | Results against the model                      | bit for bit               | 12 of 12 runs on RTL, 24 of 24 on netlists         |
-| Cells                                          | about 52,000 (estimate)   | 59,446 after synthesis                             |
+| Cells                                          | about 52,000 (estimate)   | 59,446 after synthesis of the 1.1 RTL              |
 
 ## RTL freeze
 
@@ -109,37 +127,52 @@ standard cells with their scan flops take 9,623.5 um2 and the ten macros
 3,183.5 um2, so 52% starting utilization at 3:2 gives a core of
 192.19 x 127.44 um and, with a margin of 2.16 um, a die of
 196.51 x 131.76 um (run flow-04). From here on an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The one change since, ACC_SAT
+in release 1.2, is a patch on the frozen sources (specification, section 10).
 
 ## Closed and open items
 
 Closed:
 
+- ACC_SAT is specified (Interface, section 6.3), in the model, the RTL
+  patch, the top-level testbench (every lane saturating alone, several
+  lanes, a frame's last write, sums one step short of a rail, writes in the
+  cycles around a snapshot load, each reset alone and both together in
+  mid-window, an access in the first cycle after each reset) and the lane
+  and ring-node unit testbenches, and made in metal on both 1.1 bases.
+  Sign-off's equivalence and RTL checks match the changed netlists to the
+  resynthesized patched RTL and to that RTL, and its frozen check shows the
+  base layers, pins, outline and the masks M6 to M9 unchanged (signoff-05).
 - The findings of the design reviews (R1 to R19) are settled in the
   specification, each with the test or run that covers it.
 - Both sign-off configurations pass every check of the command in both
-  modes at SS, TT and FF (signoff-04, vt-02, release-02), including DRC, LVS, static drop,
+  modes at SS, TT and FF (signoff-05), including DRC, LVS, static drop,
   gate-level simulation, coverage (100% of lines, 99.5% of branches),
-  mutants (30 of 30, 19 of 20 in control logic), the lock and the planted
+  mutants (30 of 30, 19 of 20 in control logic), the lock and twelve planted
   faults. `otdr` is one flat level, so its sign-off timing is already flat.
-- The own checks pass on both databases: scan shift simulation through all
-  eight chains, four-state check of the control outputs and of every reset
-  register after reset, Vt mix, SRAM clock lead at FF, spare cells, and the
-  floorplan check. Each is seen to fail on a planted fault in every whole run.
-- The ECO stage (flow/eco.tcl) is a stage of the flow. It pads hold ends
-  with spare setup slack to 10 ps at sign-off (specification, section 7.7),
-  which took the worst hold at FF of release 1.0 from +7.0 to +12.5 ps.
-- The Vt recovery keeps the closed design's worst setup and hold as its
-  floors, timed as sign-off times them (specification, section 7.8), and
-  saves 11.5 uW at TT.
-- `make handoff` builds every view from the recovered database and its own
-  sign-off extraction, and its checks of the LEF, the Liberty views and the
-  standalone SDCs and the footprint against release 1.0 pass (27 items),
-  and fail on 16 bad inputs
-  (`make check-views-bad`).
+- The own checks pass on both changed databases: scan shift simulation
+  through all eight chains at their new lengths, four-state check of the
+  control outputs and of every reset register after reset, Vt mix, SRAM
+  clock lead at FF, the spare cells held to the change's plan, and the
+  floorplan check. Each is seen to fail on a planted fault in every whole
+  run.
+- The crossing of ACC_SAT's snapshot bit is constrained by its own
+  exception on the two spare flops, which the RTL-path patterns do not match
+  (runs/signoff-05/constraint_matches.txt).
+- `make handoff` builds every view from the changed recovered database, and
+  its checks of the LEF, the Liberty views, the standalone SDCs and the
+  footprint against release 1.0 pass (27 items).
 
 Open:
 
+- The recovered macro's setup margin fell from +26.3 to +12.8 ps, to the new
+  flag of lane 5 (specification, sections 7.10 and 9). The spare design has
+  one BUFx2 a cluster, one cluster at the ring node and only x1 RVT gates,
+  which the change found short (section 7.10).
+- A ring reset between a snapshot's load and its copy loses that window's
+  saturating writes (Interface, section 6.3). Each lane saturates alone in
+  one window of one case, on one rail.
+- The router moved a few neighbouring nets on M5, so only M6 to M9 are held.
 - The drop margin is thin (1.907% of 2%), and it counts the SRAMs twice, as
   the specified macro power plus their Liberty's clock-pin energy.
 - Every figure through the SRAMs rests on their typical-only views and is an
@@ -155,43 +188,42 @@ Open:
   floorplan check traces the order.
 - The Liberty views carry no OCV derate, and the top applies its own. The
   standalone SDCs hold one number per port, taken at SS.
-- No metal-only change has been made on the spare cells, so their use is
-  described but not shown. The spare flops (153) are outside the scan
-  chains, and the spares' own pins would count as untestable in a stuck-at
-  fault figure, which the project does not have.
-- Setup at SS fell from +31.9 to +26.0 ps with the spares: the tree is
-  release 1.0's, but repair after the clusters sized and placed cells of a
-  lane multiplier path differently (runs/signoff-04.rst, section 4).
+- The free spares' own pins would count as untestable in a stuck-at fault
+  figure, which the project does not have.
 
 ## Build and test
 
 `build/` is a link to a folder outside the checkout, made by hand. CI runs
 .ci/run, which calls `make ci`, the test command. On a clean clone of commit
-66534bf with an empty HOME it passed in 5.9 minutes. The Makefile targets are
-listed below, with the run times of release-02 on 8 cores.
+2b12b50 with an empty HOME it passed in 10 minutes, beside a sign-off run.
+The Makefile targets are listed below, with the run times of signoff-05 on
+8 cores.
 
 | Target                 | Does                                                                                                     |
 |------------------------|----------------------------------------------------------------------------------------------------------|
-| `make ci`              | the test command: testbench, coverage, mutants, unit tests, flow to placement, equivalence, early sign-off, floorplan check |
+| `make ci`              | the test command: testbench, coverage, mutants and unit tests of release 1.2, unit tests of 1.1, flow to placement, equivalence, early sign-off, floorplan check |
 | `make`                 | every stage from synthesis to the GDS (about 1.5 minutes)                                                |
-| `make signoff`         | layout, sign-off of the closed macro, own checks, Vt recovery, sign-off of the recovered macro, own checks (about 38 minutes) |
-| `make handoff`         | hand-off views of the recovered macro after `make signoff`, and their checks (about 2 minutes)           |
-| `make bench`           | the testbench runs under sign-off (`--only lock,design,bench`)                                           |
-| `make unit`            | unit tests of the FFT, CORDIC, canceller, ring node, input stage and range sum                           |
+| `make signoff`         | both 1.1 bases, the 1.2 change on each, sign-off and own checks of both changed macros (about 49 minutes) |
+| `make handoff`         | hand-off views of the changed recovered macro after `make signoff`, and their checks (about 2.5 minutes) |
+| `make bench`           | the 1.2 testbench runs under sign-off (`--only lock,design,bench`)                                       |
+| `make unit`            | unit tests of the 1.1 sources: FFT, CORDIC, canceller, ring node, input stage and range sum             |
+| `make eco-src`         | the 1.2 sources: the patch applied to a copy in build/eco/src, and its cases generated                   |
+| `make eco-unit`        | unit tests of the 1.2 sources, the lane testbench included                                               |
 | `make synth`           | synthesis                                                                                                |
 | `make floorplan`       | floorplan, pins, power grid and scan flops                                                               |
 | `make place`           | placement and scan stitching                                                                             |
 | `make cts`             | clock trees, timing repair and the spare cells                                                           |
 | `make grt`             | global routing                                                                                           |
 | `make route`           | detailed routing                                                                                         |
-| `make eco`             | the ECO stage on the routed database: repairs, hold padding, fill                                        |
+| `make eco`             | the ECO stage of the base (repairs, hold padding, fill), then the 1.2 change on both bases (`eco-closed`, `eco-vt`) |
+| `make eco-plan`        | the change's plan of spare connections, from the closed base                                             |
 | `make gds`             | the GDS of the final database                                                                            |
 | `make vt`              | the Vt recovery on the closed database, after its sign-off run                                           |
 | `make early`           | early sign-off on the placed design                                                                      |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers                                     |
 | `make equiv`           | equivalence of the placed netlist to the RTL                                                             |
 | `make check-views`     | checks of the hand-off views; `make check-views-bad` shows each failing on a bad input                   |
-| `make picture`         | pictures of the routed design, its congestion and the spare clusters                                     |
+| `make picture`         | pictures of the routed design, its congestion and the spare clusters (`PICTURE_BUILD=build/otdr_eco` for the change) |
 | `make clean`           | removes the build folder of the design                                                                   |
 
 `make signoff SIGNOFF_FLAGS=--record` also records the figures in
@@ -199,12 +231,14 @@ runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 The project's own checks (scan shift simulation, four-state check after
 reset, Vt mix, SRAM clock lead and spare cells) are the targets `checks`,
 `checks-vt`, `scan-sim`, `xcheck`, `vt-mix`, `port-clock` and `spares` of
-scripts/checks.mk. The
-faults that the sign-off runs plant for them are in tests/faults/.
+scripts/checks.mk, on the changed databases. The faults that the sign-off
+runs plant for them are in tests/faults/.
 
-The model cases in tests/cases/ are written by `python3 model/gen_cases.py`
-from the reference model, and `python3 tests/model/test_model.py` checks the
-model and the committed cases against each other. The bad floorplan and the
+The model cases of release 1.1 in tests/cases/ are written by `python3
+model/gen_cases.py` from the reference model, and `python3
+tests/model/test_model.py` checks the model and the committed cases against
+each other. The cases of release 1.2 are written by the patched generator
+in build/eco/src/tests/cases/ at build time. The bad floorplan and the
 bad hand-off views in tests/cases/floorplan_bad/ and tests/cases/views_bad/
 are written by hand. tests/cases/footprint/release_1.0.txt is written by
 scripts/check_views_footprint.tcl from the abstract LEF of run release-01.
@@ -215,5 +249,6 @@ scripts/check_views_footprint.tcl from the abstract LEF of run release-01.
   off.
 - Synthesis, place and route, simulation and equivalence tools: see
   [tools/README.rst](tools/README.rst).
+- `patch`, to apply eco/acc_sat.patch.
 - OpenROAD for the layout pictures, the floorplan check and the checks of the
   hand-off views, KLayout for the GDS, and Python 3 for the reference model.
