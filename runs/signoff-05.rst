@@ -81,7 +81,9 @@ no change in the base layers, pins, pin order, outline, ports and the masks
 M6, V6, M7, V7, M8, V8 and M9. It counted 174 nets rerouted on the closed
 base and 173 on the recovered one: the 69 new nets, the tie nets of the 18
 clusters used, the nets that gained a pin and a few neighbours that the
-router moved. Counted segment by segment against the base DEF, the wires
+router moved (nets_rerouted.txt, written by scripts/net_changes.py from the
+two DEFs, lists the same 174 on the closed base). Counted segment by
+segment against the base DEF, the wires
 changed on M1 to M4 and, for two or three neighbours, on M5 (runs/eco-01.rst,
 section 3). Detailed routing ended with no violation on either base, and the
 global router's overflow of the recovered change was 3 tracks on 3 edges
