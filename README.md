@@ -195,7 +195,7 @@ Open:
 
 `build/` is a link to a folder outside the checkout, made by hand. CI runs
 .ci/run, which calls `make ci`, the test command. On a clean clone of commit
-2b12b50 with an empty HOME it passed in 10 minutes, beside a sign-off run.
+8177413 with an empty HOME it passed in 10.6 minutes.
 The Makefile targets are listed below, with the run times of signoff-05 on
 8 cores.
 
