@@ -37,6 +37,7 @@ signoff-05  sign-off    +26.0     0.0       11.9      19        0      13,671   
 signoff-05  Vt ECO      +12.8     0.0       11.9      19        0      13,671      `signoff-05.rst <signoff-05.rst>`_
 release-03  sign-off    +26.0     0.0       11.9      19        0      13,671      `release-03.rst <release-03.rst>`_
 release-03  Vt ECO      +12.8     0.0       11.9      19        0      13,671      `release-03.rst <release-03.rst>`_
+grade-01    clock tree  -1.7      -4.0      -28.7     0.099     n/a    13,926      `grade-01.rst <grade-01.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
@@ -82,3 +83,9 @@ the base's global route, which the change keeps; its own routing of the
 changed nets ends with no violation. eco-01 lists the partial sign-off of
 the first trial of the change on the recovered base (section 4 of its
 record).
+
+grade-01 is a trial of the 1.2 GHz speed grade on the release 1.2 RTL,
+with clk at 833 ps and the other limits unchanged, taken through the clock
+tree and its repair. Its setup and hold are those of the reference port,
+timed on the saved database with the constraints read again, and its
+overflow is the placer's.
