@@ -22,7 +22,7 @@ SDC     = $(FLOW_SDC) $(SHIFT_SDC) $(CROSSINGS_SDC)
 
 SHELL = /bin/bash -o pipefail
 
-.PHONY: all synth floorplan place cts grt route eco early check-floorplan equiv gds picture signoff unit bench coverage mutants \
+.PHONY: all synth floorplan place cts grt route eco early check-floorplan equiv gds picture signoff unit bench bench-1200 coverage mutants \
   ci clean FORCE
 
 all: gds
@@ -258,8 +258,14 @@ signoff-vt: $(ECO_DESIGN)
 unit:
 	@set -e; for runner in tests/unit/run_*.sh; do echo "== $$runner"; sh $$runner; done
 
+# The bench runs use four cores, so that they repeat exactly.
+BENCH_CORES ?= 4
+
 bench: $(ECO_DESIGN)
-	signoff run signoff/otdr.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/otdr.toml --only lock,design,bench -j $(BENCH_CORES) --out build/signoff-bench
+
+bench-1200: $(ECO_DESIGN_1200)
+	signoff run signoff/otdr_1200.toml --only lock,design,bench -j $(BENCH_CORES) --out build/signoff-bench-1200
 
 coverage: $(ECO_DESIGN)
 	signoff run signoff/otdr.toml --only coverage --out build/signoff-coverage
@@ -267,7 +273,7 @@ coverage: $(ECO_DESIGN)
 mutants: $(ECO_DESIGN)
 	signoff run signoff/otdr.toml --only mutants --out build/signoff-mutants
 
-ci: bench coverage mutants unit eco-unit place equiv early check-floorplan
+ci: bench bench-1200 coverage mutants unit eco-unit place equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(VT_BUILD) $(ECO_BUILD) $(ECO_VT_BUILD) build/eco

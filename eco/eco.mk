@@ -8,6 +8,9 @@
 ECO_PATCH    = eco/acc_sat.patch
 ECO_SRC      = build/eco/src
 ECO_DESIGN   = build/eco/design.json
+ECO_DESIGN_1200 = build/eco/design_1200.json
+ECO_CASES_1200  = build/eco/cases_1200
+ECO_PERIOD_1200 = 0.833
 ECO_BUILD    = build/$(DESIGN)_eco
 ECO_VT_BUILD = build/$(DESIGN)_vt_eco
 ECO_SDC      = eco/acc_sat.sdc
@@ -26,7 +29,9 @@ $(ECO_SRC)/.stamp: FORCE $(ECO_PATCH) eco/eco_design.py $(ECO_SOURCES)
 	$(stamp)
 
 # The patch holds the sources. The cases are written again by the patched
-# generator, which needs about 15 s, so they are not in the patch.
+# generator, which needs about 15 s, so they are not in the patch. Cases are
+# made for one core period, so the 1.2 GHz grade gets a set of its own, made
+# at the same time.
 ECO_LAYOUT_CASES = floorplan_bad footprint views_bad
 
 $(ECO_DESIGN): $(ECO_SRC)/.stamp
@@ -36,10 +41,17 @@ $(ECO_DESIGN): $(ECO_SRC)/.stamp
 	cd $(ECO_SRC)/tests/cases && for case in *; do \
 	  case " $(ECO_LAYOUT_CASES) " in *" $$case "*) ;; *) rm -rf $$case ;; esac; \
 	done
-	cd $(ECO_SRC) && python3 model/gen_cases.py > /dev/null
+	rm -rf $(ECO_CASES_1200)
+	cd $(ECO_SRC) && { python3 model/gen_cases.py > /dev/null & first=$$!; \
+	  python3 model/gen_cases.py --period $(ECO_PERIOD_1200) --cases $(CURDIR)/$(ECO_CASES_1200) > /dev/null & \
+	  second=$$!; wait $$first; status=$$?; wait $$second && exit $$status; }
 	python3 eco/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 
-eco-src: $(ECO_DESIGN)
+$(ECO_DESIGN_1200): $(ECO_DESIGN)
+	python3 eco/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@ --period $(ECO_PERIOD_1200) \
+	  --cases $(ECO_CASES_1200) --sdc grade/otdr_1200_func.sdc
+
+eco-src: $(ECO_DESIGN) $(ECO_DESIGN_1200)
 
 # The unit runners work from the root of the sources they test.
 eco-unit: $(ECO_DESIGN)
