@@ -125,3 +125,28 @@ eco-vt: $(ECO_VT_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v
 
 # make eco also names the base's own ECO stage, so it builds that first
 eco: eco-closed eco-vt
+
+# ----------------------------------------------------------------------------
+# Testbench at several core periods, outside CI
+# ----------------------------------------------------------------------------
+
+# The ring clock drifts through every phase of the core clock, but each core
+# period meets a reset release at other phases, so the runs are repeated at
+# periods from 0.80 to 1.00 ns. Each period gets its own cases.
+.PHONY: bench-periods
+
+bench-periods: $(ECO_DESIGN)
+	BENCH_SOURCE=$(ECO_SRC) BENCH_CORES=$(BENCH_CORES) sh scripts/bench_periods.sh
+
+# ----------------------------------------------------------------------------
+# Configuration copy at the core reset release, outside CI
+# ----------------------------------------------------------------------------
+
+# The ring-node unit test puts the synchronized update toggle on the edge at
+# which the core reset releases. It fails until the core copies the ring's
+# configuration in its first cycle out of reset whatever the toggle does, so
+# eco-unit leaves it out.
+.PHONY: fault-cfg-copy
+
+fault-cfg-copy: $(ECO_DESIGN)
+	cd $(ECO_SRC) && UNIT_BUILD=$(CURDIR)/build/eco/fault-cfg-copy sh tests/unit/run_edge.sh cfg_copy
