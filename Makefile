@@ -234,12 +234,13 @@ base-parasitics: $(BUILD)/6_final.gds
 	exit $$status
 
 # The SRAM clock-lead check reads the parasitics that a sign-off run
-# extracted. The next run of the same configuration empties its output
+# extracted, and the drop at the specified SRAM power its workload power. The next run of the same configuration empties its output
 # folder, so they are copied next to the database they belong to.
 signoff-closed: $(ECO_DESIGN)
 	status=0; signoff run signoff/otdr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(ECO_BUILD)/parasitics; \
 	cp build/signoff/otdr/parasitics/{SS,TT,FF}.spef $(ECO_BUILD)/parasitics/ || status=1; \
+	cp build/signoff/otdr/power/instances.tsv $(ECO_BUILD)/parasitics/power.tsv || status=1; \
 	exit $$status
 
 # The hand-off views are checked against the recovered run's port timing, so
@@ -248,6 +249,7 @@ signoff-vt: $(ECO_DESIGN)
 	status=0; signoff run signoff/otdr_vt.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	mkdir -p $(ECO_VT_BUILD)/parasitics; \
 	cp build/signoff/otdr_vt/parasitics/{SS,TT,FF}.spef $(ECO_VT_BUILD)/parasitics/ || status=1; \
+	cp build/signoff/otdr_vt/power/instances.tsv $(ECO_VT_BUILD)/parasitics/power.tsv || status=1; \
 	for table in build/signoff/otdr_vt/timing/*/*/sta.tsv; do \
 	  mkdir -p $(ECO_VT_BUILD)/signoff/$$(dirname $${table#build/signoff/otdr_vt/}); \
 	  cp $$table $(ECO_VT_BUILD)/signoff/$${table#build/signoff/otdr_vt/} || status=1; \

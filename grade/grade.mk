@@ -162,7 +162,7 @@ grade-units: $(GRADE_REPORTS)/4_cts_units.txt
 # beside it, so that the two compare on one method.
 GRADE_ACTIVITY = 0.1
 
-$(GRADE_BUILD)/.power.stamp: FORCE $(GRADE_BUILD)/4_cts.odb grade/power_drop.tcl \
+$(GRADE_BUILD)/.power.stamp: FORCE $(GRADE_BUILD)/4_cts.odb grade/power_drop.tcl scripts/tt_views.tcl \
     flow/checks.tcl grade/grade.mk $(GRADE_SDC_ALL)
 	$(call grade_stamp,$(GRADE_BASE_CTS))
 

@@ -10,15 +10,16 @@ CHECK_NETLIST    ?= $(CHECK_BUILD)/6_final.v
 CHECK_DB         ?= $(CHECK_BUILD)/6_final.odb
 CHECK_PARASITICS ?= $(CHECK_BUILD)/parasitics
 CHECK_CHAINS     ?= $(ECO_BUILD)/scan_chains.txt
+CHECK_POWER      ?= $(CHECK_PARASITICS)/power.tsv
 CHECK_OUT        ?= build/checks
 
 # The plan of the metal change, which both changed databases share. An empty
 # plan judges a base database, whose spares are all free.
 SPARE_PLAN       ?= $(ECO_BUILD)/plan.tsv
 
-.PHONY: checks checks-vt scan-sim xcheck vt-mix port-clock spares plant-fault
+.PHONY: checks checks-vt scan-sim xcheck vt-mix port-clock spares ir-macro-power plant-fault
 
-checks: scan-sim xcheck vt-mix port-clock spares
+checks: scan-sim xcheck vt-mix port-clock spares ir-macro-power
 
 # The checks judge the changed databases of release 1.2. The recovered one
 # keeps the closed one's scan chains, and the change adds no flop to them.
@@ -51,6 +52,19 @@ spares:
 	  $(LAYOUT_RUN) -log $(CHECK_OUT)/spares.log scripts/check_spares.tcl > /dev/null \
 	  || { grep -v '^\[\|^read \|^generated' $(CHECK_OUT)/spares.log; exit 1; }
 	@grep -v '^\[\|^read \|^generated' $(CHECK_OUT)/spares.log
+
+# Sign-off counts each SRAM at its Liberty power plus the specified power.
+# This drop takes the specified power alone, with every other instance at
+# sign-off's workload figure, which the sign-off run leaves in CHECK_POWER.
+# IR_MODE=count takes the sum instead, as sign-off does.
+IR_MODE ?= specified
+
+ir-macro-power:
+	@mkdir -p $(CHECK_OUT)
+	IR_DB=$(CHECK_DB) IR_POWER=$(CHECK_POWER) IR_MODE=$(IR_MODE) IR_LIMIT_PCT=2.0 \
+	  $(LAYOUT_RUN) -log $(CHECK_OUT)/ir_macro_power.log scripts/ir_macro_power.tcl > /dev/null \
+	  || { grep '^power:\|^drop:\|FAIL\|ERROR' $(CHECK_OUT)/ir_macro_power.log; exit 1; }
+	@grep '^power:\|^drop:\|^pass' $(CHECK_OUT)/ir_macro_power.log
 
 # The SS run only reports. The FF run also judges the early SRAM branch.
 # CHECK_PARASITICS=extract extracts the routed wires of CHECK_DB instead,

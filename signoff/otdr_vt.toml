@@ -44,6 +44,16 @@ name = "shift"
 sdc  = ["eco/otdr_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Workload power
+# ----------------------------------------------------------------------------
+
+# The workload's activity is taken over its stimulus and drain, which the
+# testbench marks, and not over the configuration before line 0.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 
