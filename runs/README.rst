@@ -37,7 +37,11 @@ signoff-05  sign-off    +26.0     0.0       11.9      19        0      13,671   
 signoff-05  Vt ECO      +12.8     0.0       11.9      19        0      13,671      `signoff-05.rst <signoff-05.rst>`_
 release-03  sign-off    +26.0     0.0       11.9      19        0      13,671      `release-03.rst <release-03.rst>`_
 release-03  Vt ECO      +12.8     0.0       11.9      19        0      13,671      `release-03.rst <release-03.rst>`_
+signoff-06  sign-off    +26.0     0.0       11.9      19        0      13,671      `signoff-06.rst <signoff-06.rst>`_
+signoff-06  Vt ECO      +12.8     0.0       11.9      19        0      13,671      `signoff-06.rst <signoff-06.rst>`_
 grade-01    clock tree  -1.7      -4.0      -28.7     0.099     n/a    13,926      `grade-01.rst <grade-01.rst>`_
+signoff-07  sign-off    +26.0     0.0       11.9      19        0      13,671      `signoff-07.rst <signoff-07.rst>`_
+signoff-07  Vt ECO      +12.8     0.0       11.9      19        0      13,671      `signoff-07.rst <signoff-07.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
@@ -89,3 +93,8 @@ with clk at 833 ps and the other limits unchanged, taken through the clock
 tree and its repair. Its setup and hold are those of the reference port,
 timed on the saved database with the constraints read again, and its
 overflow is the placer's.
+
+signoff-06 and signoff-07 rebuilt release 1.2 with the testbench made
+correct at any core period. Their layouts are signoff-05's byte for byte.
+From signoff-07 on, the workload's power is taken over its stimulus and
+drain, and the drop item is pending (signoff-07.rst).
