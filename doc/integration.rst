@@ -541,6 +541,12 @@ ring cycles in each node. The two instances are two nodes of the ring, and
 the host addresses them by their hop count. The Carpolite-OTDR Interface
 document, sections 4 to 6, gives the protocol and the registers.
 
+After each core reset the host should write the configuration again, with
+the packet sent after ``rst_n`` has gone high. In releases 1.0 to 1.2 a
+write that the ring stores in the core cycle that ends at the core reset's
+release is not copied into the core, which then runs on its defaults while
+a read-back shows the written values (Interface document, section 6.1).
+
 5 Clocks and resets
 ===================
 
@@ -598,14 +604,16 @@ all of them.
 The static IR drop inside the macro is signed off at 2% per rail, measured
 from its M9 pins. That 2% is the share of the DSP grid's budget that this
 level takes. The drop from the DSP supply to the macro's pins belongs to the
-top's share, and the two add at each cell of the macro. In the sign-off
-of run signoff-05 the drop inside the macro is 1.907% on VDD (13.3 mV at
-0.7 V) and 1.615% on VSS (11.3 mV), both worst at the received-bin SRAM,
-with ideal supplies at the 24 pin straps of each net. These equal the
-figures of release 1.1, and the VDD margin to the 2% is still 0.09 points.
-The figure counts the SRAMs twice, as the specified 3 mW and 4 mW plus the
-clock-pin energy of their Liberty, so the drop at the specified power alone
-is lower.
+top's share, and the two add at each cell of the macro. With the
+workload's power taken over its stimulus and drain (run signoff-07), sign-off
+reads 2.069% on VDD (14.5 mV at 0.7 V), worst at the received-bin SRAM, with
+ideal supplies at the 24 pin straps of each net. That is over the 2%, and it
+counts the SRAMs twice, as the specified 3 mW and 4 mW plus their Liberty's
+power (about 61 mW for the ten SRAMs against the specified 31 mW). With the
+SRAMs at the specified power alone the drop is 1.10% on VDD and 0.95% on
+VSS (``make ir-macro-power``), which is the figure for the top's budget.
+Runs before signoff-07 took the power over the whole testbench run, with
+its configuration lead-in, and read 1.907% (signoff-05).
 
 6.3 Power at TT
 ---------------

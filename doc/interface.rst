@@ -439,6 +439,19 @@ time restarts the count with a new copy. Once set, CFG_VALID stays set until
 the next core reset, and later writes only copy again. Markers while
 CFG_VALID is 0 are dropped and counted.
 
+Releases 1.0 to 1.2 miss that first copy in one case. If the ring stores a
+write to 0x00 to 0x04 at a ring edge r with e-1 < r <= e (in the core cycle
+that ends at edge e), the synchronized toggle changes on the edge at which
+the reset releases, and the core makes no copy. All five registers then
+keep their reset defaults in the core, while the ring and its read-back
+hold the written values, and CFG_VALID is set at e+8 as usual, so neither a
+read-back nor FLAGS shows it. The state lasts until the next write to 0x00
+to 0x04, a ring reset or another core reset. A host that writes the
+configuration again after each core reset, with the packet sent after
+``rst_n`` has gone high, recovers from it, since one write copies all five
+registers. Release 2.0 copies in the first cycle out of reset whatever the
+toggle does.
+
 The bounds below hold at the ports, with e the first core edge that samples
 ``rst_n`` high. With no write in flight, a marker sampled at edge e+8 or
 later is judged with CFG_VALID set, and markers sampled at edges e+2 to e+7
@@ -615,7 +628,9 @@ address or resource.
    * - Holding register
      - a ring write and the copy after a core reset
      - the copy is repeated until the toggle has been quiet for 6 core
-       cycles, and a torn copy is not applied
+       cycles, and a torn copy is not applied. A write stored in the core
+       cycle that ends at the reset's release is not copied in releases
+       1.0 to 1.2 (section 6.1)
    * - Snapshot register
      - a snapshot load and the ring's copy
      - the core does not load again until the ring has cleared its request
