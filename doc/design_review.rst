@@ -119,8 +119,11 @@ Sign-off checks marked "not yet run" have not been made.
      - None to the limit, which is the requirement's figure. If IR fails
        only by this, the item is listed with the figure at the specified
        macro power (Spec 5).
-     - IR drop in sign-off, which passes with the double count at 1.907%
-       (run flow-04), so no own figure is needed
+     - IR drop in sign-off, which passed with the double count at 1.907%
+       (run flow-04) on the activity of the whole workload run. Taken over
+       the workload's stimulus and drain (from run signoff-07) it reads
+       2.069% and fails by this alone, so the item is pending, and the own
+       check ``make ir-macro-power`` gives 1.10% at the specified power
    * - R13
      - About 16,000 scan flops fill a 175 x 117 um outline to 58 to 62%.
      - minor
@@ -196,7 +199,7 @@ same way. The four findings are listed below.
        cycles (Interface 7.1).
      - ``+test=resets`` (core reset in each cycle of a status snapshot)
 
-2 Review of release 1.2
+3 Review of release 1.2
 =======================
 
 The ACC_SAT change of release 1.2 (Spec 7.10 and 10, Interface 6.3) was
@@ -277,4 +280,180 @@ netlists. The findings are listed below.
      - minor
      - Corrected in the specification, the run record and the
        configurations.
+     - this review
+
+4 Review of the 1.2 GHz grade plan
+==================================
+
+The plan of the 1.2 GHz speed grade (Spec 11) was reviewed twice, each time
+with the requirements, the documents and the grade's limits at hand, by
+working cases through it. The first review read the draft plan and the
+draft limits against the worst path of run signoff-05 and the release 1.2
+testbench (G1 to G5). The second read section 11 as first written, with run
+grade-01 and the release 1.2 RTL (G6 to G17). One small script checked the
+planned saturation rule against the RTL's compare over 301,136 cases, and
+no RTL simulation was run for it. The plan was corrected where shown.
+Tests and runs marked "planned" belong to release 2.0 and have not been
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The draft limits scaled the reference, backscatter and result-stream
+       budgets with the period (541, 333 and 375 ps), but they are wire and
+       launch delays in the DSP top, which the top could not meet.
+     - serious
+     - The grade's limits keep 650, 400 and 450 ps, which leaves the
+       reference port 183 ps inside the macro (Spec 11.1).
+     - sign-off's port-budget and slack checks of ``otdr_1200``; run
+       grade-01 measured the ports (Spec 11.2)
+   * - G2
+     - Release 1.2's testbench at 0.833 ns passed 11 of 12 runs:
+       ``reset_core`` failed with overlapping flags probes, because the
+       generator and model counted 10 core cycles a ring cycle at one phase.
+     - serious
+     - The testbench, model and generator are correct at any core period
+       from 0.80 to 1.00 ns with a drifting ring phase (Spec 8.2).
+     - ``make bench`` and ``make bench-1200``, 12 of 12 each with every
+       window edge hit, and run signoff-06
+   * - G3
+     - The worst path at 1.0 GHz, scaled to 833 ps, misses by about 141 ps,
+       and the received-bin path already takes 7 of its 8 cycles, so two
+       added stages would break the requirement.
+     - serious
+     - The plan takes its classes from the measured table, assigns the one
+       stage to the multiply, decides it before the lock and works the hop
+       out for both depths (Spec 11.3).
+     - run grade-01; planned: the depth trial at global route, and the bin
+       budget assertion for both slots in every lane
+   * - G4
+     - A locked pending row ``*`` lets any item of any configuration be
+       listed open, the released ones included.
+     - minor
+     - No change to the row. The released configurations carry no pending
+       row, and each pending row of the grade names its item and reason
+       (Spec 11.8).
+     - the sign-off runs of ``otdr`` and ``otdr_vt`` (signoff-06, no
+       pending row)
+   * - G5
+     - Once release 2.0's testbench is locked, the commits of releases 1.0
+       to 1.2 hold another file at the locked path, so their lock item
+       fails when rebuilt, and a folded tree no longer builds 1.0 GHz.
+     - minor
+     - Release 1.2 is rebuilt from its own commit, the README says that its
+       lock item then reports release 2.0's testbench, and the testbench is
+       locked only when the fold is next (Spec 11.8).
+     - planned: the README's release table at the fold
+   * - G6
+     - With D = 6 and one hop register, lane i-1's read register holds the
+       even reference of the next bin in the cycle that the hop reads, so
+       partitions 2 to 14 store the wrong reference from the second block
+       on.
+     - serious
+     - The hop takes exactly D - 4 registers after ``read_ref`` in every
+       lane (two with D = 6), and an assertion checks the reference of each
+       hop (Spec 11.3).
+     - planned: all twelve runs on a D = 6 build, and the new hop
+       assertion
+   * - G7
+     - The range sum's first-frame clear, moved onto the load of
+       ``old_word``, never acts, because a first frame issues no read, so
+       set 2's first frame would add set 1's last word to every word.
+     - serious
+     - ``old_word`` loads in the cycle after every low half, with zero for
+       a first frame and the read data otherwise (Spec 11.3).
+     - planned: ``workload`` and ``stall`` on the changed RTL, and a
+       range-sum unit case with stale data before a first frame
+   * - G8
+     - A synchronized update toggle that changes on the edge at which the
+       core reset releases is not copied, so the core keeps its defaults
+       (ENABLE set) while the ring holds ENABLE = 0. Found by the drifting
+       testbench at 0.85 and 0.95 ns; reachable at 1.0 GHz with another
+       ring phase.
+     - serious
+     - Release 1.2 keeps the fault, which the Interface document, section
+       6.1, now states with the host's recovery. Release 2.0 fixes the RTL
+       with a copy requested after every reset (Spec 11.7).
+     - ``make bench-periods`` (fails at 0.85 and 0.95 ns today); planned:
+       a directed ``+test=resets`` case at 1.0 and 0.833 ns
+   * - G9
+     - The stage rule watched only the multiply and rounded product, while
+       the 13.5 ps that release 1.2's change cost was at add and saturate,
+       which the stage does not relieve, and it was decided after the lock.
+     - minor
+     - Add and saturate is held to the same 40 ps by the restructured
+       saturation, and D is decided before the lock (Spec 11.3).
+     - planned: the depth trial's stage table at global route
+   * - G10
+     - The plan moved the pass start by one cycle with D = 6, costing a
+       cycle of the frame gap margin and changing Interface section 3,
+       though every pass read still follows its word's last write.
+     - minor
+     - The pass start, the decision and the 97-cycle margin stay (Spec
+       11.3).
+     - planned: ``short_gap`` and ``workload`` at the minimum gap on a
+       D = 6 build
+   * - G11
+     - With D = 6 and the lane's gate enable unchanged, the gate closes
+       before the frame's last write, which then waits for the next opening.
+     - minor
+     - The added stage's valid joins the gate enable, and the sideband
+       registers gain a stage (Spec 11.3).
+     - planned: ``last_partition`` (its only saturating write is the
+       frame's last) and the workload's ACC_WRITES count
+   * - G12
+     - The reference-port window left out the data path's own OCV (about
+       6.6 ps) and took 29 ps of flop setup where the failing flop has
+       31.2 ps, so a 280 ps tree left about 8 ps, not 17 ps.
+     - minor
+     - The target is a mean insertion of at most 250 ps, which leaves about
+       17 ps (Spec 11.5).
+     - planned: sign-off's port-budget and slack checks at SS and FF
+   * - G13
+     - A tree of the target length shrinks the received-bin SRAM's lead at
+       FF to about 27 ps, below the 40 ps that its hold needs.
+     - minor
+     - The SRAM gate copies are clocked one level higher, with 35 ps of
+       hold delay budgeted on each live SRAM input as the fallback
+       (Spec 11.5).
+     - planned: the SRAM clock lead check and sign-off hold at FF
+   * - G14
+     - The drop estimate of 1.3% assumed the SRAM part falls with the
+       stack count, while the strap-width data of Spec 7.4 gives about 1.9%
+       for halving the stacks alone.
+     - minor
+     - The plan states 1.3% to 1.9% and a fallback of three straps of each
+       net and wider stacks over the received-bin SRAM (Spec 11.5).
+     - planned: sign-off's static drop on the grade's first routed run
+   * - G15
+     - LVT spares would be the Vt recovery's first swaps, which either
+       fails on their dont_touch or breaks the spare check.
+     - minor
+     - The recovery leaves the spares out by name (Spec 11.6).
+     - planned: the spare check on the grade's recovered database
+   * - G16
+     - The trial's constraints keep 500 ps on the scan ports (60% of
+       833 ps, against 50% in the grade's limits), and the reason given for
+       the 833 ps crossing bounds was wrong for the bounds into the ring
+       clock's domain.
+     - minor
+     - At the fold the scan delays follow the period, and each crossing
+       bound gets its own reason (Spec 11.4).
+     - planned: sign-off's sdc and port-budget checks of ``otdr_1200``
+   * - G17
+     - Document facts: the clock table's baseline was labelled 1.0 GHz and
+       held the trial's figures, one figure had no source, the bench at
+       0.833 ns cited a run without a record and left gate-level
+       simulation unsaid, and the Interface's reset sentence (section 7.1)
+       was missing from the changes.
+     - minor
+     - Corrected in Spec 8.2, 11.5 and 11.7, and the run record
+       signoff-06 is committed.
      - this review

@@ -708,6 +708,12 @@ tear the copy flips the toggle in the same ring cycle, and the change reaches
 the core within 3 core cycles, inside the 6-cycle window. A torn copy is
 therefore replaced before a frame can use it.
 
+The copy after a core reset is lost when the synchronized toggle changes
+on the reset's release edge, because ``toggle_seen`` is held opposite to
+the toggle during the reset and the two then agree in the first cycle
+(Interface, section 6.1, and section 11.7). The testbench found this at
+drifting ring phases after release 1.2.
+
 ACC_SAT's window register (section 7.10) runs on the free core clock, as
 the node's synchronizers do, because saturating writes go on while the core
 gate of the node is closed. It crosses nothing
@@ -972,7 +978,10 @@ run flow-04 is listed below for the strap widths that the deck allows.
      - clean
 
 The worst point is at the received-bin SRAM, 13.35 mV below 0.7 V, inside the
-limit of 2% by 0.09 points. The figure rests on the macro power as sign-off
+limit of 2% by 0.09 points, with the power taken over the whole testbench
+run. Over the workload's stimulus and drain alone (from run signoff-07) it
+is 14.5 mV, 2.069%, over the limit, and 1.10% with the SRAMs at the
+specified power alone (section 9). The figure rests on the macro power as sign-off
 counts it, the specified 3 mW and 4 mW plus the clock-pin energy of the
 SRAMs' Liberty (about 2.7 pJ a cycle for each clocked pin), which counts the
 SRAMs twice. The drop at the specified macro power alone is therefore lower
@@ -1530,6 +1539,23 @@ Interface document, section 6.3. It checks bit 4 in every FLAGS read, and
 fails a case that misses a window edge or a lone lane that it aims at. The
 cases of release 1.2 are written by the patched generator at build time.
 
+The two clocks are asynchronous, so the testbench lets their phase drift.
+It drives both in whole ps: the core clock at its period rounded up to an
+even number of ps (834 ps for 0.833 ns) and the ring clock at 10.012 ns
+from 3.701 ns, so that every ring edge falls on an odd ps and never meets a
+core edge, and the ring edge moves through every core phase (by 12 ps a
+ring cycle at 1.0 ns). The model times every figure that depends on the
+ring (probe length, probe to load, configuration delay, guards) from the
+edges that the testbench drives at the case's period, and the generator
+aims each window edge through them. Each case records the core period and
+ring clock that it was made for, and the testbench fails a run whose
+period differs. A flags probe reads ACC_WRITES and FLAGS as five read
+packets back to back, which keeps the ring for about 37 ring cycles. The
+cases are written for 1.0 ns and for 0.833 ns, the period of the 1.2 GHz
+grade (section 11.7), and all twelve runs pass at both, with every window
+edge of ``+case=reset_core`` hit (``make bench`` and ``make bench-1200`` at
+commit f056df4, and run signoff-06).
+
 The workload run prints ``FIGURE macs_per_cycle``, the accumulator writes read
 from ACC_WRITES over the sum of 128 F' cycles of its accepted frames, which
 must be at least 8.0. Unit testbenches check the FFT, the CORDIC, the
@@ -1667,12 +1693,26 @@ macro's worst path is now lane 5's new flag, behind the accumulator's late
 overflow select (section 7.10). Release 1.0 (run signoff-03) had +31.9 and
 +32.3 ps of setup and +12.5 ps of hold.
 
+Run signoff-06 repeated the sign-off with the testbench of section 8.2 on
+databases equal byte for byte to signoff-05's, and both configurations
+passed. Its workload power over the whole run was 75.3 mW, lower than
+signoff-05's 77.9 mW, because the new testbench waits longer before line 0.
+From run signoff-07 the power is taken over the workload's stimulus and
+drain alone. That gives 86.6 mW and a VDD drop of 2.069%, which fails the
+2% limit by the SRAMs' double count alone (section 9), and both
+configurations end SIGNOFF OPEN on that one pending item.
+
 9 Open figures and items
 ========================
 
-The items below are open. The drop margin (1.907% of 2%) is thin, and it
-counts the SRAMs twice, as the specified macro power plus their Liberty's
-clock-pin energy (design review, R12). Every timing and power figure through
+The items below are open. The static drop on VDD, as sign-off counts it
+over the workload's stimulus and drain, is 2.069%, over the 2% limit (run
+signoff-07). Sign-off counts the SRAMs twice, as the specified macro power
+plus their Liberty's power (design review, R12), and with the SRAMs at the
+specified power alone the drop is 1.10% on VDD (``make ir-macro-power``).
+The item is listed in signoff/pending for both configurations. Runs before
+signoff-07 took the power over the whole testbench run, whose quiet
+configuration lead-in lowered it (1.907% in signoff-05). Every timing and power figure through
 the SRAMs rests on their typical-only views and is an estimate. Surviving
 mutant 101 of the canceller (the load condition of the error sign) cannot be
 seen at the ports under legal traffic. Result bits 19 to 25 are never 1 in
@@ -1694,9 +1734,16 @@ the acknowledge before the ring takes it, lose that window's saturating
 writes (Interface, section 6.3, and design review R20 and R24). The
 ring-node unit testbench sweeps both resets across the handshake of a
 saturating window, and no top-level run does. The plan's scan-link rules look only at
-the cell that drives a follower's scan input (design review R23). The testbench aims its snapshot loads from
-the latency that the RTL showed (the synchronizers at fixed clock phases),
-and the case generator must be run again if that latency changes. The
+the cell that drives a follower's scan input (design review R23). At core periods of 0.85 and 0.95 ns the
+``+test=resets`` run fails (``make bench-periods``), because the core makes
+no configuration copy when the ring stores a write in the core cycle that
+ends at the core reset's release (Interface, section 6.1, and design
+review, G8). The core then keeps its defaults while the ring holds the
+written values, until the next configuration write. The fault is in the
+RTL of releases 1.0 to 1.2. At 1.0 and 0.833 ns the testbench meets that
+cycle only while the ring holds its defaults, so those runs pass, and
+``make fault-cfg-copy`` shows the fault at unit level. Release 1.2 keeps
+it, with the host's recovery stated in the Interface document. The
 router moved a few neighbouring nets on M5, so the frozen check holds M6 to
 M9 with the vias V6 to V8 only, and V5 is not checked.
 
@@ -1728,3 +1775,455 @@ traffic (section 8.2), so only the lanes count.
        every snapshot, and the lane and ring-node unit testbenches check
        it. All of it is the patch eco/acc_sat.patch on the frozen sources,
        and the layout is the metal change of section 7.10.
+
+11 The 1.2 GHz speed grade
+==========================
+
+The faster line terminal runs its datapath clock at 1.2 GHz. Release 2.0
+will be this macro's speed grade for it: a new implementation with new base
+layers, the function of release 1.2 (ACC_SAT included), the same ports and
+the same slot in the DSP floorplan, so that either grade fits the slot.
+Release 1.2 stays the 1.0 GHz product. This section is the grade's plan. Its
+RTL is not changed yet, and the closure follows once the grade's testbench
+is locked.
+
+11.1 Targets
+------------
+
+The grade's targets are the specification's limits for the grade
+(signoff/otdr_1200.limits.toml). Those that differ from the 1.0 GHz grade
+are listed below with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Target
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+     - Reason
+   * - ``clk`` period in ``func``
+     - 1,000 ps
+     - 833 ps
+     - the faster terminal's datapath clock
+   * - Input delay, ``ref_*``
+     - 650 ps
+     - 650 ps
+     - wire and launch delay in the DSP top, which does not shrink with the
+       clock, so 183 ps of the period are left inside the macro
+   * - Input delay, ``bs_*``
+     - 400 ps
+     - 400 ps
+     - as above, 433 ps left
+   * - Input and output delay, ``res_*``
+     - 450 ps
+     - 450 ps
+     - as above, 383 ps left
+   * - SRAM power, each 128x64 and 64x64
+     - 3 mW
+     - 3.6 mW
+     - switching power, which scales with the clock
+   * - SRAM power, 256x64
+     - 4 mW
+     - 4.8 mW
+     - as above
+
+The ring clock (10 ns, asynchronous), scan shift (10 ns), the uncertainty
+(30 ps setup, 10 ps hold), the SS corner with 5% OCV and hold at FF, the
+layers (signals on M1 to M7), the static drop of 2% per rail, the outline
+(die area 25,880 to 25,900 um\ :sup:`2`) and the throughput of 8 MACs per
+cycle are those of the 1.0 GHz grade. The Vt mix (SLVT at most 25%, RVT at
+least 30% of the cells) applies to the hand-off macro of the grade as well.
+
+11.2 Measurement at 833 ps
+--------------------------
+
+Run grade-01 synthesized the release 1.2 RTL at 833 ps, placed it on the
+present floorplan (outline, ten macros and 119 pins equal to release 1.2's)
+with scan flops, clock gates, 5% OCV and the uncertainty in, built a trial
+clock tree with its repair, and timed both databases at SS on placement
+parasitics. Nothing was routed. The figures are listed below, with the
+1.0 GHz flow's on the release 1.1 databases beside them. Figures through the
+SRAMs rest on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 1.0 GHz placed
+     - 1.2 GHz placed
+     - 1.0 GHz tree
+     - 1.2 GHz tree
+   * - Cells (no taps or macros)
+     - 62,790
+     - 64,522
+     - 67,364
+     - 69,222
+   * - Utilization
+     - 54%
+     - 54%
+     - 56%
+     - 57%
+   * - SLVT and RVT share of cells
+     - 7.4%, 76.4%
+     - 13.4%, 69.8%
+     - 5.2%, 80.3%
+     - 10.6%, 75.2%
+   * - Worst setup slack at SS
+     - -51.3 ps
+     - -87.1 ps
+     - 0.0 ps
+     - -1.7 ps
+   * - Failing setup endpoints
+     - 24
+     - 288
+     - 0
+     - 4 (reference port)
+   * - Worst hold slack at FF
+     -
+     -
+     -
+     - -28.7 ps (reference port)
+
+The failing paths at placement and the thinnest paths after the tree fall
+into the classes below, by the unit and stage where they end. The slack is
+the worst at SS in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Unit and stage
+     - Placed
+     - Tree
+     - Worst path dominated by
+   * - Range sum
+     - -87.1
+     - +66.2
+     - two wide selects (first-frame clear, clamp) and their buffers
+   * - MAC multiply (R+4)
+     - -68.9
+     - +21.5
+     - arithmetic depth (19 cells), 111 ps of buffers on the broadcast
+       operand
+   * - MAC add and saturate (R+6)
+     - -68.2
+     - +45.3
+     - the 24-bit add, the saturation compare after it, ``write_sat``
+   * - FFT twiddle multiply, stages 3 and 6
+     - -45.7
+     - +24.4
+     - arithmetic depth
+   * - Canceller tap multiply
+     - -32.7
+     - +27.0
+     - arithmetic depth
+   * - Result stream, ``res_ready``
+     - -11.0
+     - +18.0
+     - the port budget and the ready's fan-out (103 ps)
+   * - Reference port
+     - +60.5
+     - -1.7
+     - clock insertion: the OCV spread of the tree (section 11.5)
+
+The received-bin path itself has room in every stage but the arithmetic:
+after the tree the bin SRAM read keeps +539.5 ps, the broadcast +189.3 ps
+and the operand registers +178.3 ps. Every SRAM is clocked 82 to 170 ps
+ahead of the flops at SS, and no SRAM read binds. The trial's scaled power
+is 93.6 mW and its scaled static drop 2.29% on VDD and 1.94% on VSS, at the
+received-bin SRAM, against the 2% budget (run grade-01, section 7, an
+estimate from the ratio of two runs of the layout tool's own analysis
+applied to the sign-off figures of run signoff-05). The same ratio on the
+workload window of run signoff-07 (86.6 mW, 2.069%) gives about 104 mW and
+2.48%, as sign-off counts the SRAMs, and about 1.32% with the SRAMs at the
+grade's specified power alone.
+
+11.3 RTL changes
+----------------
+
+The changes are planned in the order below, the cheapest first. The first
+two classes change no latency at a port or register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Class
+     - Changes
+   * - Logic moved between existing stages
+     - The range sum loads ``old_word`` in the cycle after every low half
+       of a word, with zero for the first frame of a set and the SRAM's
+       read data otherwise, so that the first-frame select sits behind the
+       SRAM read (+508.7 ps) and not in the add. A first frame issues no
+       read, so the register must load then too. The clamp select is built
+       once for each 32-bit half of the word. The broadcast stage
+       loads one copy of the operand register for each of a lane's four
+       multipliers, which takes the operand's fan-out and its hold buffer
+       out of the multiply cycle. The result stream computes every part of
+       its skid enables that does not depend on ``res_ready`` one cycle
+       ahead, so that the ready meets one gate before each enable.
+   * - Arithmetic restructured
+     - The lane's four products leave the multiply stage in carry-save
+       form, and the rounded-product stage (R+5, +31.6 ps) adds the two
+       pairs through one 4:2 compressor ahead of its 25-bit adder. The
+       accumulator's saturation is decided beside the add: overflow is
+       taken from the signs of the base, of the scaled product and of the
+       sum, the rail is chosen by the base's sign, and ``write_sat`` comes
+       from the same overflow bits, so no compare follows the adder. The FFT
+       twiddle multipliers and the canceller's tap multipliers give their
+       products in carry-save form to the adder of the same stage.
+   * - A stage added
+     - The multiply takes the one stage that the received-bin budget still
+       allows, if it needs it (below).
+
+The received-bin path takes 7 of its 8 cycles (section 4.3), so at most one
+stage can be added between the bin buffer read and the lane write. The
+trial does not need it: after the tree every lane stage meets setup, and
+the broadcast and operand stages have over 170 ps to spare, so the lost
+cycle for placement is not needed either. The stage is assigned to the
+multiply, whose worst path is the worst lane path at placement (-68.9 ps).
+The depth D is decided before the grade's testbench is locked, from a
+trial of the first two classes taken to global route: the stage is added
+if any lane's multiply or rounded-product stage keeps less than 40 ps of
+setup at SS, a margin that the Vt recovery and a later metal change on the
+lanes can use. The add and saturate stage, which lost 13.5 ps to the
+metal change of release 1.2 (section 7.10), is held to the same 40 ps by
+the saturation decided beside the add, since the added stage does not
+relieve it. The trial's record says which way D went, and the changes
+below go in together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Without the stage
+     - With the stage
+   * - Lane read-to-write depth D
+     - 5
+     - 6
+   * - Bin buffer read to lane write
+     - 7 of 8 cycles
+     - 8 of 8 cycles
+   * - Multiply
+     - R+4
+     - R+4 and R+5, the partial products summed in carry-save form in
+       the first cycle
+   * - Rounded product, add and saturate
+     - R+5, R+6
+     - R+6, R+7
+   * - Reference hop registers after lane i-1's ``read_ref``
+     - exactly one (``hop_5``)
+     - exactly two, in every lane
+   * - Lane clock gate enable
+     - ``acc_2`` to ``acc_5``, ``write_en``
+     - also the added stage's valid, and the sideband registers (load,
+       odd, bin, reference, old accumulator) gain a stage
+   * - Bin budget assertion in ``otdr``
+     - 6 cycles
+     - 7 cycles
+   * - ACC_WRITES and ACC_SAT, from the lane's write enable w
+     - w + 2
+     - w + 2, one cycle later after each sample
+   * - Last lane write after the frame's last sample t (section 4.5)
+     - t + 164
+     - t + 165
+   * - Pass decision and pass start (section 4.5)
+     - t + 162, t + 163
+     - unchanged
+   * - Margin at the minimum gap (section 4.5)
+     - 97 cycles
+     - unchanged
+
+The reference hop is worked out again for both columns. Partition 2i takes
+its reference from lane i-1's odd slot, which is read one cycle after lane
+i's even slot and whose read register holds the reference in cycle 3 after
+lane i's even read. In cycle 4 that register already holds the
+even reference of the next bin, so the value is there for one cycle only,
+and the hop must reach lane i's write register in exactly cycle D - 1,
+through exactly D - 4 registers after ``read_ref``. With D = 5 that is one
+register, as in release 1.2, and after the trial tree the hop registers
+keep +178.3 ps with the other operand registers. With D = 6 every lane's
+hop has two registers (or takes its value from lane i-1's ``ref_4`` and
+keeps one), which also gives the long hop from lane 3 to lane 4 across the
+east end a cycle of its own for each register. A new assertion in ``otdr``
+checks that the reference of each even-slot write of lane i equals the
+reference that lane i-1's odd slot read for the same bin, because the bin
+budget assertion checks only the address and the cycle. ACC_WRITES and ACC_SAT count from the lane's write
+enable, so they move with the write and keep the rule of the Interface
+document, section 6.3, relative to it. The pass keeps its start at t + 163 with D = 6, because
+every lane word's pass read still comes after its last write (the latest
+write of word {1, k} is read 127 + k cycles or more after it), so the
+frame gap margin stays 97 cycles. Only the writes move, which changes the
+write cycles of the model and of the generator, the ACC_SAT window edges
+that the cases aim at, and the sentence of the Interface document, section
+6.3, on when a write enters a snapshot relative to the samples. The cases
+are made again.
+
+11.4 Constraints
+----------------
+
+The grade's functional constraints (grade/otdr_1200_func.sdc) read those of
+release 1.2 with ``clk`` at 833 ps, and every other value is the same. At
+the fold (section 11.8) the functional constraints take the period from
+one variable instead. The crossing bounds of 1,000 ps become 833 ps, each
+with its own reason. A configuration bit must reach the holding register
+before the copy, at the third core edge after the synchronizer first
+samples the toggle, so its bound is safe below twice the core period; the
+bounds into the ring clock's domain are far inside the ring's 10 ns. The
+scan ports keep 500 ps in the trial's constraints, which is 60% of 833 ps,
+while the grade's limits give them 50% (416.5 ps), so at the fold the scan
+port delays are derived from the period as well. The flow times the scan links at the functional period, where they
+keep +1.2 ps after the trial tree, and repairs them there. Sign-off times
+them in ``shift`` at 10 ns, so the grade's flow must time them at the
+shift period and keep repairing their hold.
+
+11.5 Floorplan, clock tree and power grid
+-----------------------------------------
+
+The outline, the macros and the pins stay where release 1.2 has them, so
+that either grade fits the slot (run grade-01 placed the grade on them).
+The 17 reference-port flops stay within about 20 um of their pins on the
+north edge, and the result stream's output register and skid buffer are
+kept in a region at the east edge next to the ``res_*`` pins, because the
+ready's fan-out is the second tightest port path.
+
+The reference port sets the clock tree. Its budget counts from the mean
+clock arrival at the registers, which the timer takes late for setup and
+early for hold against the port flop's opposite edge, with no credit for
+the shared part of the tree. The 183 ps inside the macro, less 30 ps and
+10 ps of uncertainty and about 29 ps of setup and 12 ps of hold of the
+flop, leave 102 ps for both clock spreads together and the data path's
+own spread, which is 10% of the path (about 6.6 ps at the 66 ps that hold
+needs). The worst port flop's setup is 31.2 ps, not 29 ps, which takes 2.2
+ps more. In the trial the clock spreads were 62.6 ps and 67.8 ps (130 ps)
+on a tree whose mean arrival is about 430 ps at SS, 0.30 of the insertion
+delay. The targets below follow from that ratio. The derate alone would
+give 0.2 of it, so the ratio is a measurement of this tree, and the first
+run of the grade measures it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Clock figure at SS
+     - 833 ps trial (grade-01)
+     - 1.2 GHz target
+   * - Mean insertion delay of ``clk``
+     - about 430 ps
+     - at most 250 ps
+   * - Both clock spreads at the reference port
+     - 130 ps
+     - at most 76 ps
+   * - Window left for the reference path
+     - -37 ps
+     - at least 17 ps
+   * - Skew of ``clk``
+     - 20.5 ps
+     - at most 20 ps
+   * - Unshared part of any flop pair's tree
+     - not measured
+     - at most 150 ps
+
+On internal paths the timer credits the shared part of the tree, so OCV
+costs 10% of the unshared part, at most 15 ps at the target. The shorter
+tree comes from SLVT clock buffers (about 720 cells, 1% of the cells), the
+tree builder's wire model set from M5 and the root buffer driving a trunk
+on M5 and M6 from the west clock pin to the die centre. The SRAM branch
+shrinks with the tree. The received-bin SRAM leads by 82.3 ps at SS in the
+trial, about 46 ps at FF, and at 250/430 of the tree that is about 27 ps,
+below the 40 ps that its hold needs (design review, R10). Each SRAM's gate
+copy is therefore clocked one tree level higher than in release 1.2, and
+if the lead at FF still falls short, the 760 live SRAM inputs are budgeted
+35 ps of hold delay each instead of 25 ps, which their write paths
+(+295.8 ps after the trial tree) can afford.
+
+The grid keeps its M1 and M2 followpins and M9 straps. The scaled drop of
+2.29% (2.48% on the workload window of run signoff-07) has its worst point
+at the received-bin SRAM, whose own drop follows
+its power, 3.6 mW at the grade. Over every SRAM the M9 straps of each net
+are set 4 um apart instead of 8 um, so that each macro's M4 supply stripes
+are fed through twice as many stacks. Taking the standard-cell rails at
+about 0.3% at 1.0 GHz (section 7.4), 0.36% at the grade, and halving the
+rest, the drop becomes about (2.29 - 0.36) / 2 + 0.36 = 1.3% on VDD. The
+only sensitivity measured, the strap width of section 7.4 (0.5 to 0.62 um,
+2.058% to 1.907%), puts the stack part at about 0.75% of the 2.29% and the
+rest in the M4 stripes and rails, so halving the stacks alone gives about
+1.9%. The drop therefore lies between about 1.3% and 1.9%, and between about
+1.4% and 2.1% on the workload window of run signoff-07, as sign-off counts
+the SRAMs, an estimate that the grade's first routed run measures. Since
+the SRAMs are counted twice, the grade's drop item is judged at the
+specified SRAM power by the own check as well (about 1.32% by the same
+scaling), and a sign-off figure over 2% that comes from the double count
+alone is listed as in release 1.2. At 4 um for each net a lane
+SRAM (8.36 um wide) is crossed by two or three straps of each net, and the
+received-bin SRAM gets three of each by the straps' offset, with wider
+stack arrays over it as the fallback. The drop limit is this block's share of the DSP grid's
+budget, so no margin is taken from the top.
+
+11.6 Spares and Vt mix
+----------------------
+
+The spares of the new base apply the findings of section 7.10. The ring
+node and the sequencer get two clusters each, every cluster holds two
+BUFx2, and the clusters beside the lane adders hold an AO22 or AOI211 that
+takes the four overflow selects in one stage, in LVT, so that a flag added
+there is not the slowest path. An unloaded LVT spare has endless slack, so
+the Vt recovery leaves every spare out by name, and the spare check then
+finds each spare as the clock-tree stage made it. The Vt recovery keeps its floors at the
+closed figures (section 7.8) and must reach SLVT at most 25% and RVT at
+least 30% of the cells on the hand-off macro. The trial's tree already
+stands at 10.6% and 75.2%, and the SLVT clock buffers add about 1%.
+
+11.7 Verification of the grade
+------------------------------
+
+The testbench of release 1.2 is correct at any core period from 0.80 to
+1.00 ns (section 8.2). The grade's configuration (signoff/otdr_1200.toml)
+runs it at 0.833 ns (834 ps as driven) on its own cases, and all twelve
+runs pass with every ACC_SAT window edge hit. Sign-off's gate-level
+simulation has run the new testbench at 1.0 ns only (run signoff-06), and
+not yet at 0.833 ns. The reset lengths count cycles, and 64 core cycles are
+5.3 ring cycles at 833 ps (5.1 at 0.80 ns), still over the 4 that the
+ring's handshake needs, so only that sentence of the Interface document,
+section 7.1, changes.
+
+The testbench also found a fault of the RTL at other periods (section 9).
+The ring node's core side holds ``toggle_seen`` opposite to the
+synchronized toggle during a core reset, so that the first cycle out of
+reset copies the configuration. If the synchronized toggle changes on the
+edge at which the reset releases, the two agree in that cycle and no copy
+is made, and the core keeps its defaults while the ring holds the written
+values. Release 2.0 fixes it first: a register that follows the reset (``rst``
+delayed by one cycle) asks for the copy in the first cycle out of reset
+whatever the toggle does, ``toggle_seen`` then follows the toggle plainly,
+and either request restarts the stable count of CFG_VALID. A copy is a
+plain load of the same values, so a repeated copy does no harm, and a write
+that could tear it flips the toggle and restarts the count. The unit test
+behind ``make fault-cfg-copy`` puts the toggle's synchronized change on the
+release edge and one to three edges either side, and fails today only on
+the release edge. On a scratch copy of the sources, not committed, this
+fix passed that test, the ring-node unit test and all twelve runs of the
+testbench at 0.85 and 0.95 ns. Release 2.0 adds a directed case of
+``+test=resets`` at 1.0 and 0.833 ns, and ``make bench-periods`` runs the
+whole testbench at eight periods from 0.80 to 1.00 ns.
+
+11.8 Release 2.0 in the repository
+----------------------------------
+
+Release 2.0 starts from the sources of release 1.2. The patched sources
+(build/eco/src) are folded into rtl/, model/, tb/ and tests/cases/ as the
+new frozen design, and the metal change's scripts leave the build. The
+grade's configurations are ``otdr_1200`` (closed macro) and
+``otdr_1200_vt`` (recovered macro, with the Vt mix and a [frozen] table on
+the closed one), and every pending row of theirs names its item and
+reason. The configurations of the 1.0 GHz grade leave the tree at the fold.
+Release 1.2 stays the 1.0 GHz product and is rebuilt from its own commit
+with ``make signoff`` and ``make handoff``, which the README's release
+table names. Once the grade's testbench is locked, the commits of releases
+1.0 to 1.2 hold another testbench at the locked path, so their lock item
+reports release 2.0's testbench when they are rebuilt, while their other
+checks stand, and the README says so. The testbench is locked only when the
+fold is the next step.

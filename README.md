@@ -29,9 +29,11 @@ Each release is named by its commit. The repository holds no tags.
 | 1.2     | b0804f2 | 1.1 with FLAGS bit 4, ACC_SAT, made in metal only on the spare cells        | signoff-05, release-03 |
 
 Commits after b0804f2 change documents, run records, the reason text of
-the sign-off configurations' frozen sections and the ring-node unit
-testbench of the patch, and no input of the layout or of the top-level
-testbench. To rebuild an earlier release, clone the repository, check out its commit
+the sign-off configurations' frozen sections, the ring-node unit testbench
+of the patch, and the top-level testbench with its model and case
+generator, which were made correct at any core period (below). None of
+them changes an input of the layout, and the hand-off views are those of
+release 1.2. To rebuild an earlier release, clone the repository, check out its commit
 and run `make signoff` and `make handoff` there, with build/ a link to an
 empty folder. A fresh clone of 1.0 rebuilt its closed DEF byte for byte
 (`make gds`, 1.6 minutes), and release 1.2's own build rebuilds both 1.1
@@ -93,16 +95,66 @@ The hand-off for the DSP top is the changed recovered macro: GDS, abstract
 LEF, final netlist, SPEF and Liberty at SS, TT and FF, and one standalone
 SDC for each mode, in build/handoff/. doc/integration.rst describes them.
 
+## The 1.2 GHz speed grade
+
+A faster line terminal runs its datapath at 1.2 GHz, and release 2.0 will
+be this macro's speed grade for it, with the function of release 1.2, the
+same ports and the same slot in the DSP floorplan. Its limits are
+signoff/otdr_1200.limits.toml: `clk` at 833 ps, the port budgets kept in ps
+(so the reference port has 183 ps inside the macro) and the SRAMs at 3.6
+and 4.8 mW. The work so far prepares it, and no RTL has changed.
+
+- The top-level testbench of release 1.2, its model and its case generator
+  are correct at any core period from 0.80 to 1.00 ns, with the ring clock
+  at a drifting phase (specification, section 8.2). The generator writes a
+  second set of cases for 0.833 ns, and the grade's configuration,
+  signoff/otdr_1200.toml, runs the testbench on them (`make bench-1200`):
+  12 of 12 runs pass, as at 1.0 ns, with every aimed ACC_SAT window edge
+  hit at both. Coverage (100% of lines, 99.5% of branches) and mutants
+  (30 of 30, 19 of 20 in control logic) are unchanged.
+- Release 1.2 was signed off again with the new testbench from clean
+  clones. Both databases of each run are equal byte for byte to those of
+  signoff-05, and `make handoff` after signoff-06 built views equal to
+  release 1.2's (the SPEF and GDS differ in their date records only).
+  signoff-06 (commit f056df4) gave SIGNOFF PASS for both configurations,
+  and showed that the new testbench's longer lead-in before line 0 had
+  lowered the workload's power. signoff-07 (commit 6f83ae3) takes the power
+  over the workload's stimulus and drain: the VDD drop as sign-off counts it
+  is then 2.069%, over the 2% limit only because sign-off counts each SRAM
+  at its Liberty power plus the specified power, and it is 1.10% with the
+  SRAMs at the specified power (`make ir-macro-power`). Both configurations
+  end SIGNOFF OPEN on that one pending item, with every other check passed
+  ([runs/signoff-07.rst](runs/signoff-07.rst)).
+- Run grade-01 synthesized and placed the release 1.2 RTL at 833 ps on the
+  present floorplan and built a trial clock tree
+  ([runs/grade-01.rst](runs/grade-01.rst)). At placement 288 endpoints
+  failed (worst -87.1 ps, in the range sum); after the tree every path
+  inside the macro met setup on estimated wires, and the reference port
+  failed hold by 28.7 ps at FF, because the clock tree's OCV spread takes
+  its whole window. The scaled static drop is 2.29% from signoff-05's
+  figure and 2.48% from signoff-07's, as sign-off counts the SRAMs, and
+  about 1.32% with them at the grade's specified power.
+- The grade's plan is section 11 of the specification: the RTL changes by
+  class of path, the one stage that the received-bin budget still allows
+  assigned to the multiply, a clock tree of at most 250 ps for the
+  reference port, SRAM straps at half the pitch for the drop, and how the
+  repository will hold release 2.0. Its review is section 4 of the design
+  review.
+
 ## Targets and results
 
 The changed closed and recovered macros of run signoff-05 (commit 2b12b50),
 repeated by release-03 under the release bars, gave SIGNOFF PASS with the
 locked limits compared, and the project's own
-checks passed on both databases. The recovered macro is the one handed off.
+checks passed on both databases. Run signoff-07 (commit 6f83ae3), on the
+same databases with the workload's power taken over its stimulus and drain,
+gave SIGNOFF OPEN for both on the VDD drop alone, which stands in
+signoff/pending, with every other check and the own checks passed. Release
+1.2 is therefore not signed off on that item as sign-off counts it. The recovered macro is the one handed off.
 Records are in [runs/](runs/README.rst). Timing and drop figures through
 the SRAMs rest on their typical-only views and are estimates.
 
-| Target                                         | Required                  | Measured (signoff-05 and release-03, release 1.2)   |
+| Target                                         | Required                  | Measured (release 1.2: signoff-05, release-03, signoff-07) |
 |------------------------------------------------|---------------------------|----------------------------------------------------|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV   | 1.0 GHz                   | +12.8 ps worst slack (closed macro +26.0 ps)       |
 | Hold at FF, 10 ps uncertainty                  | met                       | +11.9 ps worst slack (both macros)                 |
@@ -111,7 +163,7 @@ the SRAMs rest on their typical-only views and are estimates.
 | Port budgets (650, 400, 450 ps, 45% of ring)   | as specified              | constrained as specified, met                      |
 | Outline                                        | about 3:2 at 52%          | core 192.19 x 127.44 um, die 196.51 x 131.76 um (25,892 um2, locked goal met) |
 | Edges and layers                               | as specified, M1 to M7    | floorplan check and routing check pass             |
-| Static IR drop per rail                        | at most 2%                | 1.907% VDD, 1.615% VSS                             |
+| Static IR drop per rail                        | at most 2%                | 1.10% VDD, 0.95% VSS with the SRAMs at the specified power (own check); sign-off, which counts each SRAM twice, reads 2.069% VDD over the workload (signoff-07, pending) and read 1.907% over the whole run (signoff-05) |
 | SLVT share of cells                            | at most 25%               | 3.9% (closed macro 5.4%)                           |
 | RVT share of cells                             | at least 30%              | 89.2% (closed macro 80.7%)                         |
 | TT leakage, closed and recovered               | reported                  | 1.336 mW and 1.324 mW                              |
@@ -146,16 +198,19 @@ Closed:
 - The findings of the design reviews (R1 to R19) are settled in the
   specification, each with the test or run that covers it.
 - Both sign-off configurations pass every check of the command in both
-  modes at SS, TT and FF (signoff-05), including DRC, LVS, static drop,
+  modes at SS, TT and FF (signoff-05), and every check but the VDD drop
+  over the workload window (signoff-07, pending), including DRC, LVS,
   gate-level simulation, coverage (100% of lines, 99.5% of branches),
   mutants (30 of 30, 19 of 20 in control logic), the lock and twelve planted
   faults. `otdr` is one flat level, so its sign-off timing is already flat.
 - The own checks pass on both changed databases: scan shift simulation
   through all eight chains at their new lengths, four-state check of the
   control outputs and of every reset register after reset, Vt mix, SRAM
-  clock lead at FF, the spare cells held to the change's plan, and the
-  floorplan check. Each is seen to fail on a planted fault in every whole
-  run.
+  clock lead at FF, the spare cells held to the change's plan, the
+  floorplan check, and from signoff-07 the static drop at the specified
+  SRAM power. Each but the last is seen to fail on a planted fault in
+  every whole run. The drop check has no planted fault, and it was seen to
+  fail with the SRAMs counted as sign-off counts them (2.24%, signoff-07).
 - The crossing of ACC_SAT's snapshot bit is constrained by its own
   exception on the two spare flops, which the RTL-path patterns do not match
   (runs/signoff-05/constraint_matches.txt).
@@ -165,6 +220,18 @@ Closed:
 
 Open:
 
+- The core makes no configuration copy when the ring stores a write in the
+  core cycle that ends at the core reset's release, and then runs on its
+  defaults while a read-back shows the written values, until the next
+  configuration write (Interface, section 6.1). The fault is in the RTL of
+  releases 1.0 to 1.2. The testbench found it at drifting ring phases, at
+  core periods of 0.85 and 0.95 ns (`make bench-periods` fails there), and
+  `make fault-cfg-copy` shows it at unit level; both stay out of CI until
+  the RTL is fixed in release 2.0. The host's recovery is to write the
+  configuration again after each core reset.
+- The 1.2 GHz grade is planned, not built: its reference port, its drop
+  and its Vt mix are open (specification, section 11, and design review,
+  section 4, where the planned tests are marked).
 - The recovered macro's setup margin fell from +26.3 to +12.8 ps, to the new
   flag of lane 5 (specification, sections 7.10 and 9). The spare design has
   one BUFx2 a cluster, one cluster at the ring node and only x1 RVT gates,
@@ -173,8 +240,13 @@ Open:
   saturating writes (Interface, section 6.3). Each lane saturates alone in
   one window of one case, on one rail.
 - The router moved a few neighbouring nets on M5, so only M6 to M9 are held.
-- The drop margin is thin (1.907% of 2%), and it counts the SRAMs twice, as
-  the specified macro power plus their Liberty's clock-pin energy.
+- Sign-off's static drop on VDD is 2.069% over the workload, above the 2%
+  limit, and stands in signoff/pending for both configurations. Sign-off
+  counts each SRAM at its Liberty power plus the specified power (about
+  61 mW for the ten SRAMs against 31 mW, design review R12). With the SRAMs
+  at the specified power the own check reads 1.10% on VDD. Until run
+  signoff-07 the power was taken over the whole testbench run, and the
+  figure of 1.907% in release 1.2's records is that reading.
 - Every figure through the SRAMs rests on their typical-only views and is an
   estimate, the SRAM hold and clock lead included.
 - Surviving mutant 101 of the canceller cannot be seen at the ports under
@@ -201,13 +273,17 @@ The Makefile targets are listed below, with the run times of signoff-05 on
 
 | Target                 | Does                                                                                                     |
 |------------------------|----------------------------------------------------------------------------------------------------------|
-| `make ci`              | the test command: testbench, coverage, mutants and unit tests of release 1.2, unit tests of 1.1, flow to placement, equivalence, early sign-off, floorplan check |
+| `make ci`              | the test command: testbench at 1.0 and 0.833 ns, coverage, mutants and unit tests of release 1.2, unit tests of 1.1, flow to placement, equivalence, early sign-off, floorplan check |
 | `make`                 | every stage from synthesis to the GDS (about 1.5 minutes)                                                |
 | `make signoff`         | both 1.1 bases, the 1.2 change on each, sign-off and own checks of both changed macros (about 49 minutes) |
 | `make handoff`         | hand-off views of the changed recovered macro after `make signoff`, and their checks (about 2.5 minutes) |
 | `make bench`           | the 1.2 testbench runs under sign-off (`--only lock,design,bench`)                                       |
+| `make bench-1200`      | the same testbench at 0.833 ns on its own cases, under the 1.2 GHz grade's configuration                 |
+| `make bench-periods`   | the testbench at eight core periods from 0.80 to 1.00 ns, outside CI (fails at 0.85 and 0.95 ns, see open items) |
+| `make fault-cfg-copy`  | the ring-node unit test of the configuration copy at the core reset's release, outside CI (fails today) |
+| `make grade-trial`     | the 1.2 GHz grade's trial: synthesis at 833 ps, placement on the present floorplan, trial clock tree, tables (run grade-01, about 1.5 minutes) |
 | `make unit`            | unit tests of the 1.1 sources: FFT, CORDIC, canceller, ring node, input stage and range sum             |
-| `make eco-src`         | the 1.2 sources: the patch applied to a copy in build/eco/src, and its cases generated                   |
+| `make eco-src`         | the 1.2 sources: the patch applied to a copy in build/eco/src, and its cases generated for 1.0 and 0.833 ns                   |
 | `make eco-unit`        | unit tests of the 1.2 sources, the lane testbench included                                               |
 | `make synth`           | synthesis                                                                                                |
 | `make floorplan`       | floorplan, pins, power grid and scan flops                                                               |
