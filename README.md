@@ -267,7 +267,8 @@ Open:
 
 `build/` is a link to a folder outside the checkout, made by hand. CI runs
 .ci/run, which calls `make ci`, the test command. On a clean clone of commit
-8177413 with an empty HOME it passed in 10.6 minutes.
+08f6ed6 with an empty HOME it passed in 10.4 minutes, the testbench at
+0.833 ns included.
 The Makefile targets are listed below, with the run times of signoff-05 on
 8 cores.
 
