@@ -55,7 +55,7 @@ $(BUILD)/.place.stamp: FORCE $(BUILD)/2_floorplan.odb flow/setup.tcl flow/checks
 	$(stamp)
 
 $(BUILD)/.cts.stamp: FORCE $(BUILD)/3_place.odb flow/setup.tcl flow/checks.tcl scripts/clock_report.tcl \
-    flow/cts.tcl flow/spares.tcl flow/config.mk tools/tools.mk $(SDC)
+    flow/cts.tcl flow/spares.tcl flow/ref_port.tcl flow/config.mk tools/tools.mk $(SDC)
 	$(stamp)
 
 $(BUILD)/.grt.stamp: FORCE $(BUILD)/4_cts.odb flow/setup.tcl flow/checks.tcl scripts/clock_report.tcl \
@@ -69,7 +69,7 @@ $(BUILD)/.route.stamp: FORCE $(BUILD)/5_grt.odb flow/setup.tcl flow/checks.tcl \
 
 $(BUILD)/.eco.stamp: FORCE $(BUILD)/6_route.odb flow/setup.tcl flow/checks.tcl scripts/clock_report.tcl \
     scripts/unit_slack.tcl \
-    flow/eco.tcl flow/config.mk tools/tools.mk $(SDC)
+    flow/eco.tcl flow/ref_port.tcl flow/config.mk tools/tools.mk $(SDC)
 	$(stamp)
 
 # ----------------------------------------------------------------------------
@@ -128,7 +128,7 @@ VT_SPEF  = $(BUILD)/signoff/otdr_1200
 vt: $(VT_BUILD)/6_final.gds
 
 $(VT_BUILD)/.vt.stamp: FORCE $(BUILD)/6_final.odb $(VT_SPEF)/SS.spef $(VT_SPEF)/FF.spef $(VT_SPEF)/TT.spef \
-    flow/vt_recovery.tcl flow/checks.tcl flow/config.mk tools/tools.mk $(VIEW_TIMING_TCL) $(SDC)
+    flow/vt_recovery.tcl flow/ref_port.tcl flow/checks.tcl flow/config.mk tools/tools.mk $(VIEW_TIMING_TCL) $(SDC)
 	$(stamp)
 	@mkdir -p $(VT_BUILD)/logs
 

@@ -90,14 +90,21 @@ export SPARE_ADDER_FLAVOUR   = L
 export CTS_BUFFERS       = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_SL
 export CTS_UNIT_GATE     = ICGx4_ASAP7_75t_SL
-export CTS_SRAM_GATE     = ICGx4_ASAP7_75t_SL
+export CTS_SRAM_GATE     = ICGx8DC_ASAP7_75t_SL
 export CTS_SRAM_TAP      = BUFx16f_ASAP7_75t_SL
 export CTS_SRAM_LEVELS   = 2
 export CTS_SRAM_REACH    = 30
+export CTS_SRAM_ROOT_TAPS = u_range_sum.*
 export CTS_MAX_SKEW      = 30
 export CTS_CLUSTER_SIZE  = 24
 export CTS_SETUP_MARGIN  = 10
 export CTS_HOLD_MARGIN   = 5
+
+# Reference port window, in ps
+export REF_PORTS           = ref_valid ref_i[*] ref_q[*]
+export REF_HOLD_CELL       = BUFx2_ASAP7_75t_SL
+export REF_HOLD_BIAS       = 3
+export REF_HOLD_SETUP_COST = 16
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -92,9 +92,15 @@ foreach inst [lsort -unique [lmap {iterm net} $sram_clocks {$iterm getInst}]] {
   # The copy taps the tree some levels above the unit's gate, or higher up
   # where a net nearer the root has its driver within reach of the SRAM. A
   # unit gate that hangs deep in the tree so still gets an early tap, and
-  # none takes a long wire.
+  # none takes a long wire. The range-sum SRAM stands farthest from the root
+  # and led by only 38.5 ps at FF when tapped two levels up, so it taps the
+  # root net. Its tap's long wire costs less than the two levels skipped.
   set pin_box [[lindex $pins 0] getBBox]
   set reach   [expr {$::env(CTS_SRAM_REACH) * [$block getDbUnitsPerMicron]}]
+  set to_root 0
+  foreach pattern $::env(CTS_SRAM_ROOT_TAPS) {
+    set to_root [expr {$to_root || [string match $pattern [$inst getName]]}]
+  }
   set source_net [[$gate findITerm CLK] getNet]
   set net $source_net
   set level 0
@@ -122,7 +128,7 @@ foreach inst [lsort -unique [lmap {iterm net} $sram_clocks {$iterm getInst}]] {
     }
     if {$tap_driver ne ""} {
       lassign [$tap_driver getLocation] x y
-      if {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) <= $reach} {
+      if {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) <= $reach || $to_root} {
         set source_net $net
       }
     }
@@ -159,6 +165,7 @@ foreach inst [lsort -unique [lmap {iterm net} $sram_clocks {$iterm getInst}]] {
   }
   $sram_gate setPlacementStatus PLACED
   $sram_gate setLocation [$pin_box xMin] [$pin_box yMin]
+
   incr sram_index
 }
 global_connect
@@ -207,6 +214,10 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 report_checks -path_delay min -scenes ff -sort_by_slack -group_path_count 100000 -format end \
   -slack_max 0 > $reports/4_cts_hold_before.txt
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+
+source $::env(FLOW_DIR)/ref_port.tcl
+ref_port_window 1
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/ref_port.tcl
 
 flow_open 6_route
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
@@ -90,9 +91,10 @@ set padded_ends [llength [eco_hold_ends $hold_target $hold_floor]]
 set needs_design [expr {$slews + $caps + $fanouts > 0}]
 set needs_setup  [expr {$setup < $setup_margin}]
 set needs_hold   [expr {$hold < $hold_margin}]
+set needs_ref    [expr {[ref_port_unswapped] + [llength [ref_port_short]]}]
 puts "eco: $padded_ends hold ends under $hold_target ps have over $hold_floor ps of setup slack"
 
-if {!$needs_design && !$needs_setup && !$needs_hold && !$padded_ends} {
+if {!$needs_design && !$needs_setup && !$needs_hold && !$padded_ends && !$needs_ref} {
   puts "eco: nothing to repair, the routed database is written through"
   set changed {}
 } else {
@@ -127,6 +129,9 @@ if {!$needs_design && !$needs_setup && !$needs_hold && !$padded_ends} {
     }
     puts "eco: round $round put a $pad_cell before [llength $ends] hold ends"
   }
+
+  # The reference port's window is set last, on the repaired paths.
+  ref_port_window 0
 
   # Changes against the routed database
   set changed {}

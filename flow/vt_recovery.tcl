@@ -139,6 +139,10 @@ proc in_clock_tree {inst} {
   return 0
 }
 
+# The reference port's cells keep the flavour that sets its hold window.
+source $::env(FLOW_DIR)/ref_port.tcl
+set ref_port_cells [ref_port_cells]
+
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -154,7 +158,7 @@ foreach inst [$block getInsts] {
   if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
     continue
   }
-  if {[in_clock_tree $inst]} {
+  if {[in_clock_tree $inst] || [lsearch -exact $ref_port_cells $inst] >= 0} {
     continue
   }
   set rvt [[ord::get_db] findMaster ${stem}R]

@@ -1,0 +1,126 @@
+# ============================================================================
+# ref_port.tcl    Hold window of the reference port
+# ============================================================================
+
+# Cells from each reference input to its first register, the register
+# included. A port reaches one register through a few buffers and at most one
+# gate, so a longer walk means that the netlist is not what this step expects.
+proc ref_port_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach port [get_ports $::env(REF_PORTS)] {
+    set name  [get_name $port]
+    set nets  [list [$block findNet $name]]
+    set found 0
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [lsearch -exact $cells $inst] >= 0} {
+            continue
+          }
+          lappend cells $inst
+          incr found
+          if {[[$inst getMaster] isSequential]} {
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+      if {$found > 12} {
+        flow_fail "reference port $name reaches more than 12 cells before a register"
+      }
+    }
+  }
+  return $cells
+}
+
+# Worst slack from a port over every scene, in ps
+proc ref_port_slack {port side} {
+  set ends [find_timing_paths -from $port -path_delay $side -sort_by_slack]
+  if {![llength $ends]} {
+    flow_fail "no timed path from [get_name $port]"
+  }
+  get_property [lindex $ends 0] slack
+}
+
+# Register inputs of the ports where one more buffer raises the worse of
+# hold and setup. Hold is taken less its bias, by which the flow's extraction
+# reads a hold end above sign-off's, and the buffer costs setup its cost.
+proc ref_port_short {} {
+  set pins {}
+  foreach port [get_ports $::env(REF_PORTS)] {
+    set hold  [ref_port_slack $port min]
+    set setup [ref_port_slack $port max]
+    if {$setup - $::env(REF_HOLD_SETUP_COST) > $hold - $::env(REF_HOLD_BIAS)} {
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+
+# Cells on the port's paths that are not SLVT yet
+proc ref_port_unswapped {} {
+  set count 0
+  foreach inst [ref_port_cells] {
+    if {[regexp {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The port's window is set by setup at SS and hold at FF. RVT cells run about
+# 2.5 times faster at FF than at SS, and the clock tree only about 1.6 times,
+# so RVT hold delay that meets FF takes more than setup leaves at SS. SLVT
+# cells change less with the corner, and the SLVT flop needs 9 ps less setup
+# for 0.4 ps more hold. Every cell on the way is swapped to SLVT, and SLVT
+# buffers go in front of each register while they raise the worse side.
+proc ref_port_window {estimate} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [ref_port_cells] {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+      set master [$db findMaster ${stem}SL]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+
+  set added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins [ref_port_short]
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $::env(REF_HOLD_CELL) -load_pins [get_pins $pin] \
+        -buffer_name ref_hold -net_name ref_hold
+      incr added
+    }
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+  }
+
+  puts "ref_port: $swapped cells swapped to SLVT, $added $::env(REF_HOLD_CELL) added"
+  foreach port [get_ports $::env(REF_PORTS)] {
+    set hold  [ref_port_slack $port min]
+    set setup [ref_port_slack $port max]
+    puts [format "ref_port: %-12s setup %6.1f ps, hold %6.1f ps" [get_name $port] $setup $hold]
+  }
+  return [expr {$swapped + $added}]
+}
