@@ -63,11 +63,14 @@ set recorder [interp create]
 set written  {}
 set last     [dict create]
 
+# Options and nested queries stay bare, and any other word with a space or a
+# bracket is braced.
 proc object_text {name args} {
   set words [list $name]
   foreach word $args {
     set names [string trim [regsub -all {\s+} $word " "]]
-    lappend words [expr {[regexp {^[\w.*/]+$} $names] ? $names : "{$names}"}]
+    set bare [regexp {^-?[\w.*/]+$|^\[(get|all)_\w+.*\]$} $names]
+    lappend words [expr {$bare ? $names : "{$names}"}]
   }
   return "\[[join $words]\]"
 }
@@ -83,7 +86,7 @@ proc source_comments {file line} {
   for {set index [expr {$from - 1}]} {$index < $line - 1} {incr index} {
     set text [lindex $lines $index]
     if {[regexp {^\s*#} $text]} {
-      lappend written $text
+      lappend written [string trimleft $text]
       set blank 0
     } elseif {[string trim $text] eq "" && !$blank && [lindex $written end] ne ""} {
       lappend written ""
@@ -153,15 +156,33 @@ proc nested_source {file caller} {
     return
   }
   source_comments [dict get $caller file] [dict get $caller line]
-  $recorder eval [list real_source [file normalize $file]]
+
+  # A nested file runs at global level, as read_sdc runs it, so that it
+  # sees the variables of the file that sources it (clk_period).
+  $recorder eval [list uplevel #0 [list real_source [file normalize $file]]]
+}
+
+# A file that counts the objects of a query (the scan inputs of each clock)
+# gets the count from this session's database, so that it takes the branch
+# that sign-off takes. The query's text is what the file writes out.
+proc object_count {text} {
+  llength [uplevel #0 [string range $text 1 end-1]]
 }
 
 $recorder alias record record
 $recorder alias nested_source nested_source
+$recorder alias object_count object_count
 $recorder alias at_mean_arrival apply {{clock} { list -clock $clock -mean_arrival $clock }}
 $recorder eval {
   rename source real_source
   proc source {file} { nested_source $file [info frame -1] }
+  rename llength real_llength
+  proc llength {value} {
+    if {[regexp {^\[(get|all)_\w+.*\]$} $value]} {
+      return [object_count $value]
+    }
+    real_llength $value
+  }
   proc unknown {name args} {
     set frame [info frame -1]
     if {[dict get $frame type] ne "source"} {
