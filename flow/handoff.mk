@@ -8,14 +8,24 @@
 # made: a missing one stops the hand-off.
 HANDOFF          = build/handoff
 HANDOFF_DB       = $(VT_BUILD)/6_final
-HANDOFF_SPEF     = $(VT_BUILD)/signoff/otdr_vt
-HANDOFF_SIGNOFF  = $(VT_BUILD)/signoff/otdr_vt/timing
 HANDOFF_SDC      = constraints/otdr_views.sdc
 HANDOFF_CORNERS  = ss tt ff
 HANDOFF_MODES    = func shift
+
+# Each speed grade gets standalone constraints at its core period (ps),
+# checked against its own sign-off run of the recovered database.
+HANDOFF_GRADES       = 1200 1000
+HANDOFF_PERIOD_1200  = 833
+HANDOFF_PERIOD_1000  = 1000
+HANDOFF_SIGNOFF_1200 = $(VT_BUILD)/signoff/otdr_1200_vt/timing
+HANDOFF_SIGNOFF_1000 = $(VT_BUILD)/signoff/otdr_vt/timing
+
+# The other views are those of the grade that the macro is built for.
+HANDOFF_SPEF     = $(VT_BUILD)/signoff/otdr_1200_vt
+HANDOFF_SIGNOFF  = $(HANDOFF_SIGNOFF_1200)
 HANDOFF_FILES    = $(addprefix $(HANDOFF)/,otdr.gds otdr.lef otdr.v \
   $(foreach corner,$(HANDOFF_CORNERS),otdr_$(corner).lib otdr_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),otdr_$(mode).sdc))
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),otdr_$(grade)_$(mode).sdc)))
 HANDOFF_LOGS     = $(HANDOFF)/logs
 
 .PHONY: handoff check-views check-views-lef check-views-footprint check-views-lib check-views-sdc check-views-bad
@@ -47,7 +57,7 @@ $(HANDOFF)/.lib.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff.tcl flow/ch
 	$(stamp)
 
 $(HANDOFF)/.sdc.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff_sdc.tcl flow/checks.tcl \
-    flow/config.mk tools/tools.mk $(SDC)
+    flow/config.mk flow/handoff.mk tools/tools.mk $(SDC)
 	$(stamp)
 
 # ----------------------------------------------------------------------------
@@ -81,8 +91,11 @@ $(HANDOFF)/otdr_%.lib: $(HANDOFF)/.lib.stamp $(HANDOFF)/otdr_%.spef
 	$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/lib_$*.log flow/handoff.tcl > /dev/null \
 	  || (tail -20 $(HANDOFF_LOGS)/lib_$*.log; exit 1)
 
-$(HANDOFF)/otdr_%.sdc: $(HANDOFF)/.sdc.stamp $(HANDOFF)/otdr_ss.spef
-	HANDOFF_MODE=$* HANDOFF_MODE_SDC=constraints/otdr_$*.sdc \
+# One file for each grade and mode, at the grade's core period
+$(filter %.sdc,$(HANDOFF_FILES)): $(HANDOFF)/otdr_%.sdc: $(HANDOFF)/.sdc.stamp $(HANDOFF)/otdr_ss.spef
+	grade=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	OTDR_CLK_PERIOD=$(HANDOFF_PERIOD_$(word 1,$(subst _, ,$*))) HANDOFF_GRADE=$$grade \
+	HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/otdr_$$mode.sdc \
 	$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null \
 	  || (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1)
 
@@ -95,10 +108,11 @@ $(HANDOFF)/otdr_%.sdc: $(HANDOFF)/.sdc.stamp $(HANDOFF)/otdr_ss.spef
 HANDOFF_VIEWS  ?= $(HANDOFF)
 VIEWS_REPORTS   = $(HANDOFF_VIEWS)/checks
 VIEWS_LIB_RUNS  = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)-$(mode)))
+VIEWS_SDC_RUNS  = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(grade)-$(mode)))
 
 check-views: check-views-lef check-views-footprint check-views-lib check-views-sdc
 	@cat $(VIEWS_REPORTS)/lef.txt $(VIEWS_REPORTS)/footprint.txt $(patsubst %,$(VIEWS_REPORTS)/lib_%.txt,$(VIEWS_LIB_RUNS)) \
-	  $(patsubst %,$(VIEWS_REPORTS)/sdc_%.txt,$(HANDOFF_MODES)) | grep -v '^\[' > $(VIEWS_REPORTS)/views.txt
+	  $(patsubst %,$(VIEWS_REPORTS)/sdc_%.txt,$(VIEWS_SDC_RUNS)) | grep -v '^\[' > $(VIEWS_REPORTS)/views.txt
 	@echo "check-views: $$(grep -c '^PASS' $(VIEWS_REPORTS)/views.txt) passed," \
 	  "$$(grep -c '^FAIL' $(VIEWS_REPORTS)/views.txt) failed; figures in $(VIEWS_REPORTS)/views.txt"
 
@@ -127,12 +141,15 @@ check-views-lib-%:
 	  SIGNOFF_TIMING=$(HANDOFF_SIGNOFF) VIEWS_WORK=$(VIEWS_REPORTS)/lib_$* \
 	  sta -no_splash -exit scripts/check_views_lib.tcl 2>&1 | grep -v 'STA-1212' | tee $(VIEWS_REPORTS)/lib_$*.txt
 
-check-views-sdc: $(addprefix check-views-sdc-,$(HANDOFF_MODES))
+check-views-sdc: $(addprefix check-views-sdc-,$(VIEWS_SDC_RUNS))
 
+# Each grade's files against that grade's sign-off run
 check-views-sdc-%:
 	@mkdir -p $(VIEWS_REPORTS)
-	VIEWS_MODE=$* VIEWS_SDC=$(HANDOFF_VIEWS)/otdr_$*.sdc VIEWS_NETLIST=$(HANDOFF_VIEWS)/otdr.v \
-	  VIEWS_SPEF=$(HANDOFF_VIEWS)/otdr_ss.spef SIGNOFF_TIMING=$(HANDOFF_SIGNOFF) VIEWS_WORK=$(VIEWS_REPORTS)/sdc_$* \
+	grade=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
+	VIEWS_GRADE=$$grade VIEWS_MODE=$$mode VIEWS_SDC=$(HANDOFF_VIEWS)/otdr_$${grade}_$$mode.sdc \
+	  VIEWS_NETLIST=$(HANDOFF_VIEWS)/otdr.v VIEWS_SPEF=$(HANDOFF_VIEWS)/otdr_ss.spef \
+	  SIGNOFF_TIMING=$(HANDOFF_SIGNOFF_$(word 1,$(subst -, ,$*))) VIEWS_WORK=$(VIEWS_REPORTS)/sdc_$* \
 	  openroad -exit -no_splash -threads 1 scripts/check_views_sdc.tcl 2>&1 \
 	  | grep -v '^\[INFO\|STA-1212\|ORD-2011' | tee $(VIEWS_REPORTS)/sdc_$*.txt
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_sdc.tcl    Standalone constraints of one mode
+# handoff_sdc.tcl    Standalone constraints of one grade and mode
 # ============================================================================
 
 source $::env(FLOW_DIR)/checks.tcl
@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/checks.tcl
 set platform $::env(PLATFORM_DIR)
 set lib_dir  $platform/lib/NLDM
 set views    $::env(HANDOFF_DIR)
+set grade    $::env(HANDOFF_GRADE)
+set period   $::env(OTDR_CLK_PERIOD)
 set mode     $::env(HANDOFF_MODE)
 set mode_sdc $::env(HANDOFF_MODE_SDC)
 set helper   /opt/signoff/sdc.tcl
@@ -197,13 +199,15 @@ $recorder eval [list real_source [file normalize $mode_sdc]]
 # Standalone file
 # ----------------------------------------------------------------------------
 
+set name otdr_${grade}_$mode.sdc
 set rule "# [string repeat = 76]"
-set out [open $views/otdr_$mode.sdc w]
+set out [open $views/$name w]
 puts $out $rule
-puts $out [format "# %-18s%s" otdr_$mode.sdc "Standalone $mode mode constraints (ps, fF)"]
+puts $out "# $name    Standalone $mode mode constraints at $period ps (ps, fF)"
 puts $out $rule
 puts $out ""
-puts $out "# Written by flow/handoff_sdc.tcl on the database $::env(HANDOFF_DB), from"
+puts $out "# Written by flow/handoff_sdc.tcl on the database $::env(HANDOFF_DB), with"
+puts $out "# OTDR_CLK_PERIOD at $period, from"
 foreach file [dict keys $last] {
   puts $out "#   [file join [file dirname $mode_sdc] [file tail $file]]"
 }
@@ -231,4 +235,4 @@ puts $out ""
 puts $out "# The port delays count the clock trees' insertion delay."
 puts $out "set_propagated_clock \[all_clocks\]"
 close $out
-puts "wrote $views/otdr_$mode.sdc: clk $arrival(clk,-min) to $arrival(clk,-max) ps, ring_clk $arrival(ring_clk,-min) to $arrival(ring_clk,-max) ps at SS"
+puts "wrote $views/$name: clk $arrival(clk,-min) to $arrival(clk,-max) ps, ring_clk $arrival(ring_clk,-min) to $arrival(ring_clk,-max) ps at SS"

@@ -3,13 +3,14 @@
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
+set grade    $::env(VIEWS_GRADE)
 set mode     $::env(VIEWS_MODE)
 set sdc      $::env(VIEWS_SDC)
 set netlist  $::env(VIEWS_NETLIST)
 set spef     $::env(VIEWS_SPEF)
 set timing   $::env(SIGNOFF_TIMING)/$mode/SS/sta.tsv
 set work     $::env(VIEWS_WORK)
-set check    "sdc $mode"
+set check    "sdc $grade $mode"
 source [file join [file dirname [info script]] check_views_common.tcl]
 
 # The port delays are sign-off's budgets with the SS clock arrival written

@@ -1,9 +1,9 @@
 # ============================================================================
-# sdc_budget.tcl    Reference input budget 50 ps short
+# sdc_budget.tcl    1.2 GHz reference input budget 50 ps short
 # ============================================================================
 
-set target check-views-sdc-func
-set view   otdr_func.sdc
+set target check-views-sdc-1200-func
+set view   otdr_1200_func.sdc
 
 proc damage {text} {
   set lines [split $text \n]

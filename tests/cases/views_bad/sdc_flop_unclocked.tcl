@@ -1,9 +1,9 @@
 # ============================================================================
-# sdc_flop_unclocked.tcl    ring_clk made virtual, so its flops are unclocked
+# sdc_flop_unclocked.tcl    1.0 GHz ring_clk made virtual, its flops unclocked
 # ============================================================================
 
-set target check-views-sdc-func
-set view   otdr_func.sdc
+set target check-views-sdc-1000-func
+set view   otdr_1000_func.sdc
 
 proc damage {text} {
   string map {"create_clock -name ring_clk -period 10000 \[get_ports ring_clk\]"
