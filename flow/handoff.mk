@@ -110,11 +110,19 @@ VIEWS_REPORTS   = $(HANDOFF_VIEWS)/checks
 VIEWS_LIB_RUNS  = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)-$(mode)))
 VIEWS_SDC_RUNS  = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(grade)-$(mode)))
 
-check-views: check-views-lef check-views-footprint check-views-lib check-views-sdc
-	@cat $(VIEWS_REPORTS)/lef.txt $(VIEWS_REPORTS)/footprint.txt $(patsubst %,$(VIEWS_REPORTS)/lib_%.txt,$(VIEWS_LIB_RUNS)) \
-	  $(patsubst %,$(VIEWS_REPORTS)/sdc_%.txt,$(VIEWS_SDC_RUNS)) | grep -v '^\[' > $(VIEWS_REPORTS)/views.txt
-	@echo "check-views: $$(grep -c '^PASS' $(VIEWS_REPORTS)/views.txt) passed," \
-	  "$$(grep -c '^FAIL' $(VIEWS_REPORTS)/views.txt) failed; figures in $(VIEWS_REPORTS)/views.txt"
+# Every check runs, so that one miss does not hide the others' verdicts.
+# The reports of an earlier run are removed first, so that a check that did
+# not run leaves no report and fails the summary.
+check-views:
+	@mkdir -p $(VIEWS_REPORTS)
+	@rm -f $(VIEWS_REPORTS)/*.txt
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-views-lef check-views-footprint check-views-lib check-views-sdc || status=1; \
+	cat $(VIEWS_REPORTS)/lef.txt $(VIEWS_REPORTS)/footprint.txt $(patsubst %,$(VIEWS_REPORTS)/lib_%.txt,$(VIEWS_LIB_RUNS)) \
+	  $(patsubst %,$(VIEWS_REPORTS)/sdc_%.txt,$(VIEWS_SDC_RUNS)) | grep -v '^\[' > $(VIEWS_REPORTS)/views.txt || status=1; \
+	echo "check-views: $$(grep -c '^PASS' $(VIEWS_REPORTS)/views.txt) passed," \
+	  "$$(grep -c '^FAIL' $(VIEWS_REPORTS)/views.txt) failed; figures in $(VIEWS_REPORTS)/views.txt"; \
+	exit $$status
 
 check-views-lef:
 	@mkdir -p $(VIEWS_REPORTS)
