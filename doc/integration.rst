@@ -169,8 +169,9 @@ from a clean folder, with 8 threads for the layout tool, checks included.
        three files are the same
    * - ``otdr_ss.lib``, ``otdr_tt.lib``, ``otdr_ff.lib``
      - one timing view for each corner, with the arcs of both modes
-   * - ``otdr_func.sdc``, ``otdr_shift.sdc``
-     - one standalone constraint file for each mode
+   * - ``otdr_1200_func.sdc``, ``otdr_1200_shift.sdc``,
+       ``otdr_1000_func.sdc``, ``otdr_1000_shift.sdc``
+     - one standalone constraint file for each speed grade and mode
 
 Beside the views, build/handoff/reports holds each corner's clock arrivals
 and build/handoff/checks the reports of the checks. The checks read the
@@ -233,6 +234,24 @@ delay and from its early arrival for a ``-min`` delay, as sign-off times it.
 An input delay is the budget plus that arrival, and an output delay the budget
 less it. Each file says so in its header.
 
+Each speed grade has its own file for each mode, written at the grade's core
+period. Each file is checked against the sign-off timing of the recovered
+database under that grade's limits, in the configuration listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Files
+     - Core period (ps)
+     - Sign-off configuration
+   * - ``otdr_1200_func.sdc``, ``otdr_1200_shift.sdc``
+     - 833
+     - ``otdr_1200_vt``
+   * - ``otdr_1000_func.sdc``, ``otdr_1000_shift.sdc``
+     - 1000
+     - ``otdr_vt``
+
 The clock insertion delays that the files assume are listed below. They are
 taken at SS with the ``set_driving_cell`` lines of the constraints on the
 clock ports.
@@ -255,18 +274,20 @@ clock ports.
      - 236.2
 
 The clocks arrive earlier at TT and FF, so the numbers hold at SS only. Read
-at SS on the hand-off netlist and SPEF, both files give each port sign-off's
-slack within 1 ps, and the worst slack of sign-off (``func`` setup
-+12.8 ps, ``shift`` setup +762.1 ps, hold +28.3 ps). At TT or FF they time
-the ports against the SS arrival, so the per-corner port timing for the top
-comes from the views.
+at SS on the hand-off netlist and SPEF, each file must give each port the
+slack of its own grade's sign-off within 1 ps. The two files of release
+1.2, at 1 ns, also gave the worst slack of sign-off (``func`` setup
++12.8 ps, ``shift`` setup +762.1 ps, hold +28.3 ps). At TT or FF the files
+time the ports against the SS arrival, so the per-corner port timing for the
+top comes from the views.
 
-Both files also carry the two exceptions of the change. The path from the
-ACC_SAT snapshot bit to its copy in the ring clock domain is bounded at 1 ns
-without clock latency and has no hold check, as for the other snapshot
-bits. The two exceptions name the spare flops that hold these bits
-(``spare_ring_node_0_sdfhx1_1`` and ``spare_ring_node_0_sdfhx1_0``), because
-the register patterns of the other crossing constraints do not match them.
+The files of release 1.2 also carried the two exceptions of its change. The
+path from the ACC_SAT snapshot bit to its copy in the ring clock domain is
+bounded at 1 ns without clock latency and has no hold check, as for the
+other snapshot bits. The two exceptions name the spare flops that hold these
+bits (``spare_ring_node_0_sdfhx1_1`` and ``spare_ring_node_0_sdfhx1_0``),
+because the register patterns of the other crossing constraints do not match
+them.
 
 3.3 Port timing per corner
 --------------------------

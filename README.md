@@ -104,7 +104,11 @@ out b0804f2 and run `make signoff` (about 49 minutes), then `make handoff`
 
 The hand-off for the DSP top is the changed recovered macro: GDS, abstract
 LEF, final netlist, SPEF and Liberty at SS, TT and FF, and one standalone
-SDC for each mode, in build/handoff/. doc/integration.rst describes them.
+SDC for each mode, in build/handoff/. The tree now writes one SDC for each
+speed grade and mode: otdr_1200_func.sdc and otdr_1200_shift.sdc at 833 ps,
+checked against the sign-off timing of `otdr_1200_vt`, and
+otdr_1000_func.sdc and otdr_1000_shift.sdc at 1,000 ps, checked against
+`otdr_vt`. doc/integration.rst describes them.
 
 ## Release 2.0, the 1.2 GHz speed grade
 
