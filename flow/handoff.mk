@@ -28,7 +28,7 @@ HANDOFF_FILES    = $(addprefix $(HANDOFF)/,otdr.gds otdr.lef otdr.v \
   $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),otdr_$(grade)_$(mode).sdc)))
 HANDOFF_LOGS     = $(HANDOFF)/logs
 
-.PHONY: handoff check-views check-views-lef check-views-footprint check-views-lib check-views-sdc check-views-bad
+.PHONY: footprint-changes handoff check-views check-views-lef check-views-footprint check-views-lib check-views-sdc check-views-bad
 
 handoff: $(HANDOFF_FILES)
 	@$(MAKE) --no-print-directory -j4 -Otarget check-views
@@ -130,13 +130,23 @@ check-views-lef:
 	  openroad -exit -no_splash scripts/check_views_lef.tcl 2>&1 | grep -v '^\[INFO' | tee $(VIEWS_REPORTS)/lef.txt
 
 # The footprint (size, pins, pin layers and shapes) must stay that of
-# release 1.0, so that the DSP top takes the macro unchanged.
-FOOTPRINT_BASE ?= tests/cases/footprint/release_1.0.txt
+# release 1.0, so that the DSP top takes the macro unchanged. Release 2.0's
+# added M9 straps are the listed changes, each with its cause.
+FOOTPRINT_BASE    ?= tests/cases/footprint/release_1.0.txt
+FOOTPRINT_CHANGES ?= tests/cases/footprint/release_2.0_changes.txt
+FOOTPRINT_CAUSE    = release 2.0 adds a second M9 strap of each supply net over every SRAM \
+  (Carpolite-OTDR Specification, section 11.5); the signal pins are unchanged
 
 check-views-footprint:
 	@mkdir -p $(VIEWS_REPORTS)
 	tclsh scripts/check_views_footprint.tcl check $(HANDOFF_VIEWS)/otdr.lef $(FOOTPRINT_BASE) \
-	  | tee $(VIEWS_REPORTS)/footprint.txt
+	  $(FOOTPRINT_CHANGES) | tee $(VIEWS_REPORTS)/footprint.txt
+
+# The listed changes are written from a hand-off abstract, once, and then
+# committed.
+footprint-changes:
+	tclsh scripts/check_views_footprint.tcl changes $(HANDOFF)/otdr.lef $(FOOTPRINT_BASE) \
+	  "$(FOOTPRINT_CAUSE)" > $(FOOTPRINT_CHANGES)
 
 check-views-lib: $(addprefix check-views-lib-,$(VIEWS_LIB_RUNS))
 

@@ -2,10 +2,11 @@
 # check_views_footprint.tcl    Abstract's size and pins against a release
 # ============================================================================
 
-# tclsh check_views_footprint.tcl write LEF SOURCE  prints the footprint
-# tclsh check_views_footprint.tcl check LEF BASE    compares it with BASE
+# tclsh check_views_footprint.tcl write LEF SOURCE           prints the footprint
+# tclsh check_views_footprint.tcl check LEF BASE ?CHANGES?    compares it with BASE
+# tclsh check_views_footprint.tcl changes LEF BASE CAUSE      prints the lines that differ
 
-lassign $argv action lef base
+lassign $argv action lef base changes
 
 proc fail {text} {
   puts "FAIL footprint: $text"
@@ -66,6 +67,21 @@ proc footprint {file} {
   linsert [lsort $lines] 0 $size
 }
 
+# Lines of a footprint file, comments left out
+proc footprint_file {file} {
+  if {[catch {open $file} channel]} {
+    fail "cannot read $file"
+  }
+  set lines {}
+  while {[gets $channel line] >= 0} {
+    if {![string match #* $line] && $line ne ""} {
+      lappend lines $line
+    }
+  }
+  close $channel
+  return $lines
+}
+
 switch -- $action {
   write {
     puts "# Footprint of the abstract LEF of $base: size and pin shapes,"
@@ -74,16 +90,34 @@ switch -- $action {
   }
   check {
     set new [footprint $lef]
-    if {[catch {open $base} channel]} {
-      fail "cannot read $base"
-    }
-    set old {}
-    while {[gets $channel line] >= 0} {
-      if {![string match #* $line] && $line ne ""} {
-        lappend old $line
+    set old [footprint_file $base]
+
+    # A listed change is a pin shape added (+) or taken away (-) since the
+    # base, for a cause that the file names. The base with those changes must
+    # then equal the abstract exactly.
+    set listed 0
+    if {$changes ne ""} {
+      foreach line [footprint_file $changes] {
+        set shape [string range $line 2 end]
+        switch -- [string range $line 0 1] {
+          "+ " {
+            lappend old $shape
+          }
+          "- " {
+            set at [lsearch -exact $old $shape]
+            if {$at < 1} {
+              fail "listed removal not in [file tail $base]: $shape"
+            }
+            set old [lreplace $old $at $at]
+          }
+          default {
+            fail "unreadable line in [file tail $changes]: $line"
+          }
+        }
+        incr listed
       }
+      set old [linsert [lsort [lrange $old 1 end]] 0 [lindex $old 0]]
     }
-    close $channel
     set pins_old [lsort -unique [lmap line [lrange $old 1 end] {lindex $line 1}]]
     set pins_new [lsort -unique [lmap line [lrange $new 1 end] {lindex $line 1}]]
     set differences 0
@@ -105,7 +139,28 @@ switch -- $action {
       puts "footprint: $differences differences from [file tail $base]"
       exit 1
     }
-    puts "PASS footprint: [lindex $new 0], [llength $pins_new] pins and [expr {[llength $new] - 1}] pin shapes equal [file tail $base]"
+    set with [expr {$listed ? " with the $listed listed changes of [file tail $changes]" : ""}]
+    puts "PASS footprint: [lindex $new 0], [llength $pins_new] pins and [expr {[llength $new] - 1}] pin shapes equal [file tail $base]$with"
+  }
+  changes {
+    set new [footprint $lef]
+    set old [footprint_file $base]
+    if {[lindex $old 0] ne [lindex $new 0]} {
+      fail "[lindex $new 0], base [lindex $old 0]: a size is no listed change"
+    }
+    puts "# Pin shapes of the abstract LEF that differ from [file tail $base],"
+    puts "# written by scripts/check_views_footprint.tcl. Do not edit."
+    puts "# Cause: $changes"
+    foreach line [lrange $old 1 end] {
+      if {[lsearch -exact $new $line] < 0} {
+        puts "- $line"
+      }
+    }
+    foreach line [lrange $new 1 end] {
+      if {[lsearch -exact $old $line] < 0} {
+        puts "+ $line"
+      }
+    }
   }
   default {
     fail "unknown action $action"
