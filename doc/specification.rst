@@ -1319,8 +1319,8 @@ every buffer of the clock network, so the planned trunk is not built.
 
 The SRAM clock pins hang on a branch of their own that arrives early, by
 at least 40 ps at FF (design review, R10). Each SRAM has its own copy of
-its unit's clock gate (ICGx4 in SLVT, same enable and scan enable) beside
-it, and that copy is clocked from the tree net two levels above the
+its unit's clock gate (ICGx8DC in SLVT since run window-01, same enable
+and scan enable) beside it, and that copy is clocked from the tree net two levels above the
 unit's gate through a BUFx16f tap buffer placed at that net's driver. Where
 a net nearer the root has its driver within 30 um of the SRAM, the copy
 taps that net instead. The received-bin unit's gate hangs four levels deep,
@@ -1361,6 +1361,21 @@ Four SRAMs lead by less than 40 ps, so the SRAM clock check fails on run
 timing-05 (on timing-04 it failed on four as well, the received-bin SRAM
 at 23.7 ps). Their inputs are held by hold cells instead, the fallback of
 section 11.5, and hold at FF met on every SRAM input after the ECO stage.
+Run signoff-09 still had four SRAMs between 33.7 and 39.9 ps at FF.
+
+In that run the ICGx4 copy took 44 to 51 ps at FF to drive the 50 fF of a
+two-port SRAM's clock pins and its own input wire. ICGx8DC takes about
+15 ps less at that load, and with it every SRAM but the range-sum SRAM led
+by 44.6 ps or more (run window-01). The range-sum SRAM stands farthest from
+the root, at the east edge, and its tap two levels up stood 137 um away
+with 26 ps of delay in that wire alone, so it led by 38.5 ps. A buffer
+halfway along that wire gained nothing (38.2 ps), because its own delay
+took back what the two shorter wires saved, and the gate placed halfway
+lost 20 ps on a lane SRAM, because it then drives the long wire as well as
+the SRAM. The range-sum copy therefore taps the root net, which skips two
+tree levels of about 32 ps for a longer wire, and leads by 60.3 ps. Every
+SRAM then leads by 46.2 ps or more at FF in the SRAM clock check on its
+own extraction of run window-01.
 
 7.6 Port budgets
 ----------------
@@ -1467,6 +1482,46 @@ alike. Every scan link met hold in shift.
      - -14.8 ps, 17 ends
      - -9.6 ps, 17 ends
      - -2.7 ps, 1 end
+
+Release 2.0 meets the window with SLVT cells on the port's paths. In run
+signoff-09 the path of ``ref_q[6]``, an RVT input buffer and one RVT hold
+buffer, took 91.9 ps at SS and 36.7 ps at FF, 2.5 times faster, and its
+RVT flop needs 21.2 ps of setup at SS. The what-if swaps below were timed
+on that database with sign-off's parasitics, one corner a session, and
+give the worst slack in ps of the 16 data ports (run window-01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cells from the port to its register
+     - Setup at SS
+     - Hold at FF
+   * - As routed (RVT)
+     - +1.7
+     - -1.5
+   * - SLVT register
+     - +10.5
+     - -1.9
+   * - SLVT register and SLVT buffers
+     - +40.3
+     - -9.8
+   * - The same and one SLVT BUFx2
+     - +25.2
+     - -1.4
+   * - The same and two SLVT BUFx2
+     - +8.3
+     - +6.9
+
+The SLVT flop needs 8.8 ps less setup for 0.4 ps more hold, and an SLVT
+buffer costs about 16 ps of setup for 8 ps of hold, where an RVT delay
+costs about 2.5 ps for each. The clock-tree and ECO stages therefore swap
+every cell from a reference port to its register to SLVT
+(``flow/ref_port.tcl``) and put SLVT BUFx2 in front of the register while
+one more raises the worse of setup and of hold less 3 ps, by which the
+flow's extraction reads this hold above sign-off's. These cells keep their
+flavour through the Vt recovery. The hold delay so stays in cells, and no
+wire or clock is tuned for it.
 
 7.7 Repair after routing
 ------------------------
@@ -2737,7 +2792,17 @@ Three levels for every copy gave less lead to the eastern SRAMs (section
 7.5). Four SRAMs lead by less than the 40 ps that their hold needs (design
 review, R10), by 35.7 to 39.6 ps at FF in run timing-05, so their inputs
 take hold cells, the fallback planned for that case, and hold met on every
-SRAM input after the ECO stage.
+SRAM input after the ECO stage. Since run window-01 the copies are ICGx8DC
+and the range-sum copy taps the root net, and every SRAM leads by 40 ps or
+more at FF (section 7.5).
+
+The window at the reference port was worked again at both corners in run
+window-01. A cell delay that buys hold at FF costs about 2.5 times that in
+setup at SS where it is RVT, and about 2 times where it is SLVT, and the
+SLVT flop needs 8.8 ps less setup. With every cell between a reference pin
+and its register in SLVT, the window at the port grew from 0.2 ps to about
+15 ps on the database of run signoff-09, and the port meets hold at FF and
+setup at SS without any clock figure changed (section 7.6).
 
 The grid keeps its M1 and M2 followpins and M9 straps. The drop scaled from
 run signoff-05 to 1.2 GHz was 2.29% (2.48% on the workload window of run

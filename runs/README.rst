@@ -49,6 +49,7 @@ depth-01    global rte  +4.5      0.0       -16.7     47        n/a    14,860   
 signoff-08  sign-off    +13.5     0.0       -8.3      47        0      14,860      `signoff-08.rst <signoff-08.rst>`_
 signoff-09  sign-off    +1.7      0.0       -1.5      71        0      15,454      `signoff-09.rst <signoff-09.rst>`_
 signoff-09  Vt ECO      +1.8      0.0       -1.6      71        0      15,454      `signoff-09.rst <signoff-09.rst>`_
+window-01   ECO stage   +7.3      0.0       +6.5      39        0      15,485      `window-01.rst <window-01.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
