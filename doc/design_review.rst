@@ -431,10 +431,11 @@ now covers it, and says where it still misses.
      - minor
      - The target is a mean insertion of at most 250 ps, which leaves about
        17 ps (Spec 11.5).
-     - sign-off's port-budget and slack checks in run signoff-09: the
-       port misses hold at FF by 1.5 ps with +1.7 ps of setup at SS, and
-       run timing-01 shows that the window must be worked out at FF too
-       (pending)
+     - sign-off's port-budget and slack checks: in run signoff-09 the
+       port missed hold at FF by 1.5 ps with +1.7 ps of setup at SS (run
+       timing-01 showed that the window must be worked out at FF too); with
+       SLVT cells on the port's paths (run window-01) it keeps +8.7 ps of
+       setup and +2.4 ps of hold in run signoff-10
    * - G13
      - A tree of the target length shrinks the received-bin SRAM's lead at
        FF to about 27 ps, below the 40 ps that its hold needs.
@@ -442,9 +443,11 @@ now covers it, and says where it still misses.
      - The SRAM gate copies are clocked one level higher, with 35 ps of
        hold delay budgeted on each live SRAM input as the fallback
        (Spec 11.5).
-     - the SRAM clock lead check in run signoff-09, which misses at
-       33.7 ps (pending), and sign-off's hold at FF, which passes at every
-       SRAM pin; the 35 ps fallback is not built
+     - the SRAM clock lead check: 33.7 ps in run signoff-09; with ICGx8DC
+       gate copies and the range-sum copy on the root net (run window-01)
+       45.5 ps or more on both databases of run signoff-10, with its
+       planted fault caught; sign-off's hold at FF passes at every SRAM
+       pin. The 35 ps fallback was not needed and is not built
    * - G14
      - The drop estimate of 1.3% assumed the SRAM part falls with the
        stack count, while the strap-width data of Spec 7.4 gives about 1.9%

@@ -50,6 +50,8 @@ signoff-08  sign-off    +13.5     0.0       -8.3      47        0      14,860   
 signoff-09  sign-off    +1.7      0.0       -1.5      71        0      15,454      `signoff-09.rst <signoff-09.rst>`_
 signoff-09  Vt ECO      +1.8      0.0       -1.6      71        0      15,454      `signoff-09.rst <signoff-09.rst>`_
 window-01   ECO stage   +7.3      0.0       +6.5      39        0      15,485      `window-01.rst <window-01.rst>`_
+signoff-10  sign-off    +8.7      0.0       +2.4      39        0      15,461      `signoff-10.rst <signoff-10.rst>`_
+signoff-10  Vt ECO      +9.6      0.0       +2.7      39        0      15,461      `signoff-10.rst <signoff-10.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
