@@ -2306,16 +2306,16 @@ that calls for it.
 ==========================
 
 The faster line terminal runs its datapath clock at 1.2 GHz. Release 2.0
-will be this macro's speed grade for it: a new implementation with new base
+is this macro's speed grade for it: a new implementation with new base
 layers, the function of release 1.2 (ACC_SAT included), the same ports and
 the same slot in the DSP floorplan, so that either grade fits the slot.
-Release 1.2 stays the 1.0 GHz product until release 2.0 is signed off. This
-section is the grade's plan and what has been built of it. The RTL changes
-of section 11.3 are made, with the lane at D = 6, and run signoff-09 was
-the first whole sign-off of the macro built at 833 ps. It failed on the
-reference port's hold at FF (-1.5 ps, with +1.7 ps of setup at SS) and on
-the SRAM clock lead, which stand in signoff/pending, and on two faults of
-the flow and the configuration that are fixed since.
+This section is the grade's plan and what has been built of it. The RTL
+changes of section 11.3 are made, with the lane at D = 6. Run signoff-09,
+the first whole sign-off of the macro built at 833 ps, failed on the
+reference port's hold at FF (-1.5 ps, with +1.7 ps of setup at SS), on
+the SRAM clock lead and on two faults of the flow and the configuration.
+Run window-01 closed the first two (sections 7.5 and 7.6), and run
+signoff-10 gave SIGNOFF PASS in all four configurations.
 
 11.1 Targets
 ------------
@@ -2989,11 +2989,14 @@ constraints take the core period from one variable (``OTDR_CLK_PERIOD``),
 so both grades read one file. This replaces the earlier plan, in which
 the 1.0 GHz configurations left the tree at the fold: keeping them gives
 the 1.0 GHz product the configuration-copy fix and the new grid as well.
-Every pending row of the four names its item, its figure and its cause.
+Until run signoff-10 every pending row of the four named its item, its
+figure and its cause, and that run left none.
 
-Release 1.2 stays the 1.0 GHz product until release 2.0 is signed off, and
-is rebuilt from its own commit with ``make signoff`` and ``make handoff``,
-which the README's release table names. The grade's testbench is now the
+Run signoff-10, a clean ``make signoff`` of commit 9614c6e, gave SIGNOFF
+PASS in all four configurations with no pending row, so release 2.0
+replaces release 1.2 as the 1.0 GHz product too. Release 1.2 is rebuilt
+from its own commit with ``make signoff`` and ``make handoff``, which the
+README's release table names. The grade's testbench is now the
 locked one, so the commits of releases 1.0 to 1.2 hold another testbench
 at the locked path, and their lock item reports release 2.0's testbench
 when they are rebuilt, while their other checks stand.
