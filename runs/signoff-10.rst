@@ -60,9 +60,11 @@ Mean clk arrival at SS, skew (ps)            239.9, 34.8   239.8, 34.8   239.9, 
 Wire length (um), router violations          368,119, 0    368,119, 0    368,119, 0    368,119, 0
 ===========================================  ============  ============  ============  ============
 
-The worst setup at SS and the worst hold at FF are both on the reference
-port in every configuration (``ref_q[4]`` and ``ref_i[3]`` on the closed
-macro); every other endpoint keeps more. The paths are in
+The worst hold at FF is on the reference port in every configuration
+(``ref_i[3]`` on the closed macro). The worst setup at SS is on the
+reference port on the closed macro (``ref_q[4]``) and inside the canceller
+on the recovered one (``u_nec.prod_qq`` to ``u_nec.acc_i``, +9.6 ps), where
+the reference port keeps +10.1 ps. The paths are in
 `signoff-10/otdr_1200 <signoff-10/otdr_1200>`_ and
 `signoff-10/otdr_1200_vt <signoff-10/otdr_1200_vt>`_. The own drop check
 runs with the SRAMs at the 1.2 GHz grade's 3.6 and 4.8 mW, the higher of
