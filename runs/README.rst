@@ -52,6 +52,8 @@ signoff-09  Vt ECO      +1.8      0.0       -1.6      71        0      15,454   
 window-01   ECO stage   +7.3      0.0       +6.5      39        0      15,485      `window-01.rst <window-01.rst>`_
 signoff-10  sign-off    +8.7      0.0       +2.4      39        0      15,461      `signoff-10.rst <signoff-10.rst>`_
 signoff-10  Vt ECO      +9.6      0.0       +2.7      39        0      15,461      `signoff-10.rst <signoff-10.rst>`_
+release-04  sign-off    +8.7      0.0       +2.4      39        0      15,461      `release-04.rst <release-04.rst>`_
+release-04  Vt ECO      +9.6      0.0       +2.7      39        0      15,461      `release-04.rst <release-04.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no

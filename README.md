@@ -4,358 +4,224 @@ Carpolite-OTDR is the correlating fault locator of a coherent line terminal's
 DSP. It correlates the backscatter of the live transmit signal with the
 transmit waveform over 512 range bins of 0.4 m, sums the correlation
 magnitude over frames and streams the sums out, so that breaks and bad splices
-are found while traffic runs. It is one hard macro, `otdr`, on ASAP7 at
-1.0 GHz, with ten SRAM macros, and it is placed twice in the DSP top, once for
-each line port. The plan estimated about 52,000 cells; synthesis gives
-59,446 cells at LANES = 8 (13,812 of them flops), and the routed macro holds
-68,528 placed cells, 816 of them spare cells for metal-only changes, of which
-release 1.2 uses 69. Release 2.0, the same macro in the same slot for a
-1.2 GHz datapath clock, is being built in this tree and is not signed off
-yet: its synthesis gives 68,867 cells (16,882 flops).
+are found while traffic runs. It is one hard macro, `otdr`, on ASAP7 with ten
+SRAM macros, placed twice in the DSP top, once for each line port.
 
-![Routed layout of the otdr macro, release 1.2, run signoff-05](runs/signoff-05/layout.png)
+Release 2.0 is one macro, built at 833 ps and signed off for both speed
+grades of the DSP: the 1.2 GHz grade and the 1.0 GHz grade of the original
+requirement. The plan estimated about 52,000 cells; synthesis gives 68,867
+cells (16,882 of them flops), and the routed macro holds 78,401 placed
+cells, 1,127 of them spare cells for metal-only changes. The recovered
+macro, with the Vt mix met, is the one handed off.
+
+![Routed layout of the otdr macro, release 2.0 recovered, run signoff-10](runs/signoff-10/layout.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), its
 placement in the DSP top in [doc/integration.rst](doc/integration.rst), and
-the review of the plan in [doc/design_review.rst](doc/design_review.rst).
+the reviews of the plan in [doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+Run signoff-10, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+commit 9614c6e, gave SIGNOFF PASS for all four configurations with the
+locked limits compared, and the project's own checks passed on both
+databases, each with its planted fault caught. The release run release-04, from a
+clean clone of the release commit 4717a34, repeated all four under the release
+bars, with the record compared, and `make handoff` passed its 37 view
+checks there ([runs/release-04.rst](runs/release-04.rst)).
+`otdr_1200` and `otdr_1200_vt` judge the closed and the recovered macro
+against the 1.2 GHz limits, `otdr` and `otdr_vt` the same two databases
+against the 1.0 GHz limits. Figures through the SRAMs rest on their
+typical-only views and are estimates. Records are in [runs/](runs/README.rst).
+
+| Target                                       | Required                          | 1.2 GHz grade (`otdr_1200`, `otdr_1200_vt`)        | 1.0 GHz grade (`otdr`, `otdr_vt`)        |
+|----------------------------------------------|-----------------------------------|-----------------------------------------------------|------------------------------------------|
+| `clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 833 ps / 1,000 ps                 | +8.7 ps closed, +9.6 ps recovered                   | +175.8 ps closed, +176.6 ps recovered      |
+| Hold at FF, 10 ps                            | met                               | +2.4 ps closed, +2.7 ps recovered                   | +2.4 ps closed, +2.7 ps recovered      |
+| Ring clock, asynchronous                     | 100 MHz                           | timed at 10 ns, 163 crossings constrained, met      | as the 1.2 GHz grade                     |
+| Scan shift, eight chains, clock gating       | 100 MHz                           | setup +588.4 ps, hold +2.4 ps; shift simulation passes | setup +755.4 ps, hold +2.4 ps; shift simulation passes                           |
+| Port budgets                                 | 650, 400, 450 ps; ring 45%        | met; the reference port keeps +8.7 ps setup, +2.4 ps hold | met, same hold                     |
+| Outline, macros, pins                        | release 1.2's slot                | die 196.51 x 131.76 um (25,891.6 um2), equal to 1.2's | same database                          |
+| Edges and layers                             | as specified, signals M1 to M7    | floorplan and routing checks pass, DRC and LVS clean | same database                           |
+| Static IR drop per rail                      | at most 2%                        | 1.366% VDD as sign-off counts; 1.00% VDD, 0.83% VSS at the specified SRAM power | 1.143% as sign-off counts |
+| SLVT share of cells                          | at most 25%                       | 5.2% recovered (9.5% closed)                        | same databases                           |
+| RVT share of cells                           | at least 30%                      | 91.8% recovered (80.0% closed)                      | same databases                           |
+| Vt recovery keeps setup and hold             | no loss at SS or FF               | setup +8.7 to +9.6 ps, hold +2.4 to +2.7 ps         | setup +175.8 to +176.6 ps, hold +2.4 to +2.7 ps                                 |
+| TT leakage, closed and recovered             | reported                          | 1.405 mW and 1.356 mW                               | same databases                           |
+| Power at TT on the workload                  | reported                          | 108.8 mW closed, 108.3 mW recovered                 | 91.0 mW closed, 90.5 mW recovered      |
+| Throughput                                   | at least 8 MACs per cycle         | 8.0                                                 | 8.0                                      |
+| Results against the model                    | bit for bit                       | 12 of 12 cases on RTL; on the synthesized and final netlists 24 of 24, each from four start states, at 0.833 ns | the same at 1.0 ns |
+| Cells                                        | about 52,000 (estimate)           | 68,867 after synthesis                              | same databases                           |
+
+The drop limit is this block's share of the DSP grid's budget. Sign-off
+counts each SRAM at its Liberty power plus the specified 3.6 or 4.8 mW
+(3 or 4 mW at 1.0 GHz), about twice the specified power, and the drop
+still passes; the own check counts the SRAMs as specified.
 
 ## Releases
 
 Each release is named by its commit. The repository holds no tags.
 
-| Release | Commit  | What it is                                                                 | Signed off in          |
-|---------|---------|----------------------------------------------------------------------------|------------------------|
-| 1.0     | 9e93779 | the macro as first signed off                                              | signoff-03, release-01 |
-| 1.1     | 6461ddd | 1.0 with 816 spare cells in the base layers                                | signoff-04, release-02 |
-| 1.2     | b0804f2 | 1.1 with FLAGS bit 4, ACC_SAT, made in metal only on the spare cells        | signoff-05, release-03 |
-| 2.0     | not yet | the 1.2 GHz grade: one macro at 833 ps, judged against both grades' limits | not yet (signoff-09)   |
+| Release | Commit  | What it is                                                                  | Signed off in          |
+|---------|---------|-----------------------------------------------------------------------------|------------------------|
+| 1.0     | 9e93779 | the macro as first signed off                                               | signoff-03, release-01 |
+| 1.1     | 6461ddd | 1.0 with 816 spare cells in the base layers                                 | signoff-04, release-02 |
+| 1.2     | b0804f2 | 1.1 with FLAGS bit 4, ACC_SAT, made in metal only on the spare cells         | signoff-05, release-03 |
+| 2.0     | 4717a34   | one macro at 833 ps for the 1.2 GHz and the 1.0 GHz grade, same slot       | signoff-10, release-04   |
 
-Release 2.0, the 1.2 GHz speed grade (below), is being built in this tree.
-The sources of release 1.2, which release 1.2 kept as a patch on the 1.1
-sources, are now the tree's own RTL, model, testbench and cases, and the
-metal change's scripts have left the build. One macro is built at 833 ps
-and signed off against the limits of both grades: `otdr_1200` and
-`otdr_1200_vt` (closed and recovered) against the 1.2 GHz limits, and
-`otdr` and `otdr_vt` against the 1.0 GHz limits, so that the 1.0 GHz
-product gets the configuration-copy fix and the new grid as well. Until
-that macro is signed off, release 1.2 is the 1.0 GHz product.
+To rebuild a release, clone the repository, check out its commit and run
+`make signoff` and then `make handoff` there, with build/ a link to an empty
+folder (release 2.0: about 119 minutes and 3 minutes on 8 cores; release
+1.2: about 49 and 2). The testbench of release 2.0 is the locked one, so a
+rebuild of 1.0, 1.1 or 1.2 reports its lock item against it, while its other
+checks stand. A fresh clone of 1.0 rebuilt its closed DEF byte for byte,
+release 1.2's own build rebuilds both 1.1 databases byte for byte (run
+signoff-05), and the clean clone of run signoff-10 rebuilt the DEF of run
+window-01 byte for byte.
 
-To rebuild an earlier release, clone the repository, check out its commit
-and run `make signoff` and `make handoff` there, with build/ a link to an
-empty folder. The testbench of release 2.0 is now the locked one, so a
-rebuild of 1.0, 1.1 or 1.2 reports its lock item against it, while its
-other checks stand. A fresh clone of 1.0 rebuilt its closed DEF byte for
-byte (`make gds`, 1.6 minutes), and release 1.2's own build rebuilds both
-1.1 databases byte for byte (run signoff-05).
+## Release 2.0
 
-## Release 1.2
+A faster line terminal runs its datapath at 1.2 GHz. Release 2.0 serves it
+with the function of release 1.2, the same ports and the same slot in the
+DSP floorplan, and one database serves both grades: its limits are
+signoff/otdr_1200.limits.toml (`clk` at 833 ps, port budgets kept in ps, so
+the reference port has 183 ps inside the macro, SRAMs at 3.6 and 4.8 mW) and
+signoff/otdr.limits.toml. The 1.0 GHz product so gets the
+configuration-copy fix and the new grid too.
 
-Release 1.2 adds ACC_SAT, FLAGS bit 4, which reads 1 when an accumulator
-write of a MAC lane saturated in the window of the snapshot (Interface,
-section 6.3), so that the DSP's host knows when a correlation that it reads
-was clipped. It is a metal-only change on the base layers of release 1.1.
-The 1.1 RTL, constraints and flow stay as they were and rebuild both 1.1
-databases, with DEFs equal byte for byte to those of release 1.1. The RTL,
-model and testbench changes were a patch (eco/acc_sat.patch at b0804f2) that make
-applied to a copy of the sources. The layout change (eco/acc_sat.tcl)
-connects 69 of the 816 spare cells, twelve of them flops, next to the logic
-they extend, on the closed and on the recovered base alike: no cell is
-added, removed, moved, resized or swapped, the new flops join the scan
-chains in metal, and the new nets are routed on M2 to M4. The masks M6 to
-M9 and their vias are unchanged, as sign-off's frozen check shows; M1 to M5
-change. The abstract LEF is byte-identical to that of release 1.0 and 1.1.
-The specification lists the change in section 10 and describes it, with
-the spares used and the findings against the spare design, in section
-7.10.
+The RTL changes and their reasons (specification, sections 10 and 11.3):
 
-The cost against release 1.1 (release-02), from run signoff-05:
-
-| Figure                 | 1.1 closed | 1.2 closed | 1.1 recovered | 1.2 recovered |
-|------------------------|------------|------------|---------------|---------------|
-| Setup at SS (ps)       | +26.0      | +26.0      | +26.3         | +12.8         |
-| Setup at SS, new paths | n/a        | +166.1     | n/a           | +12.8         |
-| Hold at FF (ps)        | +11.8      | +11.9      | +11.8         | +11.9         |
-| Hold at FF, new paths  | n/a        | +14.9      | n/a           | +14.6         |
-| Static drop, VDD       | 1.907%     | 1.907%     | 1.907%        | 1.907%        |
-| TT leakage (mW)        | 1.336      | 1.336      | 1.324         | 1.324         |
-| SLVT / RVT share       | 5.4 / 80.7% | 5.4 / 80.7% | 3.9 / 89.2% | 3.9 / 89.2%   |
-| Wire length (um)       | 318,341    | 320,044    | 318,341       | 320,048       |
-| Nets rerouted          | n/a        | 174        | n/a           | 173           |
-| Spares used / free     | 0 / 816    | 69 / 747   | 0 / 816       | 69 / 747      |
-
-The recovered macro's setup margin went to the new flag of lane 5: the
-spares behind the accumulator's late overflow selects are x1 RVT gates,
-and the Vt recovery had already spent that path's slack.
-
-From a fresh clone of commit 2b12b50, `make signoff SIGNOFF_FLAGS=--record`
-built the 1.1 bases, made the change on both and gave SIGNOFF PASS for
-`otdr` and `otdr_vt`, with twelve planted faults caught in each and the own
-checks passing on both changed databases (run signoff-05, 48.8 minutes on
-8 cores). `make handoff` then built every view from the changed recovered
-database and passed its 27 checks (2.4 minutes). The release run
-release-03 at commit b0804f2 repeated it under the release bars: SIGNOFF
-PASS for both, with the record compared (16 of 16) and twelve faults caught
-in each, every figure and hand-off view equal to those of signoff-05, and
-16 of 16 bad views caught by `make check-views-bad`
-([runs/release-03.rst](runs/release-03.rst)). To rebuild release 1.2, check
-out b0804f2 and run `make signoff` (about 49 minutes), then `make handoff`
-(about 2 minutes).
-
-The hand-off for the DSP top is the changed recovered macro: GDS, abstract
-LEF, final netlist, SPEF and Liberty at SS, TT and FF, and one standalone
-SDC for each mode, in build/handoff/. The tree now writes one SDC for each
-speed grade and mode: otdr_1200_func.sdc and otdr_1200_shift.sdc at 833 ps,
-checked against the sign-off timing of `otdr_1200_vt`, and
-otdr_1000_func.sdc and otdr_1000_shift.sdc at 1,000 ps, checked against
-`otdr_vt`. doc/integration.rst describes them.
-
-## Release 2.0, the 1.2 GHz speed grade
-
-A faster line terminal runs its datapath at 1.2 GHz. Release 2.0 is this
-macro's speed grade for it, with the function of release 1.2, the same
-ports and the same slot in the DSP floorplan, and it is being built in this
-tree. Its limits are signoff/otdr_1200.limits.toml: `clk` at 833 ps, the
-port budgets kept in ps (so the reference port has 183 ps inside the macro)
-and the SRAMs at 3.6 and 4.8 mW. One macro is built at 833 ps and judged
-against both grades' limits. It is not signed off yet.
-
-What release 2.0 changes (specification, sections 10 and 11):
-
-- The sources of release 1.2 are the tree's own, and the testbench is the
-  locked one. It is correct at any core period from 0.80 to 1.00 ns, and
-  `make bench`, `make bench-1200` and `make bench-periods` run it at 1.0 ns,
-  0.833 ns and eight periods, 12 of 12 runs at each.
-- The configuration copy after a core reset is fixed: the first core cycle
-  out of reset copies the ring's values whatever the update toggle does.
-  `+case=cfg_boundary` aims three core resets at the release edge, and
-  fails on release 1.2's ring node.
+- The configuration copy after a core reset is fixed. Releases 1.0 to 1.2
+  missed the copy when the ring stored a write in the core cycle that ends
+  at the reset's release, and ran on their defaults (found by the testbench
+  at drifting periods, design review G8). The first core cycle out of every
+  reset now asks for the copy.
 - The range sum's first-frame clear and clamp test, and the result
-  stream's enable terms, move out of the cycle that they made tight. The
-  lane and FFT twiddle products are kept in carry-save form with operand
-  copies, the accumulator's saturation is decided from the signs beside
-  the add, and the lane gets one more stage (D = 6), as the rule of
-  section 11.3 asked on run depth-01. The bin still reaches every lane's
-  write in 8 cycles. The result words are those of release 1.2 bit for
-  bit, and the lane writes, ACC_WRITES and ACC_SAT come one cycle later.
-- The flow builds at 833 ps and times capture and scan shift as two
-  modes. The reference-port and result-stream registers stand in regions
-  at their pins, and the clock tree is built of SLVT buffers with sized
-  unit gates and tapped SRAM gate copies. The outline, macros and pins are
-  fixed to release 1.2's slot and checked against it, every SRAM gets a
-  second M9 strap of each net, and the spares get two BUFx2 a cluster and
-  LVT AO22 cells beside the lanes.
+  stream's enable terms, move out of the cycle that they made tight at
+  833 ps.
+- The lane and FFT twiddle products are kept in carry-save form with
+  operand copies, and the accumulator's saturation is decided from the
+  signs beside the add, so that each stage fits 833 ps.
+- The lane gets one more stage (D = 6), because the rounded product kept
+  28.5 ps at global route, under the 40 ps rule of section 11.3 (run
+  depth-01). The bin still reaches every lane's write in 8 cycles. The
+  result words are those of release 1.2 bit for bit; lane writes,
+  ACC_WRITES and ACC_SAT come one cycle later.
 
-Run signoff-09 was the first whole `make signoff` of release 2.0, from a
-clean clone of commit bb1d9fe, and its verdicts are listed below
-([runs/signoff-09.rst](runs/signoff-09.rst)). Every check not named passed.
+The flow builds at 833 ps and times capture and scan shift as two modes.
+The clock tree is built of SLVT buffers with sized unit gates and ICGx8DC
+SRAM gate copies, the range-sum copy tapping the root net, so that every
+SRAM leads the registers by at least 40 ps at FF. Every cell between a
+reference pin and its register is SLVT, which turned the port's window from
+0.2 ps into about 15 ps (run window-01). Each SRAM gets a second M9 strap
+of each net. The testbench is correct at any core period from 0.80 to
+1.00 ns and runs 12 of 12 at 1.0 ns, 0.833 ns and eight periods.
 
-| Configuration  | Limits  | Database  | Verdict | Failed checks                  |
-|----------------|---------|-----------|---------|--------------------------------|
-| `otdr_1200`    | 1.2 GHz | closed    | FAIL    | rtl, slack, faults             |
-| `otdr_1200_vt` | 1.2 GHz | recovered | FAIL    | rtl, frozen, slack, faults     |
-| `otdr`         | 1.0 GHz | closed    | FAIL    | rtl, slack, faults             |
-| `otdr_vt`      | 1.0 GHz | recovered | FAIL    | rtl, frozen, slack, faults     |
+The comparison with release 1.2 (recovered macros; closed in parentheses)
+from runs signoff-05 and signoff-07 for 1.2 and signoff-10 for 2.0:
 
-- rtl: 1,944 carry-save product registers hold a different split of the
-  sums from the RTL's, because synthesis rebuilds the compressor trees.
-  They are now listed as moved by synthesis, and the rtl check then passed
-  on the same database (262 points resting on random runs).
-- frozen: the Vt recovery swapped the ten SRAM clock gates, which drive
-  signal nets into the SRAMs' clock pins. It now leaves them out, and the
-  frozen check then passed on a rebuilt database.
-- slack: the reference port misses hold at FF by 1.5 ps on 13 of its 17
-  registers, with setup at SS at +1.7 ps on the same port. At FF its data
-  path runs about 2.3 times faster than at SS and the clock tree 1.6
-  times, so no cell delay meets both (run timing-01). Every other path
-  meets setup and hold in both modes at SS, TT and FF.
-- faults: the SRAM clock-lead check fails without its planted fault. Four
-  SRAMs lead the registers by 33.7 to 39.9 ps at FF on the closed macro,
-  under the 40 ps that their hold needs (design review, R10), while
-  sign-off's hold at the SRAM pins passes.
+| Figure                               | Release 1.2 at 1.0 GHz   | Release 2.0 at 833 ps      | Release 2.0 at 1.0 GHz |
+|--------------------------------------|--------------------------|----------------------------|------------------------|
+| Setup at SS (ps)                     | +12.8 (+26.0)            | +9.6 (+8.7)                | +176.6 ps (+175.8 ps)    |
+| Hold at FF (ps)                      | +11.9                    | +2.7 (+2.4)                | +2.7 ps (+2.4 ps)    |
+| Cells after synthesis, flops         | 59,446, 13,812           | 68,867, 16,882             | same                   |
+| Placed cells, cell area              | 68,528, 10,487 um2       | 78,401, 12,277 um2         | same                   |
+| Utilization of the core              | 55.8%                    | 63.6%                      | same                   |
+| Mean `clk` insertion at SS, views    | 390.0 ps                 | 218.6 ps                   | same                   |
+| `clk` skew at SS                     | 129.1 ps (46.4 ps without the ACC_SAT window register) | 34.8 ps | same          |
+| Wire length                          | 320,048 um               | 368,119 um                 | same                   |
+| Power at TT on the workload          | 77.8 mW                  | 108.3 mW                   | 90.5 mW               |
+| TT leakage                           | 1.324 mW (1.336)         | 1.356 mW (1.405)           | same                   |
+| Static drop, VDD, as sign-off counts | 1.907%                   | 1.366%                     | 1.143%               |
+| SLVT, RVT share                      | 3.9%, 89.2% (5.4%, 80.7%) | 5.2%, 91.8% (9.5%, 80.0%) | same                   |
 
-At 833 ps the macro draws 108.7 mW on the workload (73.3 mW of it counted
-for the SRAMs), and sign-off's static drop is 1.366% on VDD, under the 2%
-budget with no pending row (90.8 mW and 1.143% at 1.0 GHz, where setup
-keeps +168.7 ps); with the SRAMs at the specified power the own
-check reads 0.77% on VDD and 0.85% on VSS. TT leakage is 1.400 mW closed and
-1.351 mW recovered, and the recovered macro holds 4.7% SLVT and 92.0% RVT
-cells. The mean `clk` insertion is 239.4 ps at SS (target 250), the skew
-35.1 ps (target 20) and both clock spreads at the reference port 82.8 ps
-(target 76). Global routing ends 71 tracks over on 71 gcell edges, each
-with free tracks left, and detailed routing with no violation. The
-misses stand in signoff/pending with their figures and causes.
-
-## Targets and results
-
-The changed closed and recovered macros of run signoff-05 (commit 2b12b50),
-repeated by release-03 under the release bars, gave SIGNOFF PASS with the
-locked limits compared, and the project's own
-checks passed on both databases. Run signoff-07 (commit 6f83ae3), on the
-same databases with the workload's power taken over its stimulus and drain,
-gave SIGNOFF OPEN for both on the VDD drop alone, which stands in
-signoff/pending, with every other check and the own checks passed. Release
-1.2 is therefore not signed off on that item as sign-off counts it. The recovered macro is the one handed off.
-Records are in [runs/](runs/README.rst). Timing and drop figures through
-the SRAMs rest on their typical-only views and are estimates.
-
-| Target                                         | Required                  | Measured (release 1.2: signoff-05, release-03, signoff-07) |
-|------------------------------------------------|---------------------------|----------------------------------------------------|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV   | 1.0 GHz                   | +12.8 ps worst slack (closed macro +26.0 ps)       |
-| Hold at FF, 10 ps uncertainty                  | met                       | +11.9 ps worst slack (both macros)                 |
-| Ring clock, asynchronous                       | 100 MHz                   | timed at 10 ns, every slack item passes            |
-| Scan shift, eight chains                       | 100 MHz                   | +762.1 ps setup, +11.9 ps hold; shift simulation passes |
-| Port budgets (650, 400, 450 ps, 45% of ring)   | as specified              | constrained as specified, met                      |
-| Outline                                        | about 3:2 at 52%          | core 192.19 x 127.44 um, die 196.51 x 131.76 um (25,892 um2, locked goal met) |
-| Edges and layers                               | as specified, M1 to M7    | floorplan check and routing check pass             |
-| Static IR drop per rail                        | at most 2%                | 1.10% VDD, 0.95% VSS with the SRAMs at the specified power (own check); sign-off, which counts each SRAM twice, reads 2.069% VDD over the workload (signoff-07, pending) and read 1.907% over the whole run (signoff-05) |
-| SLVT share of cells                            | at most 25%               | 3.9% (closed macro 5.4%)                           |
-| RVT share of cells                             | at least 30%              | 89.2% (closed macro 80.7%)                         |
-| TT leakage, closed and recovered               | reported                  | 1.336 mW and 1.324 mW                              |
-| Setup and hold kept by the Vt recovery         | no loss at either corner  | in release 1.1 setup +26.0 ps before and +26.3 ps after, hold +11.8 ps both (vt-02); the 1.2 change then costs the recovered macro 13.5 ps of setup |
-| Throughput                                     | at least 8 MACs per cycle | 8.0                                                |
-| Results against the model                      | bit for bit               | 12 of 12 runs on RTL, 24 of 24 on netlists         |
-| Cells                                          | about 52,000 (estimate)   | 59,446 after synthesis of the 1.1 RTL              |
-
-## RTL freeze
-
-The RTL is frozen at commit 11b3cbb. At the first placement of that RTL the
-standard cells with their scan flops take 9,623.5 um2 and the ten macros
-3,183.5 um2, so 52% starting utilization at 3:2 gives a core of
-192.19 x 127.44 um and, with a margin of 2.16 um, a die of
-196.51 x 131.76 um (run flow-04). From here on an RTL change needs a reason
-from a report, a review or a failing test. The one change since, ACC_SAT
-in release 1.2, is a patch on the frozen sources (specification, section 10).
+Release 1.2's power was taken over the whole testbench run (signoff-05);
+over the workload alone it read 86.5 mW and a drop of 2.069% (signoff-07).
 
 ## Closed and open items
 
-Closed in release 1.2:
+Closed in release 2.0 (runs signoff-10 and release-04 and the tests of CI):
 
-- ACC_SAT is specified (Interface, section 6.3), in the model, the RTL
-  patch, the top-level testbench (every lane saturating alone, several
-  lanes, a frame's last write, sums one step short of a rail, writes in the
-  cycles around a snapshot load, each reset alone and both together in
-  mid-window, an access in the first cycle after each reset) and the lane
-  and ring-node unit testbenches, and made in metal on both 1.1 bases.
-  Sign-off's equivalence and RTL checks match the changed netlists to the
-  resynthesized patched RTL and to that RTL, and its frozen check shows the
-  base layers, pins, outline and the masks M6 to M9 unchanged (signoff-05).
-- The findings of the design reviews (R1 to R19) are settled in the
-  specification, each with the test or run that covers it.
-- Both sign-off configurations pass every check of the command in both
-  modes at SS, TT and FF (signoff-05), and every check but the VDD drop
-  over the workload window (signoff-07, pending), including DRC, LVS,
-  gate-level simulation, coverage (100% of lines, 99.5% of branches),
-  mutants (30 of 30, 19 of 20 in control logic), the lock and twelve planted
-  faults. `otdr` is one flat level, so its sign-off timing is already flat.
-- The own checks pass on both changed databases: scan shift simulation
-  through all eight chains at their new lengths, four-state check of the
-  control outputs and of every reset register after reset, Vt mix, SRAM
-  clock lead at FF, the spare cells held to the change's plan, the
-  floorplan check, and from signoff-07 the static drop at the specified
-  SRAM power. Each but the last is seen to fail on a planted fault in
-  every whole run. The drop check has no planted fault, and it was seen to
-  fail with the SRAMs counted as sign-off counts them (2.24%, signoff-07).
-- The crossing of ACC_SAT's snapshot bit is constrained by its own
-  exception on the two spare flops, which the RTL-path patterns do not match
-  (runs/signoff-05/constraint_matches.txt).
-- `make handoff` builds every view from the changed recovered database, and
-  its checks of the LEF, the Liberty views, the standalone SDCs and the
-  footprint against release 1.0 pass (27 items).
+- Setup at SS and hold at FF in both modes at SS, TT and FF on both
+  databases against both grades' limits, the reference port included.
+- The SRAM clock lead of 40 ps at FF (design review R10) on every SRAM,
+  and its planted fault caught.
+- Sign-off's gate-level simulation of the final netlists at 0.833 ns and
+  1.0 ns (12 of 12 runs each), equivalence, crossings, DRC, LVS, power,
+  the static drop, the frozen check of the recovered macro against the
+  closed one, coverage (100% of lines and branches), mutants (30 of 30,
+  19 of 20 in control logic), the lock and nine planted faults in each
+  configuration.
+- The own checks on both databases: scan shift simulation through all
+  eight chains, four-state check after reset, Vt mix, SRAM clock lead,
+  spare cells, floorplan and slot, and the drop at the specified SRAM
+  power.
+- `make handoff` builds the views from the recovered database and passes
+  its 37 checks, the footprint equal to release 1.2's but for 15 listed
+  M9 strap shapes (doc/integration.rst, section 3.4).
 
-Closed in release 2.0 so far (run signoff-09 and the tests of CI):
+Open:
 
-- The configuration copy after a core reset, with its unit test and
-  `+case=cfg_boundary` in CI, and the testbench at eight periods.
-- Sign-off's gate-level simulation of the final netlists at 0.833 ns (12 of
-  12 runs on each), equivalence, crossings, DRC, LVS, power and the static
-  drop (1.366% at 833 ps) on both databases, and the slot: outline, macros
-  and pins equal to release 1.2's, die area within the locked goal.
-- The own checks' scan shift, four-state, Vt mix, spare and drop checks
-  pass on both databases.
-
-Open in release 1.2, the 1.0 GHz product:
-
-- Releases 1.0 to 1.2 make no configuration copy when the ring stores a
-  write in the core cycle that ends at the core reset's release, and then
-  run on their defaults while a read-back shows the written values, until
-  the next configuration write (Interface, section 6.1). The host's
-  recovery there is to write the configuration again after each core
-  reset. Release 2.0's RTL fixes it.
-- Sign-off's static drop on VDD is 2.069% over the workload, above the 2%
-  limit (run signoff-07). Sign-off counts each SRAM at its Liberty power
-  plus the specified power (about 61 mW for the ten SRAMs against 31 mW,
-  design review R12). With the SRAMs at the specified power the own check
-  reads 1.10% on VDD. Until run signoff-07 the power was taken over the
-  whole testbench run, and the figure of 1.907% in release 1.2's records
-  is that reading.
-- The recovered macro's setup margin fell from +26.3 to +12.8 ps, to the new
-  flag of lane 5 (specification, sections 7.10 and 9). The router moved a
-  few neighbouring nets on M5, so only M6 to M9 are held.
-
-Open in release 2.0 (run signoff-09, signoff/pending):
-
-- The reference port misses hold at FF by 1.5 ps and keeps +1.7 ps of
-  setup at SS, in all four configurations, so the macro is not signed off.
-  The window of the specification, section 11.5, was worked out at SS and
-  must be worked out again at both corners.
-- Four SRAMs lead the registers' clock by 33.7 to 39.9 ps at FF, under the
-  40 ps of design review R10, so the SRAM clock-lead check fails and its
-  planted fault cannot be shown.
-- The clock tree meets its mean insertion (239.4 ps at SS) but not its skew
-  (35.1 ps against 20), its reference-port spreads (82.8 ps against 76) or
-  the unshared part of a register pair (216.2 ps against 150). The planned
-  trunk from the west clock pin was not built.
-- Global routing ends 71 tracks over on 71 edges, and detailed routing
-  starts anyway, against the flow's rule; it ends with no violation. The
-  restructured arithmetic and the added stage took the cell area at
-  global route from 55% to 63% of the fixed core.
-- The handoff views, the integration notes and the release records of
-  release 2.0 are not made yet.
-- `res_valid` now clears itself from reset registers while the clocks run
-  during reset, as `ring_out_valid` does, so the four-state check cannot
-  see a missing reset there, and its planted fault on `res_valid` was taken
-  out (run signoff-08). The top-level runs cannot see a lane gate enable
-  without the added stage's valid, which only the lane unit test catches.
-  The Interface's sentence on the last lane writes at t + 165 is checked
-  by no test.
-
-Open in both:
-
+- The hold margin of the reference port is thin: +2.4 ps at FF on the
+  closed macro, where the flow read about 4 ps more. The next hold end in
+  sign-off's report is a ring input register at +12.9 ps. Hold inside a
+  block can read a few ps worse in the top's flat timing, so the port's
+  hold must be checked there with the top's own launch flops.
+- The clock tree meets its mean insertion (239.8 ps at SS, target 250) but
+  not its skew (34.8 ps against 20), its reference-port spreads (81.8 ps
+  against 76) or the unshared part of a register pair (214.6 ps against
+  150). The planned trunk from the west clock pin was not built (runs
+  timing-01 to timing-05).
+- Global routing ends 39 tracks over on 37 gcell edges, each with free
+  tracks left, and detailed routing starts anyway, against the flow's
+  rule; it ends with no violation.
+- Every figure through the SRAMs rests on their typical-only views and is
+  an estimate, the SRAM hold and clock lead included.
+- The surviving mutant of the canceller (number 103) cannot be seen at the
+  ports under legal traffic. Result bits 19 to 25 are never 1 in the
+  top-level cases, so no netlist simulation drives them; the range-sum
+  unit testbench does.
+- The four-state check cannot see a missing reset on registers that clear
+  themselves while the clocks run during reset (`res_valid` among them,
+  whose planted fault was taken out in run signoff-08). The top-level runs
+  cannot see a lane gate enable without the added stage's valid, which
+  only the lane unit test catches, and the Interface's sentence on the last
+  lane writes at t + 165 is checked by no test.
 - A ring reset between a snapshot's load and its copy loses that window's
   saturating writes (Interface, section 6.3). Each lane saturates alone in
   one window of one case, on one rail.
-- Every figure through the SRAMs rests on their typical-only views and is an
-  estimate, the SRAM hold and clock lead included.
-- The surviving mutant of the canceller (number 103 in release 2.0's draw)
-  cannot be seen at the ports under legal traffic. Result bits 19 to 25 are
-  never 1 in the top-level cases, because bit 19 needs at least three
-  frames at full-scale magnitude and bit 25 over 128. The range-sum unit
-  testbench drives them, with sums preloaded near 2^32, but no netlist
-  simulation does, and the range sum's clamp is reached only there.
-- The four-state check cannot see a missing reset on registers that clear
-  themselves while the clocks run during reset. The scan shift simulation
-  takes only the chain lengths from the chain list, and the floorplan check
-  traces the order.
 - The Liberty views carry no OCV derate, and the top applies its own. The
   standalone SDCs hold one number per port, taken at SS.
 - The free spares' own pins would count as untestable in a stuck-at fault
   figure, which the project does not have.
 
+Releases 1.0 to 1.2, the earlier 1.0 GHz products, keep the
+configuration-copy fault (the host writes the configuration again after
+each core reset, Interface, section 6.1) and sign-off's VDD drop of 2.069%
+over the workload (run signoff-07). Release 2.0 replaces them at 1.0 GHz.
+
+## Release 1.2
+
+Release 1.2 added ACC_SAT, FLAGS bit 4, as a metal-only change on the base
+layers of release 1.1: 69 of the 816 spare cells were connected, M6 to M9
+stayed as they were, and the abstract LEF stayed byte-identical to 1.0's
+(specification, section 7.10; runs signoff-05, eco-01 and release-03).
+From release 2.0 on, its sources are the tree's own.
+
 ## Build and test
 
 `build/` is a link to a folder outside the checkout, made by hand. CI runs
 .ci/run, which calls `make ci`, the test command. On a clean clone of commit
-0d82153 with an empty HOME it passed in 18.0 minutes, the testbench at
-eight periods included.
-The Makefile targets are listed below.
+9614c6e with an empty HOME it passed in 14.5 minutes, beside a sign-off run
+on the same machine. The Makefile targets are listed below.
 
 | Target                 | Does                                                                                                     |
 |------------------------|----------------------------------------------------------------------------------------------------------|
 | `make ci`              | the test command: testbench at 1.0 and 0.833 ns and at eight periods, coverage, mutants, unit tests, flow to placement, equivalence, early sign-off, floorplan check |
 | `make`                 | every stage from synthesis to the GDS (5 minutes on 8 threads in run signoff-09)                         |
 | `make signoff`         | the macro from the RTL to GDS, the Vt recovery, sign-off of both databases against both grades' limits and the own checks |
-| `make handoff`         | hand-off views of the recovered macro after `make signoff`, and their checks                             |
+| `make handoff`         | hand-off views of the recovered macro after `make signoff` (one SDC per mode and grade), and their checks |
 | `make bench`           | the testbench runs at 1.0 ns under sign-off (`--only lock,design,bench`)                                 |
 | `make bench-1200`      | the same testbench at 0.833 ns on its own cases, under the 1.2 GHz grade's configuration                 |
 | `make bench-periods`   | the testbench at eight core periods from 0.80 to 1.00 ns, each on its own cases (in CI, about 5 minutes on 3 cores) |
@@ -380,19 +246,22 @@ The Makefile targets are listed below.
 `make signoff SIGNOFF_FLAGS=--record` also records the figures in
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 The project's own checks (scan shift simulation, four-state check after
-reset, Vt mix, SRAM clock lead and spare cells) are the targets `checks`,
-`checks-vt`, `scan-sim`, `xcheck`, `vt-mix`, `port-clock` and `spares` of
-scripts/checks.mk, on the closed and recovered databases. The faults that the sign-off
-runs plant for them are in tests/faults/.
+reset, Vt mix, SRAM clock lead, spare cells and the drop at the specified
+SRAM power) are the targets `checks`, `checks-vt`, `scan-sim`, `xcheck`,
+`vt-mix`, `port-clock`, `spares` and `ir-macro-power` of scripts/checks.mk,
+on the closed and recovered databases. The faults that the sign-off runs
+plant for them are in tests/faults/.
 
 The model cases in tests/cases/ are written at 1.0 ns by `python3
 model/gen_cases.py` from the reference model, and `python3
 tests/model/test_model.py` checks the model and the committed cases against
 each other. The cases at 0.833 ns are written by the same generator in
-build/cases_1200/ at build time. The bad floorplan and the
-bad hand-off views in tests/cases/floorplan_bad/ and tests/cases/views_bad/
-are written by hand. tests/cases/footprint/release_1.0.txt is written by
-scripts/check_views_footprint.tcl from the abstract LEF of run release-01.
+build/cases_1200/ at build time. The bad floorplan and the bad hand-off
+views in tests/cases/floorplan_bad/ and tests/cases/views_bad/ are written
+by hand. tests/cases/footprint/release_1.0.txt is written by
+scripts/check_views_footprint.tcl from the abstract LEF of run release-01,
+and tests/cases/footprint/release_2.0_changes.txt by the same script (`make
+footprint-changes`) from release 2.0's abstract.
 
 ## Tools
 
