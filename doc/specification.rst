@@ -988,10 +988,17 @@ grid-01).
 The floorplan check (scripts/check_floorplan.tcl, ``make
 check-floorplan``) holds the core to the frozen area at 52% and 3:2, and
 holds the outline, every macro's place and orientation and every signal
-pin's shape to the floorplan of release 1.2. It reads them from a reference
-in tests/cases/floorplan_release12/, which scripts/floorplan_reference.py
-writes from that floorplan's DEF. Every supply shape of the reference must
-still be drawn, and the grid may add others (section 7.4). The
+pin's shape to the floorplan of release 2.0 (release 1.2's until release
+2.1). It reads them from a reference in tests/cases/floorplan_release20/,
+which scripts/floorplan_reference.py writes from the floorplan DEF of
+release 2.0 (commit 4717a34, ``make floorplan``): 10 macros, 117 signal
+pins, and 63 supply shapes of VDD and VSS, release 2.0's M9 straps over
+the SRAMs among them, so 119 pins in all. Every supply shape of the
+reference must still be drawn, and the grid may add others (section 7.4).
+The pin table written from release 2.0's floorplan equals flow/pins.tsv.
+On a copy of release 2.0's reference with one M9 strap moved by 2 nm and
+one pin by one track, the check failed on a floorplan of the present flow
+with those two faults, and it passed on the true reference. The
 floorplan's own utilization is reported and not judged, since it follows
 the netlist on a fixed outline. On a copy of the floorplan of run grid-01
 with one lane SRAM moved by 2 nm and one pin by one track, the check failed

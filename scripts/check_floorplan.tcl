@@ -282,13 +282,13 @@ if {!$misplaced} {
 }
 
 # ----------------------------------------------------------------------------
-# Slot of release 1.2
+# Slot of release 2.0
 # ----------------------------------------------------------------------------
 
-# Either grade must fit the slot that the DSP top holds for release 1.2: the
+# Either grade must fit the slot that the DSP top holds for release 2.0: the
 # outline, every macro's place and orientation and every signal pin's shape
-# equal the reference, and every supply shape of the reference is still
-# drawn. The grid may add supply shapes.
+# equal the reference, and every supply shape of the reference (release
+# 2.0's M9 straps among them) is still drawn. The grid may add supply shapes.
 set reference [open $::env(FP_REFERENCE)]
 set slot_faults $faults
 set wanted_macros [dict create]
@@ -387,9 +387,10 @@ if {$lost_supply} {
   fault "slot: $lost_supply supply shapes of the reference are not drawn"
 }
 
+set supply_pins [llength [lsort -unique [lmap shape $supply_boxes {lindex $shape 0}]]]
 if {$faults == $slot_faults} {
-  pass [format "slot: outline, 10 macros and %d pins as in release 1.2, its %d supply shapes kept of %d" \
-    $signal_pins [llength $wanted_supply] [llength $supply_boxes]]
+  pass [format "slot: outline, 10 macros and %d pins (%d signal, %d supply) as in release 2.0, its %d supply shapes kept of %d" \
+    [expr {$signal_pins + $supply_pins}] $signal_pins $supply_pins [llength $wanted_supply] [llength $supply_boxes]]
 }
 
 # ----------------------------------------------------------------------------
