@@ -3142,6 +3142,29 @@ nets, whose window only the window step sets (section 7.6). The ECO
 stage's hold margin is 9 ps, the 5 ps that sign-off must show and the 4 ps
 by which the flow's extraction reads hold above sign-off's.
 
+The reference port's window step ends with a finer step in the ECO stage
+(flow/ref_port.tcl). A whole SLVT BUFx2 moves a port by about 14 ps of
+setup and 7 ps of hold, more than the port's margin, but the SLVT buffers
+already on each port's path (its input buffer and the hold buffers) differ
+by 0.5 to 4 ps of hold from one size to the next: on ``ref_q[3]``,
+resizing the input buffer from BUFx2 to BUFx5 moved it from +9.5/+3.4 to
++7.4/+5.2 ps of setup and hold in the flow. Each port's buffers are
+resized among BUFx2, BUFx3, BUFx4, BUFx4f, BUFx5 and BUFx6f, one at a
+time, keeping the size that raises the port's margin most, up to four
+rounds. The margin is the worse of hold less 3 ps (the flow reads hold
+2.3 to 2.9 ps above sign-off on the 17 ends of run signoff-11's rebuild)
+less the 2.4 ps target, setup plus 6 ps (sign-off reads it 6.4 to 7.7 ps
+above the flow) less the 5.0 ps target, and the flow's own setup less
+1 ps, so that the stage's own check stays clear. The resized buffers move
+when legalized and their nets are routed anew, which moved two ports by
+3.5 ps of setup on a trial, so the stage extracts the repaired routes and
+sets the window once more on them before fill. On the routed database of
+commit 5be87c9's flow (4 threads for the ECO stage), the first pass resized
+25 buffers and the second 16, and sign-off's slack check then read the
+reference port at +3.1 ps of hold at FF (``ref_q[1]``) and +8.7 ps of
+setup at SS (``ref_i[2]``), every other end at +12.9 ps of hold and
++25.8 ps of setup.
+
 12.4 Results so far
 -------------------
 

@@ -110,6 +110,16 @@ export REF_PORTS           = ref_valid ref_i[*] ref_q[*]
 export REF_HOLD_CELL       = BUFx2_ASAP7_75t_SL
 export REF_HOLD_BIAS       = 3
 export REF_HOLD_SETUP_COST = 16
+# Release 2.1's window at sign-off, the offsets of the ECO stage's
+# extraction from sign-off's, and the finer step of resized buffers
+# (specification section 12.3)
+export REF_HOLD_GOAL       = 2.4
+export REF_SETUP_BIAS      = 6
+export REF_SETUP_GOAL      = 5
+export REF_SETUP_FLOOR     = 1
+export REF_TUNE_MARGIN     = 1
+export REF_TUNE_ROUNDS     = 4
+export REF_TUNE_CELLS      = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -71,71 +71,20 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capa
   > $reports/6_eco_setup_before.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/6_eco_hold_before.txt
 
-# ----------------------------------------------------------------------------
-# Repairs
-# ----------------------------------------------------------------------------
-
-# Setup and hold must be met with the margins below. Beyond that, hold ends
-# whose setup slack exceeds the floor are padded to the hold target, since
-# they can take a delay cell at no cost. Hold inside a block reads a few ps
-# worse in the top's flat timing than in the block alone, so the macro keeps
-# 10 ps at sign-off. The target adds the 4 ps by which this extraction can
-# read a hold end above the sign-off extraction, and so does the margin,
-# which keeps every other end 5 ps clear at sign-off.
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin  $::env(ECO_HOLD_MARGIN)
-set hold_target  $::env(ECO_HOLD_TARGET)
-set hold_floor   $::env(ECO_HOLD_SETUP_FLOOR)
-
-lassign [eco_figures] setup tns hold slews caps fanouts
-set padded_ends [llength [eco_hold_ends $hold_target $hold_floor]]
-set needs_design [expr {$slews + $caps + $fanouts > 0}]
-set needs_setup  [expr {$setup < $setup_margin}]
-set needs_hold   [expr {$hold < $hold_margin}]
-set needs_ref    [expr {[ref_port_unswapped] + [llength [ref_port_short]]}]
-puts "eco: $padded_ends hold ends under $hold_target ps have over $hold_floor ps of setup slack"
-
-if {!$needs_design && !$needs_setup && !$needs_hold && !$padded_ends && !$needs_ref} {
-  puts "eco: nothing to repair, the routed database is written through"
-  set changed {}
-} else {
+# Cells by name with their masters, before a round of changes
+proc eco_masters {} {
   set masters [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  return $masters
+}
 
-  global_route -start_incremental
-  if {$needs_design} {
-    repair_design
-  }
-  if {$needs_setup} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
-  if {$needs_hold} {
-    ref_port_keep 1
-    repair_timing -hold -hold_margin $hold_margin
-    ref_port_keep 0
-  }
-
-  # The general hold repair pads these ends with about ten buffers each, so
-  # each gets one delay cell of its own in front of the pin, for up to three
-  # rounds.
-  set pad_cell $::env(ECO_HOLD_CELL)
-  for {set round 1} {$round <= 3} {incr round} {
-    set ends [eco_hold_ends $hold_target $hold_floor]
-    if {![llength $ends]} {
-      break
-    }
-    foreach pin $ends {
-      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin] \
-        -buffer_name eco_hold -net_name eco_hold
-    }
-    puts "eco: round $round put a $pad_cell before [llength $ends] hold ends"
-  }
-
-  # The reference port's window is set last, on the repaired paths.
-  ref_port_window 0
-
+# Legalizes and routes the changes of a round against the masters taken
+# before it, inside global_route -start_incremental, and lists them in
+# FILE. Returns the changed cells.
+proc eco_apply {masters file} {
+  set block [ord::get_db_block]
   # Changes against the routed database
   set changed {}
   set change_lines {}
@@ -189,12 +138,89 @@ if {!$needs_design && !$needs_setup && !$needs_hold && !$padded_ends && !$needs_
   detailed_route \
     -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
     -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
-    -output_drc $reports/6_eco_drc.rpt
+    -output_drc $::env(FLOW_REPORTS)/6_eco_drc.rpt
 
-  set change_file [open $reports/6_eco_changes.txt w]
+  set change_file [open $file w]
   puts $change_file [join $change_lines \n]
   close $change_file
   puts "eco: [llength $change_lines] cells changed, [dict size $nets] nets routed again"
+  return $changed
+}
+
+# ----------------------------------------------------------------------------
+# Repairs
+# ----------------------------------------------------------------------------
+
+# Setup and hold must be met with the margins below. Beyond that, hold ends
+# whose setup slack exceeds the floor are padded to the hold target, since
+# they can take a delay cell at no cost. Hold inside a block reads a few ps
+# worse in the top's flat timing than in the block alone, so the macro keeps
+# 10 ps at sign-off. The target adds the 4 ps by which this extraction can
+# read a hold end above the sign-off extraction, and so does the margin,
+# which keeps every other end 5 ps clear at sign-off.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set hold_target  $::env(ECO_HOLD_TARGET)
+set hold_floor   $::env(ECO_HOLD_SETUP_FLOOR)
+
+lassign [eco_figures] setup tns hold slews caps fanouts
+set padded_ends [llength [eco_hold_ends $hold_target $hold_floor]]
+set needs_design [expr {$slews + $caps + $fanouts > 0}]
+set needs_setup  [expr {$setup < $setup_margin}]
+set needs_hold   [expr {$hold < $hold_margin}]
+set needs_ref    [expr {[ref_port_unswapped] + [llength [ref_port_short]] + [ref_port_untuned]}]
+puts "eco: $padded_ends hold ends under $hold_target ps have over $hold_floor ps of setup slack"
+
+if {!$needs_design && !$needs_setup && !$needs_hold && !$padded_ends && !$needs_ref} {
+  puts "eco: nothing to repair, the routed database is written through"
+  set changed {}
+} else {
+  set masters [eco_masters]
+  global_route -start_incremental
+  if {$needs_design} {
+    repair_design
+  }
+  if {$needs_setup} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {$needs_hold} {
+    ref_port_keep 1
+    repair_timing -hold -hold_margin $hold_margin
+    ref_port_keep 0
+  }
+
+  # The general hold repair pads these ends with about ten buffers each, so
+  # each gets one delay cell of its own in front of the pin, for up to three
+  # rounds.
+  set pad_cell $::env(ECO_HOLD_CELL)
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [eco_hold_ends $hold_target $hold_floor]
+    if {![llength $ends]} {
+      break
+    }
+    foreach pin $ends {
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin] \
+        -buffer_name eco_hold -net_name eco_hold
+    }
+    puts "eco: round $round put a $pad_cell before [llength $ends] hold ends"
+  }
+
+  # The reference port's window is set last, on the repaired paths.
+  ref_port_window 0
+
+  set changed [eco_apply $masters $reports/6_eco_changes.txt]
+
+  # The resized buffers of the reference port move when legalized and their
+  # nets are routed anew, which moved a port's setup by up to 3.5 ps (trial
+  # at commit 5be87c9). The window is set again on this extraction of the
+  # repaired routes, where only the port's own buffers change.
+  eco_extract 6_eco_repaired
+  if {[ref_port_untuned]} {
+    set masters [eco_masters]
+    global_route -start_incremental
+    ref_port_window 0
+    lappend changed {*}[eco_apply $masters $reports/6_eco_ref_changes.txt]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -5,10 +5,13 @@
 # Cells from each reference input to its first register, the register
 # included. A port reaches one register through a few buffers and at most one
 # gate, so a longer walk means that the netlist is not what this step expects.
-proc ref_port_cells {} {
+proc ref_port_cells {{ports ""}} {
+  if {$ports eq ""} {
+    set ports $::env(REF_PORTS)
+  }
   set block [ord::get_db_block]
   set cells {}
-  foreach port [get_ports $::env(REF_PORTS)] {
+  foreach port [get_ports $ports] {
     set name  [get_name $port]
     set nets  [list [$block findNet $name]]
     set found 0
@@ -130,11 +133,97 @@ proc ref_port_window {estimate} {
     }
   }
 
-  puts "ref_port: $swapped cells swapped to SLVT, $added $::env(REF_HOLD_CELL) added"
+  set resized 0
+  if {!$estimate} {
+    set resized [ref_port_tune]
+  }
+
+  puts "ref_port: $swapped cells swapped to SLVT, $added $::env(REF_HOLD_CELL) added, $resized buffers resized"
   foreach port [get_ports $::env(REF_PORTS)] {
     set hold  [ref_port_slack $port min]
     set setup [ref_port_slack $port max]
-    puts [format "ref_port: %-12s setup %6.1f ps, hold %6.1f ps" [get_name $port] $setup $hold]
+    puts [format "ref_port: %-12s setup %6.1f ps, hold %6.1f ps, margin %5.1f ps" \
+      [get_name $port] $setup $hold [ref_port_margin $port]]
   }
-  return [expr {$swapped + $added}]
+  return [expr {$swapped + $added + $resized}]
+}
+
+# Margin of a port over the specification's window at sign-off (hold at FF
+# REF_HOLD_GOAL, setup at SS REF_SETUP_GOAL), in ps. This extraction reads
+# hold REF_HOLD_BIAS above sign-off and setup REF_SETUP_BIAS below it
+# (run signoff-11, section 5: 2.3 to 2.9 ps and 6.4 to 7.7 ps on the 17 ends).
+# The flow's own setup reading stays REF_SETUP_FLOOR clear of zero as well,
+# since the ECO stage fails on a negative one.
+proc ref_port_margin {port} {
+  set setup [ref_port_slack $port max]
+  set hold  [expr {[ref_port_slack $port min] - $::env(REF_HOLD_BIAS) - $::env(REF_HOLD_GOAL)}]
+  expr {min($hold, $setup + $::env(REF_SETUP_BIAS) - $::env(REF_SETUP_GOAL), $setup - $::env(REF_SETUP_FLOOR))}
+}
+
+# Ports whose margin is under REF_TUNE_MARGIN
+proc ref_port_untuned {} {
+  set count 0
+  foreach port [get_ports $::env(REF_PORTS)] {
+    if {[ref_port_margin $port] < $::env(REF_TUNE_MARGIN)} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A whole buffer moves a port by about 7 ps of hold and 14 ps of setup at a
+# time, more than the port's margin. The buffers on each port's path (its
+# input buffer and the buffers above) are resized among the SLVT buffers of
+# REF_TUNE_CELLS, one at a time, keeping the size that raises the port's
+# margin most, for up to REF_TUNE_ROUNDS rounds. The sizes differ by 0.5 to
+# 4 ps of hold. Only buffers are resized, so the port's logic is unchanged.
+proc ref_port_tune {} {
+  set db [ord::get_db]
+  set masters {}
+  foreach name $::env(REF_TUNE_CELLS) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      flow_fail "no cell $name for the reference port's window"
+    }
+    lappend masters $master
+  }
+  set resized 0
+  foreach port [get_ports $::env(REF_PORTS)] {
+    set buffers {}
+    foreach inst [ref_port_cells [get_name $port]] {
+      if {[lsearch -exact $masters [$inst getMaster]] >= 0} {
+        lappend buffers $inst
+      }
+    }
+    set best [ref_port_margin $port]
+    set start $best
+    for {set round 1} {$round <= $::env(REF_TUNE_ROUNDS)} {incr round} {
+      set move {}
+      foreach inst $buffers {
+        set own [$inst getMaster]
+        foreach master $masters {
+          if {$master eq $own} {
+            continue
+          }
+          $inst swapMaster $master
+          set margin [ref_port_margin $port]
+          if {$margin > $best + 0.1} {
+            set best $margin
+            set move [list $inst $master]
+          }
+        }
+        $inst swapMaster $own
+      }
+      if {![llength $move]} {
+        break
+      }
+      lassign $move inst master
+      $inst swapMaster $master
+      incr resized
+    }
+    if {$best > $start} {
+      puts [format "ref_port: %-12s margin %5.1f -> %5.1f ps" [get_name $port] $start $best]
+    }
+  }
+  return $resized
 }
