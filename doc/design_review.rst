@@ -527,8 +527,13 @@ finding in release 2.1, and say where it still misses.
      - serious
      - The port's 17 ends keep at least release 2.0's +2.4 ps of hold with
        at least +5.0 ps of setup; every other end keeps +5.0 ps of hold.
-       The ECO stage's general hold repair keeps off the port.
-     - sign-off's slack items and the ECO stage's clock report
+       The ECO stage's general hold repair keeps off the port, and the
+       window step ends by resizing the port's SLVT buffers, whose sizes
+       differ by 0.5 to 4 ps of hold, where a whole buffer moves 7 ps
+       (Spec 12.3).
+     - sign-off's slack items and the ECO stage's clock report; on a trial
+       (run recover-01) sign-off read the port at +3.1 ps hold and +8.7 ps
+       setup
    * - P3
      - The SRAMs leak 1.289 mW of the recovered macro's 1.356 mW, which
        leaves 67 uW for every standard cell, while the new gates and taps

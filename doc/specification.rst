@@ -3128,6 +3128,18 @@ buffer that feeds the taps is sized to BUFx16f. A gated SRAM net with any
 other load stops the flow. Gates that drive at most 128 flops before the
 tree is built are sized to ICGx2 in SLVT and the unit gates to ICGx4 in
 SLVT, so that every register's clock passes the same flavour of cells.
+Bank gates of ICGx3 were tried (run recover-01, trial ck1): the clock mean
+at SS fell from 238.7 to 225.6 ps and the unshared part from 215.4 to
+204.4 ps, but the closed macro's power rose by 0.9 mW to 104.36 mW, and
+the reference port's window moved about 12 ps against the flow's reading
+of it, so that sign-off read its setup at +0.3 ps. They stay ICGx2.
+
+The root buffer that a clock port drives is kept 8 um
+(``CTS_ROOT_INSET``) inside the core. The M9 straps feed the M1 and M2
+rails through their via stacks from both sides except at the core's
+edges, and the root buffer of ``clk``, which draws the most current of any
+cell, stood by the clock pin 0.65 um inside the west edge in run
+signoff-12, where the own drop check read 2.000% on VSS.
 
 The grid's via stacks between the M2 rails and the M9 straps are two cuts
 across. The six-cut stacks of release 2.0 put an M3 bar over the cells

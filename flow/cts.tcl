@@ -262,6 +262,40 @@ foreach net [lsort -unique $tapped_nets] {
     puts "cts: tree buffer [$driver getName] sized to $::env(CTS_ROOT_BUFFER) for its taps"
   }
 }
+
+# The M1 and M2 rails are fed by the M9 straps' via stacks, from both sides
+# except at the core's edges, where a rail ends beyond the last strap of a
+# net. The root buffer of clk draws the most current of any cell, and placed
+# by the clock pin against the west edge (x = 2.8 um) it read 14.0 mV, 2.0%,
+# on VSS in the own drop check at the specified SRAM power (run signoff-12),
+# and 1.74% in sign-off's. Each root buffer that a clock port drives is
+# kept CTS_ROOT_INSET um inside the core, so that straps of both nets lie on
+# both sides of it.
+proc port_driven {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set core   [$block getCoreArea]
+set dbu    [$block getDbUnitsPerMicron]
+set inset  [expr {round($::env(CTS_ROOT_INSET) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CTS_ROOT_BUFFER) || ![port_driven $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set new_x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - $width)}]
+  set new_y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - $height)}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    puts [format "cts: %s moved %.2f um inside the core's edge" [$inst getName] $::env(CTS_ROOT_INSET)]
+  }
+}
 global_connect
 
 detailed_placement
