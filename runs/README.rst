@@ -58,6 +58,10 @@ power-01    power       n/a       n/a       n/a       39        n/a    15,461   
 route-01    ECO stage   +4.4      0.0       +5.6      0         0      15,495      `route-01.rst <route-01.rst>`_
 signoff-11  sign-off    +4.2      0.0       -0.003    0         0      14,916      `signoff-11.rst <signoff-11.rst>`_
 468be42     slack       +8.5      0.0       +1.1      0         0      14,892      `signoff-11.rst <signoff-11.rst>`_
+signoff-12  sign-off    +8.5      0.0       +1.1      0         0      14,920      `signoff-12.rst <signoff-12.rst>`_
+rtune2      slack       +8.7      0.0       +3.1      0         0      n/a         `recover-01.rst <recover-01.rst>`_
+ck1         slack       +0.3      0.0       +11.8     0         n/a    n/a         `recover-01.rst <recover-01.rst>`_
+ck3         slack       +6.8      0.0       +3.7      0         n/a    n/a         `recover-01.rst <recover-01.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
