@@ -3139,7 +3139,14 @@ The root buffer that a clock port drives is kept 8 um
 rails through their via stacks from both sides except at the core's
 edges, and the root buffer of ``clk``, which draws the most current of any
 cell, stood by the clock pin 0.65 um inside the west edge in run
-signoff-12, where the own drop check read 2.000% on VSS.
+signoff-12, where the own drop check read 2.000% on VSS. Kept 8 um
+inside, it read 1.586% (run recover-01, trial ck3), and the longer way
+from the pin adds 3.6 ps to the clock mean at SS. A tree of BUFx8 and
+BUFx12 alone (trial ck4) took the mean to 218.6 ps, but its power rose by
+0.8 mW, lane 4's SRAM write clock led by 30.8 ps at FF, under the 40 ps
+rule, and the own drop check read 3.06% on VSS. The tree keeps BUFx4,
+BUFx8 and BUFx12, and the clock mean stays over release 2.0's
+(signoff/pending, ``clock-mean``).
 
 The grid's via stacks between the M2 rails and the M9 straps are two cuts
 across. The six-cut stacks of release 2.0 put an M3 bar over the cells

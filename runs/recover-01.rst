@@ -58,6 +58,7 @@ Trial    Change                      Mean    Skew   Spreads  Unshared  Power    
 start    bank gates ICGx2            238.7   26.7   81.4     215.4     103.47 mW   +1.1      +8.5
 ck1      bank gates ICGx3            225.6   19.0   77.1     204.4     104.36 mW   +11.8     +0.3
 ck3      ICGx2, root inset 8 um      242.3   24.8   81.2     212.9     103.48 mW   +3.7      +6.8
+ck4      ck3, tree BUFx8/BUFx12      218.6   21.4   75.6     193.5     104.24 mW   +6.1      +5.6
 =======  ==========================  ======  =====  =======  ========  ==========  ========  ========
 
 Clock figures in ps from the ECO stage's report, port slacks in ps from
@@ -76,3 +77,17 @@ sign-off's slack check; ck1 and ck3 have the finer window step of rtune2.
   The longer way from the pin to the root buffer adds 3.6 ps to the clock
   mean. Sign-off's slack check passed, every end but the port's at
   +12.9 ps of hold and +24.5 ps of setup.
+- ck4 is ck3 with the tree built of BUFx8 and BUFx12 alone
+  (``CTS_BUFFERS`` without BUFx4). Every clock figure beat release 2.0's,
+  and sign-off's slack check passed with the port at +6.1 ps of hold and
+  +5.6 ps of setup and every other end at +9.2 ps of hold. But the tree's
+  power rose from 6.06 to 6.91 mW (104.24 mW closed), the lane 4 and 5
+  SRAM clock pins lost their lead (30.8 ps at FF for lane 4's write clock
+  in the ECO stage's report, against the 40 ps rule), and the own drop
+  check at the specified SRAM power read 1.500% on VDD and 3.057% on VSS,
+  over the 2% limit. Not kept.
+
+The clock mean of the kept tree (ck3, run signoff-13) stays 4.3 ps over
+release 2.0's. The three changes that lowered it broke the reference
+window and the power (ck1), or the SRAM clock lead and the drop (ck4),
+and the root inset that raised it is what keeps the drop under its limit.
