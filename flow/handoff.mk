@@ -57,7 +57,8 @@ $(HANDOFF)/.lib.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff.tcl flow/ch
 	$(stamp)
 
 $(HANDOFF)/.sdc.stamp: FORCE $(HANDOFF)/.database.stamp flow/handoff_sdc.tcl flow/checks.tcl \
-    flow/config.mk flow/handoff.mk tools/tools.mk $(SDC)
+    flow/config.mk flow/handoff.mk tools/tools.mk $(SDC) \
+    $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SIGNOFF_$(grade))/$(mode)/SS/sta.tsv))
 	$(stamp)
 
 # ----------------------------------------------------------------------------
@@ -95,6 +96,7 @@ $(HANDOFF)/otdr_%.lib: $(HANDOFF)/.lib.stamp $(HANDOFF)/otdr_%.spef
 $(filter %.sdc,$(HANDOFF_FILES)): $(HANDOFF)/otdr_%.sdc: $(HANDOFF)/.sdc.stamp $(HANDOFF)/otdr_ss.spef
 	grade=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
 	OTDR_CLK_PERIOD=$(HANDOFF_PERIOD_$(word 1,$(subst _, ,$*))) HANDOFF_GRADE=$$grade \
+	HANDOFF_SIGNOFF_TIMING=$(HANDOFF_SIGNOFF_$(word 1,$(subst _, ,$*))) \
 	HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=constraints/otdr_$$mode.sdc \
 	$(HANDOFF_RUN) -log $(HANDOFF_LOGS)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null \
 	  || (tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1)

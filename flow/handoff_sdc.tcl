@@ -43,11 +43,43 @@ if {[regexp -line {^\[(WARNING|ERROR)} $messages]} {
 }
 read_spef $views/otdr_ss.spef
 
+# Many registers lie within a fraction of a ps of the mean, and their early
+# arrivals differ by more: on release 2.1's recovered macro this session
+# and sign-off picked two registers whose early arrivals at SS differ by
+# 1.2 ps, which moved every hold budget by that much (run signoff-13). So
+# the register is the one that the grade's sign-off run of the mode picked
+# at SS, read from its record of the constraints (HANDOFF_SIGNOFF_TIMING).
+proc signoff_reference {clock} {
+  set table $::env(HANDOFF_SIGNOFF_TIMING)/$::mode/SS/sta.tsv
+  if {[catch {open $table} file]} {
+    flow_fail "no sign-off timing record $table: the views need make signoff first"
+  }
+  set pins {}
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "sdc" || [lindex $fields 1] ni {set_input_delay set_output_delay}} {
+      continue
+    }
+    set at [lsearch -exact $fields -reference_pin]
+    if {$at >= 0 && "clocks:$clock" in $fields} {
+      set name [string range [lindex $fields [expr {$at + 1}]] 5 end]
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  close $file
+  if {[llength $pins] != 1} {
+    flow_fail "$table gives [llength $pins] reference pins for $clock"
+  }
+  return [get_pins [lindex $pins 0]]
+}
+
 foreach clock {clk ring_clk} {
-  set pin [lindex [at_mean_arrival $clock] 3]
-  if {$pin eq ""} {
+  if {[lindex [at_mean_arrival $clock] 3] eq ""} {
     flow_fail "no clock tree behind $clock"
   }
+  set pin [signoff_reference $clock]
   set arrival($clock,mean) [format %.1f [mean_clock_arrival $clock]]
   set arrival($clock,-min) [format %.1f [get_property $pin arrival_min_rise]]
   set arrival($clock,-max) [format %.1f [get_property $pin arrival_max_rise]]

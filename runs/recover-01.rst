@@ -88,6 +88,7 @@ sign-off's slack check; ck1 and ck3 have the finer window step of rtune2.
   over the 2% limit. Not kept.
 
 The clock mean of the kept tree (ck3, run signoff-13) stays 4.3 ps over
-release 2.0's. The three changes that lowered it broke the reference
+release 2.0's. The two changes that lowered it broke the reference
 window and the power (ck1), or the SRAM clock lead and the drop (ck4),
 and the root inset that raised it is what keeps the drop under its limit.
+No third attempt at the mean was made.
