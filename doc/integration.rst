@@ -895,3 +895,89 @@ the macro that pass through an SRAM, which carries a 10% derate each way for
 it. The GDS holds the SRAMs as empty cells. The port timing of section 3.3
 does not pass through an SRAM, because each input is captured by a flop and
 each output leaves from a flop.
+
+10 Release 2.1 candidate
+========================
+
+Release 2.1 is release 2.0 with less power at the same footprint
+(Carpolite-OTDR Specification, section 12). It is recorded by run
+signoff-13 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 3cb35da, SIGNOFF PASS in all four configurations) and not yet
+released: the sections above describe release 2.0, the product, and this
+section lists what the top sees differently in release 2.1's candidate.
+Its views were written by ``make handoff`` in the clone of run signoff-13,
+from its recovered database and the sign-off extraction.
+
+Nothing at the ports changes: the ports, their registers and the cycles
+seen at them are release 2.0's (Carpolite-OTDR Interface document), the
+port budgets are the same, and the results are bit for bit the model's.
+The outline, the ten macros' places and the 119 pins are release 2.0's
+(the floorplan check, against release 2.0's floorplan), and the abstract LEF equals release 2.0's: ``make footprint-changes`` wrote
+the list of changes against release 1.0 unchanged, 15 M9 strap shapes
+(section 3.4).
+
+The Liberty views and the standalone constraints are new, since the
+netlist, the clock tree and the extraction are, so a top timed with
+release 2.0's views must be timed again at SS and FF, hold included.
+The views of run signoff-13 passed the 37 checks of section 3.4, and
+``make check-views-bad`` caught 16 of 16 damaged views. The standalone
+constraints now take the register nearest the mean from the grade's
+sign-off record (commit 5565d2e), so their hold budgets match sign-off's
+within 1 ps.
+
+10.1 Power at TT
+----------------
+
+Sign-off gives the power below for the recovered database at TT, in the
+functional mode, over the testbench's workload, as in section 6.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Part
+     - 2.0, 833 ps
+     - 2.1, 833 ps
+     - 2.0, 1,000 ps
+     - 2.1, 1,000 ps
+   * - Ten SRAMs, specified power and their Liberty power
+     - 73.3
+     - 70.9
+     - 61.3
+     - 59.4
+   * - Standard cells
+     - 35.0
+     - 31.7
+     - 29.2
+     - 26.5
+   * - Total
+     - 108.3
+     - 102.7
+     - 90.5
+     - 85.9
+   * - Leakage, included above
+     - 1.356
+     - 1.377
+     - 1.356
+     - 1.377
+
+10.2 Clock insertion delay
+--------------------------
+
+The top balances to the mean clock arrival at the macro's registers
+(section 3.5). In the views of run signoff-13, from the bare clock pins,
+``clk`` arrives at 223.1 ps mean at SS (205.1 early, 241.0 late), 174.9 ps
+at TT and 148.9 ps at FF, 4.5, 6.0 and 7.2 ps later than release 2.0's
+218.6, 168.9 and 141.7 ps; ``ring_clk`` arrives at 103.5, 80.7 and
+68.6 ps, 7.0, 6.4 and 6.1 ps earlier than 2.0's. The top's tree must be
+balanced to these figures again.
+
+10.3 Static drop
+----------------
+
+Sign-off's drop on the recovered database at 833 ps is 1.199% on VDD and
+1.422% on VSS (release 2.0: 1.366% and 0.883%), at 1,000 ps 1.004% and
+1.187%. The own check with the SRAMs at their specified power reads
+1.14% on VDD and 1.59% on VSS (2.0: 1.00% and 0.83%). Sign-off's worst
+VSS point lies at an SRAM clock tap (``sram_clock_tap_1``, at (60.048,
+64.26) um); the grid's via stacks are two cuts across in release 2.1.

@@ -63,6 +63,8 @@ rtune2      slack       +8.7      0.0       +3.1      0         0      n/a      
 ck1         slack       +0.3      0.0       +11.8     0         n/a    n/a         `recover-01.rst <recover-01.rst>`_
 ck3         slack       +6.8      0.0       +3.7      0         n/a    n/a         `recover-01.rst <recover-01.rst>`_
 ck4         slack       +5.6      0.0       +6.1      0         n/a    n/a         `recover-01.rst <recover-01.rst>`_
+signoff-13  sign-off    +6.8      0.0       +3.7      0         0      14,922      `signoff-13.rst <signoff-13.rst>`_
+signoff-13  Vt ECO      +5.5      0.0       +3.8      0         0      14,922      `signoff-13.rst <signoff-13.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no

@@ -80,13 +80,19 @@ release 1.2's own build rebuilds both 1.1 databases byte for byte (run
 signoff-05), and the clean clone of run signoff-10 rebuilt the DEF of run
 window-01 byte for byte.
 
-## Release 2.1, in progress
+## Release 2.1, recorded, not yet released
 
 Release 2.1 is release 2.0 with less power, at the same footprint: the
 same function, ports, outline, pins and macro placement, built again from
-RTL (specification, section 12). It is not released and not signed off;
-release 2.0 stays the product. The sources after commit 76dde3d are
-release 2.1's.
+RTL (specification, section 12). Run signoff-13, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 3cb35da, gave SIGNOFF
+PASS in all four configurations, every step of `make signoff` passing,
+and recorded its figures in runs/signoff.csv
+([runs/signoff-13.rst](runs/signoff-13.rst)). No run under the release
+bars has been made, so release 2.1 is not declared and release 2.0 stays
+the product. The sources after commit 76dde3d are release 2.1's.
+
+![Routed layout of the otdr macro, release 2.1 candidate recovered, run signoff-13](runs/signoff-13/layout.png)
 
 - Each SRAM port is clocked through a gate of its own in its wrapper, and
   register banks that load once a sample, a word or a block (block former,
@@ -95,75 +101,93 @@ release 2.1's.
   register or cycle seen at the ports changes: 12 of 12 cases at 1.0 ns and
   0.833 ns and at each of the eight periods of `make bench-periods`, 8.0
   MACs per cycle, coverage 100% of lines and branches.
-- The clock-tree step handles the 19 SRAM clock pins by net, and sizes
-  bank gates apart from unit gates.
+- The clock-tree step handles the 19 SRAM clock pins by net, sizes bank
+  gates apart from unit gates, and keeps the clock ports' root buffers
+  8 um inside the core, where the straps of both supplies feed their rails.
 - The grid's via stacks are two cuts across, which ends the M2 overflow
-  beside the straps: global routing now ends with no overflow, and the
-  routing stage stops if it does not (run route-01).
-- Run power-01 splits release 2.0's power by unit and class
-  (`make power-table`).
+  beside the straps: global routing ends with no overflow, and the routing
+  stage stops if it does not (run route-01).
+- The reference port's window step ends by resizing the port's SLVT
+  buffers, whose sizes differ by 0.5 to 4 ps of hold, where a whole buffer
+  moves 7 ps, and sets the window again on the repaired routes (run
+  recover-01).
+- The floorplan check holds outline, macros and the 119 pins to release
+  2.0's floorplan.
 
-Run signoff-11 (`make signoff` from a clean clone of f1eeb06) measured the
-closed macro at 833 ps against release 2.0 (runs signoff-10 and power-01).
-It gave SIGNOFF FAIL on the closed and the recovered macro at 1.2 GHz,
-for the reasons listed below ([runs/signoff-11.rst](runs/signoff-11.rst)).
+Each figure below is from run signoff-13 (release 2.1) or signoff-10 and
+power-01 (release 2.0); the clock figures from the ECO stage's clock report.
 
-| Figure (833 ps)                                    | 2.0                  | signoff-11           | 2.1 target           |
-|----------------------------------------------------|----------------------|----------------------|----------------------|
-| Power on the workload at TT, closed / recovered    | 108.8 / 108.3 mW     | 103.1 / 102.4 mW     | recovered at most 104.0 mW |
-| of it SRAM Liberty, flops, tree, gates             | 36.1, 20.1, 6.7, 0.3 | 33.7, 17.6, 6.0, 0.4 | reported             |
-| TT leakage, closed / recovered                     | 1.405 / 1.356 mW     | 1.447 / 1.378 mW     | reported             |
-| Synthesized cells, placed cells                    | 68,867, 78,401       | 62,141, 70,593       | reported             |
-| Global-route overflow                              | 39 tracks            | 0                    | 0                    |
-| Setup at SS, closed (reference port / elsewhere)   | +8.7 ps / more       | +4.2 / +33.5 ps      | at least +5.0 ps     |
-| Setup at SS, recovered                             | +9.6 ps              | +0.7 ps              | at least +5.0 ps     |
-| Hold at FF, reference port / every other end       | +2.4 / +12.9 ps      | -0.003 / +13.3 ps    | +2.4 / +5.0 ps       |
-| Vt mix of the recovered macro, SLVT / RVT          | 5.2% / 91.8%         | 6.2% / 91.6%         | at most 25% / at least 30% |
-| Clock mean, skew, spreads, unshared part (SS)      | 238.0, 36.2, 81.8, 214.6 ps | 240.6, 24.1, 77.5, 214.7 ps | none worse |
-| Drop on VDD as sign-off counts it                  | 1.366%               | 1.199%               | at most 2%           |
+| Target (release 2.1 issue)                               | 2.0 (signoff-10)            | 2.1 (signoff-13)                | Target                 |
+|----------------------------------------------------------|-----------------------------|---------------------------------|------------------------|
+| Power on the workload at TT, 833 ps, recovered           | 108.3 mW                    | 102.69 mW                       | at most 104.0 mW, met  |
+| Power at 1.0 GHz, recovered                              | 90.5 mW                     | 85.85 mW                     | reported               |
+| Setup at SS at 833 ps, closed / recovered                | +8.7 / +9.6 ps              | +6.8 / +5.5 ps                  | at least +5.0 ps, met  |
+| Hold at FF, every end but the reference port's 17        | +12.9 ps                    | +12.9 / +12.5 ps                | at least +5.0 ps, met  |
+| Reference port: hold at FF, setup at SS (833 ps)         | +2.4, +8.7 ps               | +3.7, +6.8 ps (recovered +3.8, +7.7) | at least +2.4, +5.0 ps, met |
+| Global-route overflow before detailed routing            | 39 tracks                   | 0                               | 0, met                 |
+| Clock mean, skew, both spreads, unshared part (SS, ECO)  | 238.0, 36.2, 81.8, 214.6 ps | 242.3, 24.8, 81.2, 212.9 ps     | none worse: mean missed, pending |
+| Hold spread at the reference port at FF                  | 22.0 ps                     | 23.2 ps                         | reported               |
+| TT leakage, closed / recovered (standard cells apart from the SRAMs' 1.289 mW) | 1.405 / 1.356 mW (0.116 / 0.067) | 1.451 / 1.377 mW (0.162 / 0.088) | reported |
+| Drop as sign-off counts it, Vt mix, every other limit    | pass                        | pass (SIGNOFF PASS, four configurations) | pass, met      |
+
+| Comparison with release 2.0 (833 ps, closed macro unless named) | 2.0                    | 2.1                    |
+|------------------------------------------------------------------|------------------------|------------------------|
+| Power by class: SRAM Liberty, flops, combinational, tree, gates   | 36.10, 20.10, 8.43, 6.68, 0.31 mW (power-01) | 33.75, 17.76, 8.30, 6.06, 0.41 mW |
+| Specified SRAM power added by sign-off                            | 37.20 mW               | 37.20 mW               |
+| Power at 1,000 ps, closed / recovered                             | 91.0 / 90.5 mW         | 86.52 / 85.85 mW   |
+| Synthesized cells, placed cells, flops                            | 68,867, 78,401, 16,882 | 62,109, 71,492, 16,882 |
+| Clock gates in the RTL                                            | 21                     | 217                    |
+| Standard-cell area, wire length                                   | 12,277 um2, 368,119 um | 11,738 um2, 340,681 um |
+| Global-route overflow, router violations                          | 39, 0                  | 0, 0                   |
+| Setup at SS, closed / recovered                                   | +8.7 / +9.6 ps         | +6.8 / +5.5 ps         |
+| Hold at FF, closed / recovered                                    | +2.4 / +2.7 ps         | +3.7 / +3.8 ps         |
+| Drop as sign-off counts it (worst rail)                           | 1.366% (VDD)           | 1.424% (VSS); VDD 1.199% |
+| Own drop at the specified SRAM power, VDD / VSS                   | 1.00% / 0.83%          | 1.14% / 1.59%          |
+| Vt mix, recovered (closed): SLVT / RVT                            | 5.2% / 91.8% (9.5% / 80.0%) | 6.1% / 91.4% (13.2% / 76.4%) |
+| SRAM clock lead at FF, least                                      | 45.5 ps                | 41.9 ps                |
+
+Closed in release 2.1 (run signoff-13): every target of the table above
+but the clock mean; the reference port at +3.7 ps of hold and +6.8 ps of
+setup (release 2.0: +2.4 and +8.7); global routing with no overflow; the
+own checks and nine planted faults in each configuration; `make handoff` from the recovered database (37 view checks passed, 16 of
+16 bad views caught, the abstract equal to release 2.0's by `make
+footprint-changes`); the floorplan check against release 2.0's floorplan.
+The power at 1.0 GHz, recovered, is 85.85 mW (release 2.0: 90.5 mW).
 
 Open in release 2.1:
 
-- The reference port misses its hold target: -0.003 ps at FF (setup
-  +4.2 ps) in signoff-11. Keeping every stage's general hold repair off
-  its nets (commit 2f88a4e) widened the flow's windows from 8.0-16.0 to
-  10.4-13.2 ps, and sign-off's slack check of the closed macro rebuilt at
-  commit 468be42 passed with the port at +8.5 ps setup and +1.1 ps hold,
-  still under the +2.4 ps target, since one buffer moves about 14 ps of
-  setup for 7 ps of hold. A tap of their own for the port's registers made
-  the windows narrower and was dropped. The figure stands in
-  signoff/pending.
-- The four-state check failed on signoff-11's netlist: the range sum's
-  `old_word` got no edge during reset behind its new gate, and chain 0
-  ended on a CORDIC register, since its band held no flop with a
-  synchronous reset. The gate now also opens on the reset, which clears
-  the word, and such a band borrows a reset flop from the band above. On
-  a rebuild (6 threads) the four-state check, the scan shift simulation
-  and the floorplan check pass; no sign-off run has judged this yet.
-- The Vt recovery kept its swaps while setup stayed at the closed
-  macro's worst, which is now the reference port's, so it spent the
-  internal margin down to +0.7 ps (an FFT twiddle product). Its guard is
-  now at least the 5 ps setup target (commit 468be42); rerun on
-  signoff-11's closed database, the worst end away from the port read
-  +5.6 ps in the layout tool, which no sign-off run has judged yet.
-- The clock mean at SS (240.6 ps) and the unshared part (214.7 ps) are
-  2.6 ps and 0.1 ps worse than release 2.0's.
-- Mutants: 29 of 30 and 19 of 20. Survivor 15 (`frame_start` stuck at 1
-  in the input stage) is seen only by assertions and the input-stage unit
-  testbench, and survivor 102 (a FIFO entry gate's enable with `push`
-  stuck at 1) writes a free entry, which no port shows, and only the FIFO
-  unit testbench catches. The SRAM port gates, the range sum's `old_word`
-  and write-word gates and the sequencer's counter gate can be held open
-  with no test seeing it, since their inputs do not change between loads
-  or a closed counter adds zero.
-- Operand isolation in the FFT was not made; the FFT's power is unchanged.
-- At 1.0 GHz the closed macro (`otdr`) failed on the same three checks,
-  with 86.2 mW on the workload (release 2.0: 91.0 mW) and +171.2 ps of
-  setup; `otdr_vt` had not finished when run signoff-11 was recorded.
-- No record or release run, no hand-off views, and no comparison of the
-  abstract with release 2.0's were made for release 2.1. The floorplan
-  check still compares outline, macros and pins with release 1.2's
-  reference, which release 2.0 kept.
+- No release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  clone of the release commit, and the release table's row, are still to
+  come. The hand-off's standalone constraints now take their reference
+  register from sign-off's record (commit 5565d2e, after the record run's
+  commit): the first hand-off of signoff-13 failed its two 1.2 GHz SDC
+  checks by 1.2 ps, and the views were written again with the fix.
+- The clock mean at SS (ECO stage's report) is 242.3 ps, 4.3 ps over
+  release 2.0's 238.0 ps; skew, spreads and unshared part are under 2.0's.
+  Keeping the root buffer inside the core adds 3.6 ps; ICGx3 bank gates
+  and a tree of BUFx8 and BUFx12 both lowered the mean under 2.0's but
+  broke the reference window and the power, or the SRAM clock lead and the
+  drop (run recover-01). Only two attempts at the mean were made. The
+  figure stands in signoff/pending (`clock-mean`).
+- Mutants: 29 of 30 and 19 of 20 (the issue asked 30 of 30). Survivor 15
+  (`frame_start` stuck at 1 in the input stage) is seen only by
+  assertions and the input-stage unit testbench, and survivor 102 (a FIFO
+  entry gate's enable with `push` stuck at 1) writes a free entry, which
+  no port shows, and only the FIFO unit testbench catches. The SRAM port
+  gates, the range sum's `old_word` and write-word gates and the
+  sequencer's counter gate can be held open with no test seeing it, since
+  their inputs do not change between loads or a closed counter adds zero.
+- Operand isolation in the FFT was not made: the FFT takes 10.0 mW of the
+  closed macro at 833 ps (flops 6.7, combinational 3.3 mW), against
+  9.8 mW in release 2.0 (run power-01), and how much of its combinational
+  power is toggling in the butterflies' pass-through half was not
+  measured.
+- The own drop check reads 1.59% on VSS (release 2.0: 0.83%): the via
+  stacks are narrower, and the clock root buffer and the SRAM taps sit on
+  rails fed from fewer stacks. Sign-off's drop is 1.42% (2.0: 1.37%).
+- The flow's reading of the reference port's window is offset from
+  sign-off's by an amount that follows the clock tree (run recover-01):
+  the offsets of the window step hold for this tree only.
 
 ## Release 2.0
 
@@ -299,8 +323,10 @@ From release 2.0 on, its sources are the tree's own.
 `build/` is a link to a folder outside the checkout, made by hand. CI runs
 .ci/run, which calls `make ci`, the test command. On a clean clone of commit
 9614c6e with an empty HOME it passed in 14.5 minutes, beside a sign-off run
-on the same machine, and on a clean clone of 2f88a4e (release 2.1's RTL) in
-27.8 minutes beside a sign-off run and two layout trials. The Makefile targets are listed below.
+on the same machine, on a clean clone of 2f88a4e (release 2.1's RTL) in
+27.8 minutes beside a sign-off run and two layout trials, and on a clean
+clone of 3cb35da (release 2.1's candidate) in 33.7 minutes beside run
+signoff-13. The Makefile targets are listed below.
 
 | Target                 | Does                                                                                                     |
 |------------------------|----------------------------------------------------------------------------------------------------------|
