@@ -3208,3 +3208,15 @@ recovery's guard raised to the setup target. The closed macro rebuilt with
 them passed sign-off's slack check with the reference port at +8.5 ps
 setup and +1.1 ps hold, still under the hold target (run signoff-11,
 section 5).
+
+Run signoff-13 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of commit 3cb35da, with the finer window step and the root inset of
+section 12.3) gave SIGNOFF PASS in all four configurations, with every own
+check and the floorplan check passing. At 833 ps the recovered macro's
+power is 102.69 mW (closed 103.48 mW), its setup +5.5 ps at SS (closed
++6.8 ps), and the reference port keeps +3.7 ps of hold at FF (recovered
++3.8 ps) and +6.8 ps of setup at SS; every other end keeps +12.5 ps of
+hold. At 1.0 GHz the recovered macro takes 85.85 mW. The clock mean at SS
+in the ECO stage's report is 242.3 ps, over release 2.0's 238.0 ps, and
+stands in signoff/pending; skew (24.8 ps), both spreads (81.2 ps) and the
+unshared part (212.9 ps) are under release 2.0's.

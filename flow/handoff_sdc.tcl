@@ -44,7 +44,7 @@ if {[regexp -line {^\[(WARNING|ERROR)} $messages]} {
 read_spef $views/otdr_ss.spef
 
 # Many registers lie within a fraction of a ps of the mean, and their early
-# arrivals differ by more: on release 2.1's recovered macro this session
+# arrivals differ by more: on release 2.1's recovered macro this tool session
 # and sign-off picked two registers whose early arrivals at SS differ by
 # 1.2 ps, which moved every hold budget by that much (run signoff-13). So
 # the register is the one that the grade's sign-off run of the mode picked

@@ -117,7 +117,7 @@ the product. The sources after commit 76dde3d are release 2.1's.
 Each figure below is from run signoff-13 (release 2.1) or signoff-10 and
 power-01 (release 2.0); the clock figures from the ECO stage's clock report.
 
-| Target (release 2.1 issue)                               | 2.0 (signoff-10)            | 2.1 (signoff-13)                | Target                 |
+| Target (specification, section 12)                       | 2.0 (signoff-10)            | 2.1 (signoff-13)                | Target                 |
 |----------------------------------------------------------|-----------------------------|---------------------------------|------------------------|
 | Power on the workload at TT, 833 ps, recovered           | 108.3 mW                    | 102.69 mW                       | at most 104.0 mW, met  |
 | Power at 1.0 GHz, recovered                              | 90.5 mW                     | 85.85 mW                     | reported               |
@@ -169,7 +169,7 @@ Open in release 2.1:
   broke the reference window and the power, or the SRAM clock lead and the
   drop (run recover-01). Only two attempts at the mean were made. The
   figure stands in signoff/pending (`clock-mean`).
-- Mutants: 29 of 30 and 19 of 20 (the issue asked 30 of 30). Survivor 15
+- Mutants: 29 of 30 and 19 of 20 (the target is 30 of 30). Survivor 15
   (`frame_start` stuck at 1 in the input stage) is seen only by
   assertions and the input-stage unit testbench, and survivor 102 (a FIFO
   entry gate's enable with `push` stuck at 1) writes a free entry, which
