@@ -92,7 +92,7 @@ export CTS_BUFFERS       = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75
 export CTS_ROOT_BUFFER   = BUFx16f_ASAP7_75t_SL
 export CTS_ROOT_INSET    = 8
 export CTS_UNIT_GATE     = ICGx4_ASAP7_75t_SL
-export CTS_BANK_GATE     = ICGx2_ASAP7_75t_SL
+export CTS_BANK_GATE     = ICGx3_ASAP7_75t_SL
 export CTS_BANK_SINKS    = 128
 export CTS_SRAM_GATE     = ICGx5_ASAP7_75t_SL
 export CTS_SRAM_TAP      = BUFx8_ASAP7_75t_SL
@@ -109,13 +109,14 @@ export CTS_HOLD_MARGIN   = 5
 # Reference port window, in ps
 export REF_PORTS           = ref_valid ref_i[*] ref_q[*]
 export REF_HOLD_CELL       = BUFx2_ASAP7_75t_SL
-export REF_HOLD_BIAS       = 3
+export REF_HOLD_BIAS       = 0.2
 export REF_HOLD_SETUP_COST = 16
 # Release 2.1's window at sign-off, the offsets of the ECO stage's
-# extraction from sign-off's, and the finer step of resized buffers
-# (specification section 12.3)
+# extraction from sign-off's for the tree of ICGx3 bank gates (run
+# recover-02), and the finer step of resized buffers (specification
+# section 12.3)
 export REF_HOLD_GOAL       = 2.4
-export REF_SETUP_BIAS      = 6
+export REF_SETUP_BIAS      = -6
 export REF_SETUP_GOAL      = 5
 export REF_SETUP_FLOOR     = 1
 export REF_TUNE_MARGIN     = 1

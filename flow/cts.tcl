@@ -79,6 +79,9 @@ foreach gate [dict values $sram_gates] {
 # threshold flavour before the tree is built. A bank gate drives one register
 # bank of at most CTS_BANK_SINKS flops, for which a smaller gate is enough.
 # It keeps the tree's flavour, so that its flops are clocked with the rest.
+# The 182 bank gates are ICGx3: as ICGx2 they set the mean clk arrival at SS
+# 4.3 ps over release 2.0's (run signoff-13), and as ICGx3 9.5 ps under it,
+# for 0.8 mW more in the tree (run recover-02, trial ck5).
 # The SRAM port gates are sized once they are moved.
 set unit_master [$db findMaster $::env(CTS_UNIT_GATE)]
 set bank_master [$db findMaster $::env(CTS_BANK_GATE)]

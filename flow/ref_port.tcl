@@ -150,8 +150,13 @@ proc ref_port_window {estimate} {
 
 # Margin of a port over the specification's window at sign-off (hold at FF
 # REF_HOLD_GOAL, setup at SS REF_SETUP_GOAL), in ps. This extraction reads
-# hold REF_HOLD_BIAS above sign-off and setup REF_SETUP_BIAS below it
-# (run signoff-11, section 5: 2.3 to 2.9 ps and 6.4 to 7.7 ps on the 17 ends).
+# hold up to REF_HOLD_BIAS above sign-off, and setup up to -REF_SETUP_BIAS
+# above it. The offsets follow the clock tree: with ICGx2 bank gates sign-off
+# read setup 6.4 to 7.7 ps above the flow and hold 2.3 to 2.9 ps below it
+# (run signoff-11, section 5); with the ICGx3 bank gates of this flow it read
+# setup 1.5 to 7.0 ps below the flow and hold 0.2 ps below to 2.3 ps above
+# it on the 17 ends (run recover-01, trial ck1), and 2.0 to 5.8 ps below and
+# 0.2 to 1.8 ps above with these biases (run recover-02, trial ck5).
 # The flow's own setup reading stays REF_SETUP_FLOOR clear of zero as well,
 # since the ECO stage fails on a negative one.
 proc ref_port_margin {port} {

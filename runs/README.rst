@@ -65,6 +65,8 @@ ck3         slack       +6.8      0.0       +3.7      0         n/a    n/a      
 ck4         slack       +5.6      0.0       +6.1      0         n/a    n/a         `recover-01.rst <recover-01.rst>`_
 signoff-13  sign-off    +6.8      0.0       +3.7      0         0      14,922      `signoff-13.rst <signoff-13.rst>`_
 signoff-13  Vt ECO      +5.5      0.0       +3.8      0         0      14,922      `signoff-13.rst <signoff-13.rst>`_
+ck5         slack       +8.6      0.0       +7.4      0         n/a    n/a         `recover-02.rst <recover-02.rst>`_
+ck5         Vt slack    +9.7      0.0       +7.3      0         n/a    n/a         `recover-02.rst <recover-02.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no
