@@ -529,11 +529,13 @@ finding in release 2.1, and say where it still misses.
        at least +5.0 ps of setup; every other end keeps +5.0 ps of hold.
        The ECO stage's general hold repair keeps off the port, and the
        window step ends by resizing the port's SLVT buffers, whose sizes
-       differ by 0.5 to 4 ps of hold, where a whole buffer moves 7 ps
-       (Spec 12.3).
-     - sign-off's slack items and the ECO stage's clock report; on a trial
-       (run recover-01) sign-off read the port at +3.1 ps hold and +8.7 ps
-       setup
+       differ by 0.5 to 4 ps of hold, where a whole buffer moves 7 ps.
+       The flow reads the window offset from sign-off by amounts that
+       follow the clock tree, so the step aims at the offsets measured on
+       the tree it builds, ICGx3 bank gates (Spec 12.3).
+     - sign-off's slack items and the ECO stage's clock report; run
+       signoff-14 read the port at +7.4 ps hold and +8.6 ps setup (closed
+       macro), every other end at +12.9 ps hold
    * - P3
      - The SRAMs leak 1.289 mW of the recovered macro's 1.356 mW, which
        leaves 67 uW for every standard cell, while the new gates and taps

@@ -901,11 +901,11 @@ each output leaves from a flop.
 
 Release 2.1 is release 2.0 with less power at the same footprint
 (Carpolite-OTDR Specification, section 12). It is recorded by run
-signoff-13 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit 3cb35da, SIGNOFF PASS in all four configurations) and not yet
+signoff-14 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 77ce70e, SIGNOFF PASS in all four configurations) and not yet
 released: the sections above describe release 2.0, the product, and this
 section lists what the top sees differently in release 2.1's candidate.
-Its views were written by ``make handoff`` in the clone of run signoff-13,
+Its views were written by ``make handoff`` in the clone of run signoff-14,
 from its recovered database and the sign-off extraction.
 
 Nothing at the ports changes: the ports, their registers and the cycles
@@ -919,11 +919,10 @@ the list of changes against release 1.0 unchanged, 15 M9 strap shapes
 The Liberty views and the standalone constraints are new, since the
 netlist, the clock tree and the extraction are, so a top timed with
 release 2.0's views must be timed again at SS and FF, hold included.
-The views of run signoff-13 passed the 37 checks of section 3.4, and
+The views of run signoff-14 passed the 37 checks of section 3.4, and
 ``make check-views-bad`` caught 16 of 16 damaged views. The standalone
-constraints now take the register nearest the mean from the grade's
-sign-off record (commit 5565d2e), so their hold budgets match sign-off's
-within 1 ps.
+constraints take the register nearest the mean from the grade's sign-off
+record, so their hold budgets match sign-off's within 1 ps.
 
 10.1 Power at TT
 ----------------
@@ -947,37 +946,35 @@ functional mode, over the testbench's workload, as in section 6.3.
      - 59.4
    * - Standard cells
      - 35.0
-     - 31.7
+     - 32.6
      - 29.2
-     - 26.5
+     - 27.2
    * - Total
      - 108.3
-     - 102.7
+     - 103.6
      - 90.5
-     - 85.9
+     - 86.6
    * - Leakage, included above
      - 1.356
-     - 1.377
+     - 1.389
      - 1.356
-     - 1.377
+     - 1.389
 
 10.2 Clock insertion delay
 --------------------------
 
 The top balances to the mean clock arrival at the macro's registers
-(section 3.5). In the views of run signoff-13, from the bare clock pins,
-``clk`` arrives at 223.1 ps mean at SS (205.1 early, 241.0 late), 174.9 ps
-at TT and 148.9 ps at FF, 4.5, 6.0 and 7.2 ps later than release 2.0's
-218.6, 168.9 and 141.7 ps; ``ring_clk`` arrives at 103.5, 80.7 and
-68.6 ps, 7.0, 6.4 and 6.1 ps earlier than 2.0's. The top's tree must be
-balanced to these figures again.
+(section 3.5). In the views of run signoff-14, from the bare clock pins,
+``clk`` arrives at 213.9 ps mean at SS (197.5 early, 230.4 late), 165.8 ps
+at TT and 140.1 ps at FF, 4.7, 3.1 and 1.6 ps earlier than release 2.0's
+218.6, 168.9 and 141.7 ps; ``ring_clk`` arrives at 104.0, 81.1 and
+68.9 ps, 6.5, 6.0 and 5.8 ps earlier than 2.0's. The top's tree must be balanced to these figures again.
 
 10.3 Static drop
 ----------------
 
 Sign-off's drop on the recovered database at 833 ps is 1.199% on VDD and
-1.422% on VSS (release 2.0: 1.366% and 0.883%), at 1,000 ps 1.004% and
-1.187%. The own check with the SRAMs at their specified power reads
-1.14% on VDD and 1.59% on VSS (2.0: 1.00% and 0.83%). Sign-off's worst
-VSS point lies at an SRAM clock tap (``sram_clock_tap_1``, at (60.048,
-64.26) um); the grid's via stacks are two cuts across in release 2.1.
+1.218% on VSS (release 2.0: 1.366% and 0.883%), at 1,000 ps 1.004% and 1.016%. The own check
+with the SRAMs at their specified power reads 1.38% on VDD and 1.53% on VSS (2.0: 1.00% and
+0.83%). Sign-off's worst VSS point lies at an SRAM clock tap
+(``sram_clock_tap_18``, at (2.862, 66.96) um); the grid's via stacks are two cuts across in release 2.1.

@@ -3126,13 +3126,18 @@ clocked through a BUFx8 tap of its own two tree levels above its unit's
 gate (the range sum's from the root net, through a BUFx16f). The tree
 buffer that feeds the taps is sized to BUFx16f. A gated SRAM net with any
 other load stops the flow. Gates that drive at most 128 flops before the
-tree is built are sized to ICGx2 in SLVT and the unit gates to ICGx4 in
+tree is built are sized to ICGx3 in SLVT and the unit gates to ICGx4 in
 SLVT, so that every register's clock passes the same flavour of cells.
-Bank gates of ICGx3 were tried (run recover-01, trial ck1): the clock mean
-at SS fell from 238.7 to 225.6 ps and the unshared part from 215.4 to
-204.4 ps, but the closed macro's power rose by 0.9 mW to 104.36 mW, and
-the reference port's window moved about 12 ps against the flow's reading
-of it, so that sign-off read its setup at +0.3 ps. They stay ICGx2.
+With bank gates of ICGx2 the clock mean at SS stayed over release 2.0's
+(242.3 ps in run signoff-13, against 238.0 ps). Bank gates of ICGx3 (run
+recover-01, trial ck1) took the mean to 225.6 ps and the unshared part to
+204.4 ps, for 0.9 mW more in the closed macro, but the reference port's
+window moved about 12 ps against the flow's reading of it, so that
+sign-off read its setup at +0.3 ps: the window step aimed at offsets
+measured on the ICGx2 tree. Set to the offsets that sign-off read on
+trial ck1's tree (below), the same gates gave a mean of 228.5 ps, the
+port +7.4 ps of hold and +8.6 ps of setup at sign-off and 103.58 mW
+recovered (run recover-02, trial ck5), and they are kept.
 
 The root buffer that a clock port drives is kept 8 um
 (``CTS_ROOT_INSET``) inside the core. The M9 straps feed the M1 and M2
@@ -3145,8 +3150,7 @@ from the pin adds 3.6 ps to the clock mean at SS. A tree of BUFx8 and
 BUFx12 alone (trial ck4) took the mean to 218.6 ps, but its power rose by
 0.8 mW, lane 4's SRAM write clock led by 30.8 ps at FF, under the 40 ps
 rule, and the own drop check read 3.06% on VSS. The tree keeps BUFx4,
-BUFx8 and BUFx12, and the clock mean stays over release 2.0's
-(signoff/pending, ``clock-mean``).
+BUFx8 and BUFx12.
 
 The grid's via stacks between the M2 rails and the M9 straps are two cuts
 across. The six-cut stacks of release 2.0 put an M3 bar over the cells
@@ -3170,11 +3174,15 @@ resizing the input buffer from BUFx2 to BUFx5 moved it from +9.5/+3.4 to
 +7.4/+5.2 ps of setup and hold in the flow. Each port's buffers are
 resized among BUFx2, BUFx3, BUFx4, BUFx4f, BUFx5 and BUFx6f, one at a
 time, keeping the size that raises the port's margin most, up to four
-rounds. The margin is the worse of hold less 3 ps (the flow reads hold
-2.3 to 2.9 ps above sign-off on the 17 ends of run signoff-11's rebuild)
-less the 2.4 ps target, setup plus 6 ps (sign-off reads it 6.4 to 7.7 ps
-above the flow) less the 5.0 ps target, and the flow's own setup less
-1 ps, so that the stage's own check stays clear. The resized buffers move
+rounds. The margin is the worse of hold less 0.2 ps less the 2.4 ps
+target, setup less 6 ps less the 5.0 ps target, and the flow's own setup
+less 1 ps, so that the stage's own check stays clear. The offsets follow
+the tree. With ICGx2 bank gates sign-off read hold 2.3 to 2.9 ps below
+the flow and setup 6.4 to 7.7 ps above it on the 17 ends of run
+signoff-11's rebuild, and the step took 3 and +6 ps. With the ICGx3 bank
+gates it read hold 0.2 ps below to 2.3 ps above the flow and setup 1.5 to
+7.0 ps below it (trial ck1), and 0.2 to 1.8 ps above and 2.0 to 5.8 ps
+below once the step took 0.2 and -6 ps (trial ck5). The resized buffers move
 when legalized and their nets are routed anew, which moved two ports by
 3.5 ps of setup on a trial, so the stage extracts the repaired routes and
 sets the window once more on them before fill. On the routed database of
@@ -3217,6 +3225,20 @@ power is 102.69 mW (closed 103.48 mW), its setup +5.5 ps at SS (closed
 +6.8 ps), and the reference port keeps +3.7 ps of hold at FF (recovered
 +3.8 ps) and +6.8 ps of setup at SS; every other end keeps +12.5 ps of
 hold. At 1.0 GHz the recovered macro takes 85.85 mW. The clock mean at SS
-in the ECO stage's report is 242.3 ps, over release 2.0's 238.0 ps, and
-stands in signoff/pending; skew (24.8 ps), both spreads (81.2 ps) and the
-unshared part (212.9 ps) are under release 2.0's.
+in the ECO stage's report is 242.3 ps, over release 2.0's 238.0 ps;
+skew (24.8 ps), both spreads (81.2 ps) and the unshared part (212.9 ps)
+are under release 2.0's.
+
+Run signoff-14 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of commit 77ce70e, with the ICGx3 bank gates and the window step's offsets
+for that tree of section 12.3) gave SIGNOFF PASS in all four
+configurations, with every own check and the floorplan check passing, and
+met every target of release 2.1. At 833 ps the recovered macro's power is
+103.58 mW (closed 104.29 mW), its setup +9.7 ps at SS (closed +8.6 ps),
+and the reference port keeps +7.4 ps of hold at FF (recovered +7.3 ps)
+and +8.6 ps of setup at SS (recovered +9.7 ps); every other end keeps
++12.2 ps of hold or more. At 1.0 GHz the recovered macro takes
+86.59 mW. The clock mean at SS in the ECO stage's report is 228.5 ps,
+skew 20.1 ps, both spreads 77.7 ps and the unshared part 204.4 ps, all
+under release 2.0's. Its closed database's DEF equals that of trial ck5
+(run recover-02) byte for byte.

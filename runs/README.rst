@@ -67,6 +67,8 @@ signoff-13  sign-off    +6.8      0.0       +3.7      0         0      14,922   
 signoff-13  Vt ECO      +5.5      0.0       +3.8      0         0      14,922      `signoff-13.rst <signoff-13.rst>`_
 ck5         slack       +8.6      0.0       +7.4      0         n/a    n/a         `recover-02.rst <recover-02.rst>`_
 ck5         Vt slack    +9.7      0.0       +7.3      0         n/a    n/a         `recover-02.rst <recover-02.rst>`_
+signoff-14  sign-off    +8.6      0.0       +7.4      0         0      14,982      `signoff-14.rst <signoff-14.rst>`_
+signoff-14  Vt ECO      +9.7      0.0       +7.3      0         0      14,982      `signoff-14.rst <signoff-14.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no

@@ -84,15 +84,16 @@ window-01 byte for byte.
 
 Release 2.1 is release 2.0 with less power, at the same footprint: the
 same function, ports, outline, pins and macro placement, built again from
-RTL (specification, section 12). Run signoff-13, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 3cb35da, gave SIGNOFF
+RTL (specification, section 12). Run signoff-14, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 77ce70e, gave SIGNOFF
 PASS in all four configurations, every step of `make signoff` passing,
 and recorded its figures in runs/signoff.csv
-([runs/signoff-13.rst](runs/signoff-13.rst)). No run under the release
-bars has been made, so release 2.1 is not declared and release 2.0 stays
-the product. The sources after commit 76dde3d are release 2.1's.
+([runs/signoff-14.rst](runs/signoff-14.rst)). Every target of release 2.1
+is met there. No run under the release bars has been made, so release 2.1
+is not declared and release 2.0 stays the product. The sources after
+commit 76dde3d are release 2.1's.
 
-![Routed layout of the otdr macro, release 2.1 candidate recovered, run signoff-13](runs/signoff-13/layout.png)
+![Routed layout of the otdr macro, release 2.1 candidate recovered, run signoff-14](runs/signoff-14/layout.png)
 
 - Each SRAM port is clocked through a gate of its own in its wrapper, and
   register banks that load once a sample, a word or a block (block former,
@@ -101,74 +102,67 @@ the product. The sources after commit 76dde3d are release 2.1's.
   register or cycle seen at the ports changes: 12 of 12 cases at 1.0 ns and
   0.833 ns and at each of the eight periods of `make bench-periods`, 8.0
   MACs per cycle, coverage 100% of lines and branches.
-- The clock-tree step handles the 19 SRAM clock pins by net, sizes bank
-  gates apart from unit gates, and keeps the clock ports' root buffers
-  8 um inside the core, where the straps of both supplies feed their rails.
+- The clock-tree step handles the 19 SRAM clock pins by net, sizes the 182
+  bank gates to ICGx3 apart from the unit gates (ICGx4), and keeps the
+  clock ports' root buffers 8 um inside the core, where the straps of both
+  supplies feed their rails.
 - The grid's via stacks are two cuts across, which ends the M2 overflow
   beside the straps: global routing ends with no overflow, and the routing
   stage stops if it does not (run route-01).
 - The reference port's window step ends by resizing the port's SLVT
   buffers, whose sizes differ by 0.5 to 4 ps of hold, where a whole buffer
-  moves 7 ps, and sets the window again on the repaired routes (run
-  recover-01).
+  moves 7 ps, sets the window again on the repaired routes, and aims at
+  the offsets between the flow's reading and sign-off's that this tree
+  shows (runs recover-01 and recover-02).
 - The floorplan check holds outline, macros and the 119 pins to release
   2.0's floorplan.
 
-Each figure below is from run signoff-13 (release 2.1) or signoff-10 and
+Each figure below is from run signoff-14 (release 2.1) or signoff-10 and
 power-01 (release 2.0); the clock figures from the ECO stage's clock report.
 
-| Target (specification, section 12)                       | 2.0 (signoff-10)            | 2.1 (signoff-13)                | Target                 |
+| Target (specification, section 12)                       | 2.0 (signoff-10)            | 2.1 (signoff-14)                | Target                 |
 |----------------------------------------------------------|-----------------------------|---------------------------------|------------------------|
-| Power on the workload at TT, 833 ps, recovered           | 108.3 mW                    | 102.69 mW                       | at most 104.0 mW, met  |
-| Power at 1.0 GHz, recovered                              | 90.5 mW                     | 85.85 mW                     | reported               |
-| Setup at SS at 833 ps, closed / recovered                | +8.7 / +9.6 ps              | +6.8 / +5.5 ps                  | at least +5.0 ps, met  |
-| Hold at FF, every end but the reference port's 17        | +12.9 ps                    | +12.9 / +12.5 ps                | at least +5.0 ps, met  |
-| Reference port: hold at FF, setup at SS (833 ps)         | +2.4, +8.7 ps               | +3.7, +6.8 ps (recovered +3.8, +7.7) | at least +2.4, +5.0 ps, met |
+| Power on the workload at TT, 833 ps, recovered           | 108.3 mW                    | 103.58 mW                       | at most 104.0 mW, met  |
+| Power at 1.0 GHz, recovered                              | 90.5 mW                     | 86.59 mW                     | reported               |
+| Setup at SS at 833 ps, closed / recovered                | +8.7 / +9.6 ps              | +8.6 / +9.7 ps                  | at least +5.0 ps, met  |
+| Hold at FF, every end but the reference port's 17        | +12.9 ps                    | +12.9 / +12.2 ps                | at least +5.0 ps, met  |
+| Reference port: hold at FF, setup at SS (833 ps)         | +2.4, +8.7 ps               | +7.4, +8.6 ps (recovered +7.3, +9.7) | at least +2.4, +5.0 ps, met |
 | Global-route overflow before detailed routing            | 39 tracks                   | 0                               | 0, met                 |
-| Clock mean, skew, both spreads, unshared part (SS, ECO)  | 238.0, 36.2, 81.8, 214.6 ps | 242.3, 24.8, 81.2, 212.9 ps     | none worse: mean missed, pending |
-| Hold spread at the reference port at FF                  | 22.0 ps                     | 23.2 ps                         | reported               |
-| TT leakage, closed / recovered (standard cells apart from the SRAMs' 1.289 mW) | 1.405 / 1.356 mW (0.116 / 0.067) | 1.451 / 1.377 mW (0.162 / 0.088) | reported |
+| Clock mean, skew, both spreads, unshared part (SS, ECO)  | 238.0, 36.2, 81.8, 214.6 ps | 228.5, 20.1, 77.7, 204.4 ps     | none worse, met        |
+| Hold spread at the reference port at FF                  | 22.0 ps                     | 20.5 ps                         | reported               |
+| TT leakage, closed / recovered (standard cells apart from the SRAMs' 1.289 mW) | 1.405 / 1.356 mW (0.116 / 0.067) | 1.454 / 1.389 mW (0.165 / 0.100) | reported |
 | Drop as sign-off counts it, Vt mix, every other limit    | pass                        | pass (SIGNOFF PASS, four configurations) | pass, met      |
 
 | Comparison with release 2.0 (833 ps, closed macro unless named) | 2.0                    | 2.1                    |
 |------------------------------------------------------------------|------------------------|------------------------|
-| Power by class: SRAM Liberty, flops, combinational, tree, gates   | 36.10, 20.10, 8.43, 6.68, 0.31 mW (power-01) | 33.75, 17.76, 8.30, 6.06, 0.41 mW |
+| Power by class: SRAM Liberty, flops, combinational, tree, gates   | 36.10, 20.10, 8.43, 6.68, 0.31 mW (power-01) | 33.75, 17.77, 8.28, 6.88, 0.41 mW |
 | Specified SRAM power added by sign-off                            | 37.20 mW               | 37.20 mW               |
-| Power at 1,000 ps, closed / recovered                             | 91.0 / 90.5 mW         | 86.52 / 85.85 mW   |
-| Synthesized cells, placed cells, flops                            | 68,867, 78,401, 16,882 | 62,109, 71,492, 16,882 |
+| Power at 1,000 ps, closed / recovered                             | 91.0 / 90.5 mW         | 87.19 / 86.59 mW   |
+| Synthesized cells, placed cells, flops                            | 68,867, 78,401, 16,882 | 62,109, 71,856, 16,882 |
 | Clock gates in the RTL                                            | 21                     | 217                    |
-| Standard-cell area, wire length                                   | 12,277 um2, 368,119 um | 11,738 um2, 340,681 um |
+| Standard-cell area, wire length                                   | 12,277 um2, 368,119 um | 11,799 um2, 341,678 um |
 | Global-route overflow, router violations                          | 39, 0                  | 0, 0                   |
-| Setup at SS, closed / recovered                                   | +8.7 / +9.6 ps         | +6.8 / +5.5 ps         |
-| Hold at FF, closed / recovered                                    | +2.4 / +2.7 ps         | +3.7 / +3.8 ps         |
-| Drop as sign-off counts it (worst rail)                           | 1.366% (VDD)           | 1.424% (VSS); VDD 1.199% |
-| Own drop at the specified SRAM power, VDD / VSS                   | 1.00% / 0.83%          | 1.14% / 1.59%          |
-| Vt mix, recovered (closed): SLVT / RVT                            | 5.2% / 91.8% (9.5% / 80.0%) | 6.1% / 91.4% (13.2% / 76.4%) |
-| SRAM clock lead at FF, least                                      | 45.5 ps                | 41.9 ps                |
+| Setup at SS, closed / recovered                                   | +8.7 / +9.6 ps         | +8.6 / +9.7 ps         |
+| Hold at FF, closed / recovered                                    | +2.4 / +2.7 ps         | +7.4 / +7.3 ps         |
+| Drop as sign-off counts it (worst rail)                           | 1.366% (VDD)           | 1.218% (VSS); VDD 1.199% |
+| Own drop at the specified SRAM power, VDD / VSS                   | 1.00% / 0.83%          | 1.38% / 1.53%          |
+| Vt mix, recovered (closed): SLVT / RVT                            | 5.2% / 91.8% (9.5% / 80.0%) | 6.6% / 90.6% (12.7% / 77.4%) |
+| SRAM clock lead at FF, least                                      | 45.5 ps                | 46.0 ps                |
 
-Closed in release 2.1 (run signoff-13): every target of the table above
-but the clock mean; the reference port at +3.7 ps of hold and +6.8 ps of
-setup (release 2.0: +2.4 and +8.7); global routing with no overflow; the
-own checks and nine planted faults in each configuration; `make handoff` from the recovered database (37 view checks passed, 16 of
-16 bad views caught, the abstract equal to release 2.0's by `make
-footprint-changes`); the floorplan check against release 2.0's floorplan.
-The power at 1.0 GHz, recovered, is 85.85 mW (release 2.0: 90.5 mW).
+Closed in release 2.1 (run signoff-14): every target of the table above;
+the clock mean at 228.5 ps (release 2.0: 238.0 ps) with the ICGx3 bank
+gates, the third attempt at it (run recover-02); the reference port at
++7.4 ps of hold and +8.6 ps of setup (release 2.0: +2.4 and +8.7); global
+routing with no overflow; the own checks and nine planted faults in each
+configuration; `make handoff` from the recovered database (37 view checks passed, 16 of 16 bad views caught, the abstract equal to release 2.0's by `make footprint-changes`); the floorplan check against release 2.0's
+floorplan. The power at 1.0 GHz, recovered, is 86.59 mW (release 2.0:
+90.5 mW).
 
 Open in release 2.1:
 
 - No release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
   clone of the release commit, and the release table's row, are still to
-  come. The hand-off's standalone constraints now take their reference
-  register from sign-off's record (commit 5565d2e, after the record run's
-  commit): the first hand-off of signoff-13 failed its two 1.2 GHz SDC
-  checks by 1.2 ps, and the views were written again with the fix.
-- The clock mean at SS (ECO stage's report) is 242.3 ps, 4.3 ps over
-  release 2.0's 238.0 ps; skew, spreads and unshared part are under 2.0's.
-  Keeping the root buffer inside the core adds 3.6 ps; ICGx3 bank gates
-  and a tree of BUFx8 and BUFx12 both lowered the mean under 2.0's but
-  broke the reference window and the power, or the SRAM clock lead and the
-  drop (run recover-01). Only two attempts at the mean were made. The
-  figure stands in signoff/pending (`clock-mean`).
+  come.
 - Mutants: 29 of 30 and 19 of 20 (the target is 30 of 30). Survivor 15
   (`frame_start` stuck at 1 in the input stage) is seen only by
   assertions and the input-stage unit testbench, and survivor 102 (a FIFO
@@ -177,17 +171,21 @@ Open in release 2.1:
   gates, the range sum's `old_word` and write-word gates and the
   sequencer's counter gate can be held open with no test seeing it, since
   their inputs do not change between loads or a closed counter adds zero.
-- Operand isolation in the FFT was not made: the FFT takes 10.0 mW of the
-  closed macro at 833 ps (flops 6.7, combinational 3.3 mW), against
+- Operand isolation in the FFT was not made: the FFT takes 9.89 mW of the
+  closed macro at 833 ps (flops 6.67, combinational 3.21 mW), against
   9.8 mW in release 2.0 (run power-01), and how much of its combinational
   power is toggling in the butterflies' pass-through half was not
   measured.
-- The own drop check reads 1.59% on VSS (release 2.0: 0.83%): the via
+- The ICGx3 bank gates cost the tree 0.82 mW over the ICGx2 gates of run
+  signoff-13 (6.88 against 6.06 mW), which leaves the recovered macro
+  0.42 mW under the 104.0 mW target.
+- The own drop check reads 1.53% on VSS (release 2.0: 0.83%): the via
   stacks are narrower, and the clock root buffer and the SRAM taps sit on
-  rails fed from fewer stacks. Sign-off's drop is 1.42% (2.0: 1.37%).
+  rails fed from fewer stacks. Sign-off's drop is 1.22% (2.0: 1.37%).
 - The flow's reading of the reference port's window is offset from
-  sign-off's by an amount that follows the clock tree (run recover-01):
-  the offsets of the window step hold for this tree only.
+  sign-off's by an amount that follows the clock tree: the window step's
+  offsets were measured on this tree (runs recover-01 and recover-02), and
+  a change to the tree needs them measured again.
 
 ## Release 2.0
 
@@ -325,8 +323,9 @@ From release 2.0 on, its sources are the tree's own.
 9614c6e with an empty HOME it passed in 14.5 minutes, beside a sign-off run
 on the same machine, on a clean clone of 2f88a4e (release 2.1's RTL) in
 27.8 minutes beside a sign-off run and two layout trials, and on a clean
-clone of 3cb35da (release 2.1's candidate) in 33.7 minutes beside run
-signoff-13. The Makefile targets are listed below.
+clone of 3cb35da in 33.7 minutes beside run signoff-13, and on a clean
+clone of 77ce70e (release 2.1's candidate) in 35.2 minutes beside run
+signoff-14. The Makefile targets are listed below.
 
 | Target                 | Does                                                                                                     |
 |------------------------|----------------------------------------------------------------------------------------------------------|
