@@ -22,28 +22,35 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ring_clk to clk
 # ----------------------------------------------------------------------------
 
-set toggle_request [get_pins {u_ring_node.u_sync_toggle.meta*/D u_ring_node.u_sync_req.meta*/D}]
+set toggle_request [get_pins {
+  u_ring_node.u_sync_toggle.meta*/D u_ring_node.u_sync_req.meta*/D u_ring_node.u_sync_ring_reset.meta*/D
+}]
 
-# Update toggle and snapshot request enter two-flop synchronizers. One core
-# period lets the first stage see a change at the first or second core edge
-# after it leaves the ring, which is what the copy and handshake latencies of
-# the specification count.
+# Update toggle, snapshot request and the ring's reset flag enter two-flop
+# synchronizers. One core period lets the first stage see a change at the
+# first or second core edge after it leaves the ring, which is what the copy
+# and handshake latencies of the specification count.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to $toggle_request
 # Synchronizer inputs carry no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to $toggle_request
 
-# The configuration registers stand still from the write that flips the toggle
-# until the holding register loads them, at the third core edge after the
-# synchronizer first samples the toggle. The data leave the ring with the
-# toggle, so any bound below two core periods is safe, and one core period
-# keeps a full period in hand.
+# The configuration registers change only at a ring edge that flips the
+# toggle, and the holding register loads on the toggle change at the second
+# core edge after the synchronizer's first stage samples it. The data leave
+# the ring with the toggle, so any bound below two core periods is safe for
+# that load. The load in the core's first cycle out of reset can meet a ring
+# edge at any phase, and the toggle change of that edge loads again and
+# restarts the CFG_VALID count 2 to 4 core edges later. One core period
+# keeps a full period in hand for the first load and settles the data before
+# the second.
 set configuration [get_cells {u_ring_node.reg_*}]
 set holding [get_cells {
   u_ring_node.cfg_enable* u_ring_node.cfg_nec_* u_ring_node.cfg_frame_blocks*
   u_ring_node.cfg_set_frames* u_ring_node.cfg_inv_shift*
 }]
 set_max_delay $clk_period -ignore_clock_latency -from $configuration -to $holding
-# Held data: the load waits for the synchronized toggle, so no hold check.
+# Held data: every load that CFG_VALID admits waits for the synchronized
+# toggle or follows quiet cycles of it, so no hold check.
 set_false_path -hold -from $configuration -to $holding
 
 # ----------------------------------------------------------------------------

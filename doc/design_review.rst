@@ -563,3 +563,26 @@ finding in release 2.1, and say where it still misses.
      - Every clock figure of the targets comes from the ECO stage's clock
        report (Spec 12.1).
      - that report in the run record
+   * - P6
+     - A ring reset cleared the update toggle and set the configuration
+       registers at its assertion. With the toggle at 1 the core copied the
+       defaults while the ring was still in reset, so a 20-block frame with
+       INV_SHIFT 1 that started inside the reset ran as 32 blocks at
+       INV_SHIFT 4, and the copy restarted the CFG_VALID count, so a marker
+       at e+8 after a core reset was dropped. With the toggle at 0 the
+       registers changed with no flip, which could tear the copy in the
+       core's first cycle out of reset, and nothing replaced it until the
+       ring's release.
+     - serious
+     - The registers change only with a flip. They keep their values
+       through the reset and take the defaults with the release flip. The
+       core copies nothing while the synchronized ``ring_rst_last`` is high
+       and copies again as it falls (Spec 6, Interface 7.3 and 7.4).
+     - ``reset_ring`` (a frame inside a 700-cycle ring reset with the
+       toggle at 1) and ``reset_both`` (a ring reset taking effect 4 to 6
+       core cycles after a core reset ends, and a marker at e+8) at 1.0 and
+       0.833 ns, both failing on the ring node of release 2.0, and at the
+       eight periods of ``make bench-periods``; the ring-node and
+       configuration-copy unit tests' assertion that the registers change
+       only at a toggle flip, with ring resets swept across the core
+       reset's release and across a write, which fails on that ring node

@@ -41,6 +41,20 @@ section 6.3). The configuration copy after a core reset is fixed (section
 4). The signal pins and the outline are those of release 1.2, and the
 abstract has 15 more M9 strap pins (section 6.1).
 
+The ring node of release 2.0 and earlier releases sets its configuration
+registers to the defaults and clears the update toggle when a ring reset
+takes effect. With the toggle at 1 the core then copies the defaults at
+once, so a frame that starts while the ring is in reset uses them, and if
+that point comes up to about 6 core cycles after a core reset ends, the
+copy restarts the CFG_VALID count, and markers up to about 14 cycles after
+the core's release are dropped. With the toggle at 0 the registers change with no
+flip, and if that meets the core's first copy after its reset the copy can
+be torn until the ring leaves reset. A top that carries release 2.0 keeps
+the assertion of ``ring_rst_n`` at least 3 ``ring_clk`` cycles away from
+the release of ``rst_n``, which avoids the last two, and treats a ring
+reset as taking the defaults when it starts. The sources after commit
+5e6cb59 mend the ring node (Interface document, sections 7.3 and 7.4).
+
 2 Placement
 ===========
 
@@ -604,12 +618,15 @@ The core copies the configuration from its ring node in its first cycle out
 of every core reset, so the configuration written before the reset stays in
 use, and so does a write that the ring stores during the reset (Interface
 document, section 6.1). The host need not write the configuration again
-after a core reset. Releases 1.0 to 1.2 keep a fault here. They miss the
-copy when the ring stores a write in the core cycle that ends at the core
-reset's release, and the core then runs on its defaults while a read-back
-shows the written values. A top that still carries one of those releases
-must write the configuration again after each core reset, with the packet
-sent after ``rst_n`` has gone high.
+after a core reset. A ring reset alone keeps the configuration in use while
+it lasts, and the defaults apply from its end. A core reset that ends while
+the ring is in reset leaves the core on its own defaults, which equal the
+ring's (Interface document, sections 7.3 and 7.4). Releases 1.0 to 1.2 keep
+a fault here. They miss the copy when the ring stores a write in the core
+cycle that ends at the core reset's release, and the core then runs on its
+defaults while a read-back shows the written values. A top that still
+carries one of those releases must write the configuration again after each
+core reset, with the packet sent after ``rst_n`` has gone high.
 
 5 Clocks and resets
 ===================
@@ -622,8 +639,9 @@ balanced from the clock pins.
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
 at any time, in any order, because the macro synchronizes each in its own
-domain. Their minimum lengths, from the Interface document, section 7.1, are
-listed below. Both count clock edges, so both clocks must run during a reset.
+domain. At power-on both must be asserted. Their minimum lengths, from
+the Interface document, section 7.1, are listed below. Both clocks must run
+at all times, resets included.
 
 .. list-table::
    :header-rows: 1

@@ -230,22 +230,26 @@ and each abort adds one to FRAMES_ABORTED.
 An aborted frame gives no range-sum pass and adds nothing to the result. A
 slot that had started when the frame was aborted (block b starts with sample
 32b) finishes its 1,024 accumulator writes, and ACC_WRITES counts them.
+Their data are not defined, and they can set ACC_SAT.
 
 3 Result sets and stream
 ========================
 
 Range-bin magnitudes are summed over N frames, N = max(SET_FRAMES, 1) latched
-at the set's first frame. The first added frame after a core reset, and the
-first added frame after a finished set has been streamed out, starts a set.
-Once the N-th frame's pass has written its last word, the set is finished
-and SET_UNREAD is set.
+at the marker of the set's first frame. The first added frame after a core
+reset, and the first added frame after a finished set has been streamed out,
+starts a set. Once the N-th frame's pass has written its last word, the set
+is finished and SET_UNREAD is set.
 
 A finished set is streamed as 512 words of 32 bits, range bin 0 first, with
 ``res_last`` on bin 511. A word is transferred at each edge at which
-``res_valid`` and ``res_ready`` are both high. While ``res_valid`` is high
-and ``res_ready`` low, ``res_valid``, ``res_data`` and ``res_last`` hold.
-SETS_DONE counts the set in the cycle after bin 511 is transferred, and
-SET_UNREAD clears at the end of that cycle.
+``res_valid`` and ``res_ready`` are both high. The first word of a finished
+set is valid from cycle t + 1,289, with t the last sample of the set's last
+frame, and while ``res_ready`` is high a word is transferred in every cycle
+up to bin 511. While ``res_valid`` is high and ``res_ready`` low,
+``res_valid``, ``res_data`` and ``res_last`` hold. SETS_DONE counts the set
+in the cycle after bin 511 is transferred, and SET_UNREAD clears at the end
+of that cycle.
 
 The decision to add a frame is taken when its pass starts, 162 cycles after
 the cycle t of the frame's last sample. If a finished set is still unread
@@ -312,9 +316,9 @@ HOP and finds DONE set on a packet that has been executed.
 ===========
 
 The registers of a node are listed below. The configuration registers live on
-the ring clock and take their defaults at a ring reset. Status registers hold
-the ring-side copy of the last completed snapshot and read 0 after a ring
-reset.
+the ring clock and take their defaults in the ring's first cycle out of reset
+(section 7.3). Status registers hold the ring-side copy of the last completed
+snapshot and read 0 after a ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +400,10 @@ reset.
        [4] ACC_SAT
      -
      - state at the snapshot, and ACC_SAT for the snapshot's window
-       (section 6.3)
+       (section 6.3). FRAME_OPEN: an accepted frame is open. SET_UNREAD: a
+       finished set has not been streamed out. PASS_BUSY: the range-sum
+       pass of an added frame runs, from its decision to its last range-sum
+       write. A dropped pass does not set it.
 
 Counters are little-endian, start at 0 after a core reset and saturate at
 their largest value. Reads of 0x00 to 0x04 return the ring register as
@@ -410,9 +417,12 @@ addresses read 0, and writes to read-only or unmapped addresses are ignored.
 6.1 Configuration
 -----------------
 
-A ring write to 0x00 to 0x04 flips an update toggle. The core synchronizes
-the toggle and, when it changes, copies all five registers into a holding
-register. The holding register is applied as listed below.
+A ring write to 0x00 to 0x04 flips an update toggle at the edge that stores
+it, and the ring's first cycle out of reset flips it at the edge that loads
+the defaults (section 7.3). The configuration registers change at no other
+edge. The core synchronizes the toggle and, when it changes, copies all five
+registers into a holding register. It makes no copy while it sees the ring in
+reset (section 7.3). The holding register is applied as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +435,7 @@ register. The holding register is applied as listed below.
    * - NEC_ENABLE, NEC_ADAPT, NEC_STEP, INV_SHIFT
      - at each accepted marker, for the whole frame and its pass
    * - SET_FRAMES
-     - at the first frame of a set, for the whole set
+     - at the marker of a set's first frame, for the whole set
 
 A frame never uses a mix of old and new values. A write whose data byte is
 sampled at least 2 ring cycles plus 8 core cycles before a marker is used by
@@ -434,21 +444,22 @@ one, and both outcomes are correct.
 
 CFG_VALID is 0 after a core reset. The core then copies the configuration
 in its first cycle out of reset, whatever the update toggle does in that
-cycle, and sets CFG_VALID after the synchronized toggle has stayed unchanged
-for 6 consecutive core cycles. A change in that time restarts the count with
-a new copy. Once set, CFG_VALID stays set until the next core reset, and
-later writes only copy again. Markers while CFG_VALID is 0 are dropped and
-counted. The configuration written before a core reset is therefore in use
-after it, and so is a write that the ring stores during the reset.
+cycle, and sets CFG_VALID after 6 consecutive core cycles without a copy
+that follow that first cycle. A copy in that time restarts the count. Once
+set, CFG_VALID stays set until the next core reset, and later writes only
+copy again. Markers while CFG_VALID is 0 are dropped and counted. Unless a
+ring reset meets the core reset (section 7.4), the configuration written
+before a core reset is therefore in use after it, and so is a write that the
+ring stores during the reset.
 
 The bounds below hold at the ports, with e the first core edge that samples
 ``rst_n`` high. With no write in flight, a marker sampled at edge e+8 or
 later is judged with CFG_VALID set, and markers sampled at edges e+2 to e+7
 are dropped. A write that the ring stores at ring edge r while CFG_VALID is
-0 restarts the count, and CFG_VALID is then set at the latest 10 core cycles
-after r, or at edge e+8 if that is later. The toggle flip at the release of
-a ring reset counts as a write stored at the second ring edge after
-``ring_rst_n`` is first sampled high.
+0 restarts the count, and a marker sampled at the tenth core edge after r or
+later, and at edge e+8 or later, is then judged with CFG_VALID set. The
+toggle flip at the release of a ring reset counts as a write stored at the
+second ring edge after ``ring_rst_n`` is first sampled high.
 
 Releases 1.0 to 1.2 miss the copy after a core reset in one case. If the
 ring stores a write to 0x00 to 0x04 at a ring edge r with e-1 < r <= e (in
@@ -469,10 +480,20 @@ A write to SNAPSHOT starts a snapshot, unless one is in progress, in which
 case the write is ignored. The core loads all counters and flags, as they
 stand in one core cycle, into a snapshot register. The ring then copies the
 snapshot into the status registers, and BUSY reads 1 from the write until the
-handshake has returned to idle. Events that occur after the load cycle are
-not in the snapshot. The host reads a consistent set by writing SNAPSHOT,
-polling BUSY until it reads 0 and then reading the status bytes, which no
-later event changes until the next snapshot.
+handshake has returned to idle. The core loads the snapshot within 4 core
+cycles of the ring edge that stores the write, and BUSY reads 0 again within
+8 ring cycles of that edge, unless a core reset holds the handshake (section
+7.2). The host reads a consistent set by writing SNAPSHOT, polling BUSY until
+it reads 0 and then reading the status bytes, which no later event changes
+until the next snapshot.
+
+Events that occur after the load cycle are not in the snapshot. A slip, a
+refused marker or an abort enters its counter, and FRAME_OPEN follows an
+accepted marker, a frame's last sample or an abort, within 3 cycles of the
+event's cycle at the port. PASSES_DROPPED and the rise of PASS_BUSY come
+within 3 cycles of the pass decision (t + 162, section 3). FRAMES_DONE, the
+rise of SET_UNREAD and the fall of PASS_BUSY come within 3 cycles of the
+pass's last range-sum write (t + 1,287).
 
 6.3 Accumulator saturation
 --------------------------
@@ -527,11 +548,12 @@ reported.
 
 Each reset input is synchronized in its own domain by two plain flops. If a
 reset input is first sampled low at edge a, the domain's registers are reset
-at edge a+2, and its outputs read as reset from edge a+3. Transfers sampled
+at edge a+2, apart from the configuration registers (section 7.3), and its
+outputs read as reset from edge a+3. Transfers sampled
 up to edge a are taken. If the input is first sampled high again at edge e,
 transfers sampled from edge a+1 to edge e+1 are ignored, and the first
-transfer accepted is the one sampled at edge e+2. The minimum lengths are
-listed below.
+transfer accepted is the one sampled at edge e+2. On the ring, the byte
+sampled at edge e+2 starts a packet. The minimum lengths are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -549,8 +571,8 @@ listed below.
      - the synchronizer, the clock-gate latches, and the core's release of
        a pending acknowledge
 
-At 1.0 GHz and 100 MHz, 64 core cycles are 6.4 ring cycles. Both resets
-count clock edges, so both clocks must run during a reset.
+At 1.0 GHz and 100 MHz, 64 core cycles are 6.4 ring cycles. Both clocks
+must run at all times, resets included.
 
 7.2 Core reset alone
 --------------------
@@ -590,10 +612,20 @@ reset, and the handshake completes with a snapshot taken after the reset.
 
 While the ring is in reset, ``ring_in_valid`` is ignored and
 ``ring_out_valid`` is 0 (section 7.1), and packets to nodes further down the
-ring are lost. The ring reset sets the configuration
-registers to their defaults, clears the status registers and any snapshot
-request, and flips the update toggle in its first cycle out of reset. The
-core therefore copies the defaults, and frames after that use them. The
+ring are lost. The ring reset clears the status registers and any snapshot
+request. The configuration registers keep their values through the reset and
+take their defaults in its first cycle out, at ring edge e+2, where the
+update toggle flips.
+
+The core copies nothing while it sees the ring in reset, neither on a toggle
+change nor in its own first cycle out of a core reset. With a and e the ring
+edges of section 7.1, it sees the ring in reset from the third, fourth or
+fifth core edge after ring edge a+2 up to the same edge after ring edge
+e+2, at which it copies the defaults, and makes no copy in between. The last
+write before the reset is stored at ring edge a+1 at the latest and is
+copied before then. Frames that start while the ring is in reset therefore
+use the values written before it. The defaults are copied as a write stored
+at ring edge e+2 would be (section 6.1), and frames after that use them. The
 core, its counters and any set in progress are not affected, and CFG_VALID
 stays 1.
 
@@ -601,13 +633,25 @@ stays 1.
 ---------------
 
 The two resets may be asserted and released in any order and may overlap,
-each for at least its own minimum. The core copies the configuration after
-its own reset and again on every toggle change, and the ring registers hold
-their defaults while the ring is in reset. The last copy therefore holds the
-defaults, and CFG_VALID is set after 6 quiet core cycles following the
-core's own copy. If the core leaves reset first, CFG_VALID can be set before
-the ring leaves reset, and the toggle flip at the ring's release then copies
-the same defaults once more.
+each for at least its own minimum. The ring's first cycle out of reset loads
+the defaults with a toggle flip, and the core copies them as it stops seeing
+the ring in reset (section 7.3), so the last copy holds the defaults. CFG_VALID is
+set as section 6.1 gives, with that flip counted as a write.
+
+Until that flip the configuration in use depends on the copy in the core's
+first cycle out of reset (section 6.1). If the core sees the ring in reset at
+that copy's edge (section 7.3), it makes no copy and keeps its reset
+defaults, which equal the ring's. Otherwise the copy takes the ring
+registers as they stand, which are the values written before the ring reset
+until the ring loads the defaults, and frames use them until the flip's
+copy. Near the boundary either outcome can occur, and neither is a mix. If
+the core leaves reset first, CFG_VALID can be set before the ring leaves
+reset, and the flip then copies the same defaults once more.
+
+Both resets must be asserted from power-on. The configuration registers
+then have no value until the ring first leaves reset, and the core sees the
+ring in reset until after they have taken their defaults, so it never copies
+their power-on values.
 
 8 Requests that meet
 ====================
@@ -633,10 +677,16 @@ address or resource.
      - the frame uses the old or the new values, never a mix (section 6.1)
    * - Holding register
      - a ring write and the copy after a core reset
-     - the copy is repeated until the toggle has been quiet for 6 core
-       cycles, so a torn copy is not applied and the core ends with the
-       written values. Releases 1.0 to 1.2 lose a write stored in the core
-       cycle that ends at the reset's release (section 6.1)
+     - the write's toggle change copies again and restarts the count of 6
+       core cycles without a copy, so a torn copy is not applied and the
+       core ends with the written values. Releases 1.0 to 1.2 lose a write
+       stored in the core cycle that ends at the reset's release (section
+       6.1)
+   * - Holding register
+     - a ring reset and the copy after a core reset
+     - no copy while the core sees the ring in reset, otherwise a copy of
+       the written values or the defaults, never a mix. The flip at the
+       ring's release copies the defaults (section 7.4)
    * - Snapshot register
      - a snapshot load and the ring's copy
      - the core does not load again until the ring has cleared its request

@@ -9,8 +9,9 @@ Carpolite-OTDR locates breaks and bad splices on one line port of a
 coherent line terminal while traffic runs. It correlates the backscatter of
 the live transmit signal with the transmit waveform over 512 range bins,
 sums the correlation magnitude over a set of frames and streams the sums out.
-A range bin is one sample period of round-trip delay (4 ns at one sample per
-four core cycles), which is 0.4 m of fibre. The macro sees 204.8 m.
+A range bin is one sample period of round-trip delay, 4 ns at 1.0 GHz and
+3.33 ns at 1.2 GHz, which is 0.4 m or about 0.33 m of fibre, so the macro
+sees 204.8 m or about 171 m.
 
 The macro ``otdr`` is one flat level on ASAP7, closed at 1.0 GHz at the SS
 corner (0.63 V, 100 C) with 5% OCV. It is placed twice in the DSP top, once
@@ -494,10 +495,11 @@ magnitude has 18 bits, so a half can clamp only when its bits 31:18 are all
 ones, and that test is also made behind the SRAM read. The carry out of bit
 17 then selects the clamp of bits 17:0 alone.
 
-A set holds N frames (SET_FRAMES, latched at the set's first frame). After
-the N-th frame's pass, the set is streamed out as 512 unsigned 32-bit words,
-range bin 0 first, with ``res_last`` on bin 511. The rules for passes that
-meet an unread set are given in the Interface document, section 3.
+A set holds N frames, taken from SET_FRAMES as the Interface document,
+section 3, gives. After the N-th frame's pass, the set is streamed out as 512
+unsigned 32-bit words, range bin 0 first, with ``res_last`` on bin 511. The
+rules for passes that meet an unread set are given in the Interface document,
+section 3.
 
 The readout reads a word only while the output register, the two skid
 entries and the read in flight leave room for it, so the stream never holds
@@ -841,9 +843,10 @@ is closed. The minimum reset lengths, which count the synchronizer, the gate
 latch and the crossings below, are given in the Interface document,
 section 7.1.
 
-Only three kinds of signal cross between the clocks, and none has logic in
-front of its synchronizer. ``scan_en`` also reaches the clock gates of both
-domains, and it is held static in functional mode.
+Only four kinds of signal cross between the clocks, and none has logic in
+front of its synchronizer. ``scan_en`` also
+reaches the clock gates of both domains, and it is held static in functional
+mode.
 
 .. list-table::
    :header-rows: 1
@@ -853,6 +856,10 @@ domains, and it is held static in functional mode.
      - Method
    * - Reset inputs
      - two-flop synchronizer in each domain
+   * - Ring reset into the core
+     - the ring's flag ``ring_rst_last``, set from the reset's first cycle
+       to its first cycle out, enters a two-flop synchronizer on ``clk`` and
+       masks the configuration copy
    * - Configuration
      - a ring write flips a toggle, and the core copies the whole
        configuration into a holding register once the synchronized toggle
@@ -862,15 +869,38 @@ domains, and it is held static in functional mode.
        ACC_SAT's bit (bit 132) included
 
 The configuration data are multi-bit and are not synchronized bit by bit.
-A copy is safe because the ring keeps them stable for at least 3 ring cycles
-after the toggle flips, while the core copies within 3 core cycles of seeing
-it. The one copy that is not triggered by a toggle is the copy after a core
-reset, which can meet a ring write in progress. The core therefore accepts
-no frame until the synchronized toggle has stayed unchanged for 6 core
-cycles after its copy, and copies again on any change. A write that could
-tear the copy flips the toggle in the same ring cycle, and the change reaches
-the core within 3 core cycles, inside the 6-cycle window. A torn copy is
-therefore replaced before a frame can use it.
+The configuration registers change only at a ring edge that also flips the
+update toggle. A write stores its value with a flip, and the ring reset
+leaves the registers as they are and loads the defaults in its first cycle
+out, with the flip of the Interface document, section 6.1. A copy on a
+toggle change is safe because the ring keeps the registers stable for at
+least 3 ring cycles after the flip, while the core copies at the second core
+edge after the first synchronizer stage samples the change. The one copy
+that is not triggered by a toggle is the copy in the core's first cycle out
+of reset, which can meet a ring edge at any phase. The core therefore sets
+CFG_VALID only after 6 core cycles without a copy, and copies again on any
+toggle change. A ring edge that could tear the first copy changes the
+registers, so it flips the toggle in the same ring cycle, and the change
+reaches the core 2 to 4 core edges after the torn copy, inside the 6-cycle
+window, where it loads the registers again and restarts the count. A torn
+copy is therefore replaced before a frame can use it.
+
+The ring reset also clears the toggle without a write, from its second
+cycle on, which gives the toggle a known value after power-on, and the
+registers have no value until the ring first leaves reset. The core
+therefore makes no copy while it sees the ring in reset, neither on a toggle
+change nor in its first cycle out of reset, and a toggle change that it does
+not copy does not restart the count. The mask is the synchronized
+``ring_rst_last``, which rises a ring cycle after the last write that the
+ring takes and a ring cycle before the toggle's clear, so the write is
+copied and the clear is not. It falls at the ring edge that loads the
+defaults and flips the toggle, and the core copies and restarts the count in
+the cycle in which the mask falls, as well as on the flip if that comes
+later. The defaults are therefore copied as a write at that edge would be,
+whichever synchronizer resolves first, and the registers' power-on values
+are never copied. The mask never hides a toggle change that replaces a torn
+copy. The window of the mask and the outcomes at the ports are given in the
+Interface document, sections 7.3 and 7.4.
 
 Releases 1.0 to 1.2 lose the copy after a core reset when the synchronized
 toggle changes on the reset's release edge (Interface, section 6.1). From
@@ -2737,13 +2767,16 @@ summarized below.
    * - Reset inputs to their first synchronizer stage
      - Any bound is safe for an asynchronous input. One period keeps the
        wire from the port short.
-   * - Update toggle and snapshot request into ``clk``
+   * - Update toggle, snapshot request and ring reset into ``clk``
      - The first stage sees a change at the first or second core edge
        after it leaves the ring, as the copy and handshake latencies count.
    * - Configuration registers to the holding register
-     - The load comes at the third core edge after the toggle is first
-       sampled, and the data leave the ring with the toggle, so any bound
-       under two periods is safe.
+     - The load on a toggle change comes at the second core edge after the
+       first stage samples the toggle, and the data leave the ring with the
+       toggle, so any bound under two periods is safe for it. The load in
+       the core's first cycle out of reset can meet a ring edge at any
+       phase, and that edge's toggle change loads again 2 to 4 core edges
+       later, so one period settles the data before the second load.
    * - Snapshot acknowledge into ``ring_clk``
      - A twelfth of the ring period changes none of the handshake's ring
        cycles.

@@ -849,6 +849,22 @@ def case_reset_core():
     return model
 
 
+def update_toggle(config, events, line):
+    """Update toggle at line. The release of the last ring reset before it, the
+    testbench's power-on reset if none, flips it once, as does each write of a
+    configuration register since."""
+    resets = [c for c, kind, _, _ in events if kind == 3 and c < line]
+    writes = [a for c, kind, a, _ in events if kind == 1 and c < line and (not resets or c > max(resets))]
+    if not resets:
+        writes += [a for a, _ in config]
+    return (1 + len([a for a in writes if a <= 0x04])) % 2
+
+
+def sample_line(earliest):
+    """First line from earliest on the grid of samples that traffic starts at 20."""
+    return earliest + (-earliest) % 4
+
+
 def case_reset_ring():
     # The first frame saturates the 24-bit accumulators of partitions 0 and 1
     # (F' = 136 with nearly constant full-scale inputs) before the ring reset.
@@ -892,7 +908,47 @@ def case_reset_ring():
                probe(frame_end(second, 32) + 950, 0x01, 0x01)]
     for start in rails:
         events.append(probe(frame_end(start, long_blocks) + 950, 0x01, 0x01))
-    return write_case("reset_ring", stimulus, config, events)
+
+    # Long ring reset with the toggle at 1. The frame whose marker comes about
+    # 3 ring cycles after the reset is first sampled keeps the 20 blocks and
+    # INV_SHIFT 1 written before it, and the frame after the release takes
+    # the defaults.
+    hold_blocks = 20
+    hold_length = 700
+
+    # CONTROL is written again unchanged, so that the toggle stands at 1.
+    settings = frame_end(clamp, clamp_blocks) + 300
+    events += [(settings, 1, 0x01, hold_blocks), (settings + 100, 1, 0x03, 1), (settings + 200, 1, 0x00, 0x01)]
+    earliest = max(next_start(clamp, clamp_blocks), settings + 200 + 2 * om.CONFIG_GUARD)
+    line = earliest - om.TIMING.cycles(4)
+    while True:
+        reset = om.TIMING.ring_reset(line, hold_length)
+        inside = sample_line(om.TIMING.line_after(om.TIMING.ring_edge_ps(reset.low + 3)))
+        if inside >= earliest:
+            break
+        line += 1
+    if update_toggle(config, events, line) != 1:
+        raise om.AmbiguousStimulus("reset_ring: update toggle at 0 before the long ring reset")
+
+    # The toggle clear at ring edge low + 2 reaches the core before the marker
+    # and is masked there.
+    if not reset.held_first < om.TIMING.load_of_edge(reset.low + 2) < inside < reset.held_last:
+        raise om.AmbiguousStimulus("reset_ring: marker at %d not after the toggle clear inside the reset" % inside)
+    after = sample_line(max(next_start(inside, hold_blocks), reset.release + om.CONFIG_GUARD))
+    events.append((line, 3, 0, hold_length))
+    stimulus.lines += Stimulus(frame_end(after, 32) + 41 - len(stimulus)).lines
+    stimulus.traffic(Scene(112, FIBRE, CONNECTOR, noise=6), sample_line(frame_end(clamp, clamp_blocks) + 41),
+                     len(stimulus))
+    stimulus.mark(inside)
+    stimulus.mark(after)
+    model = write_case("reset_ring", stimulus, config, events)
+
+    used = [(f.start, f.blocks, f.config.inv_shift) for f in model.frames if not isinstance(f, tuple)][-2:]
+    if used != [(inside, hold_blocks, 1), (after, 32, 4)]:
+        raise om.AmbiguousStimulus("reset_ring: frames (start, blocks, INV_SHIFT) %s" % used)
+    print("reset_ring: ring reset at line %d, marker at line %d, %d core cycles after ring edge a"
+          % (line, inside, inside - om.TIMING.line_after(om.TIMING.ring_edge_ps(reset.low))))
+    return model
 
 
 def middle_probe(frame, start, partition):
@@ -925,8 +981,45 @@ def case_reset_both():
               (settings, 1, 0x01, blocks), (settings + 100, 1, 0x03, 3),
               (reset, 2, 0, 64), (reset, 3, 1, 4), (reset + 200, 1, 0x01, blocks),
               probe(reset + 620, 0x01, 0x01)]
+
+    # A short ring reset takes effect (ring edge a+2) 4 to 6 core cycles after
+    # the first core edge that samples rst_n high (e), with the toggle at 1, and
+    # the marker at e+8 must be accepted. FRAME_BLOCKS goes back to its default
+    # first, so the frame is the same whether or not the core masks its copy
+    # at the release.
+    settings = frame_end(fourth, blocks) + 300
+    events.append((settings, 1, 0x01, 32))
+    core_length = 64
+    ring_length = 4
+    line = settings + 3000
+    ring_reset = om.TIMING.ring_reset(line, ring_length)
+    cleared = om.TIMING.ring_edge_ps(ring_reset.low + 2)
+    period = om.TIMING.core_ps
+    choices = [e for e in range(line - 100, line + 100)
+               if 4 * period < cleared - om.TIMING.sample_ps(e) < 6 * period]
+    if not choices:
+        raise om.AmbiguousStimulus("reset_both: no core release 4 to 6 core cycles before ring edge a+2")
+    release = min(choices, key=lambda e: abs(cleared - om.TIMING.sample_ps(e) - 5 * period))
+    marker = release + om.CFG_VALID_DELAY
+    if ring_reset.release <= marker:
+        raise om.AmbiguousStimulus("reset_both: ring reset at line %d ends before the marker at %d" % (line, marker))
+    if update_toggle(config, events, line) != 1:
+        raise om.AmbiguousStimulus("reset_both: update toggle at 0 before the last ring reset")
+
+    end = len(stimulus)
+    stimulus.lines += Stimulus(frame_end(marker, 32) + 41 - end).lines
+    stimulus.traffic(Scene(113, FIBRE, CONNECTOR, noise=6), marker, len(stimulus))
+    stimulus.mark(marker)
+    events += [(release - core_length, 2, 0, core_length), (line, 3, 0, ring_length)]
     model = write_case("reset_both", stimulus, config, events)
     check_rails("reset_both", model, [(first, rail)])
+
+    accepted = [f for f in model.frames if not isinstance(f, tuple) and f.start > end]
+    dropped = [f[1] for f in model.frames if isinstance(f, tuple) and f[1] > end]
+    if [(f.start, f.state) for f in accepted] != [(marker, "added")] or dropped:
+        raise om.AmbiguousStimulus("reset_both: the marker at %d is not accepted alone" % marker)
+    print("reset_both: core reset released at line %d, ring edge a+2 %.3f core cycles after its edge"
+          % (release, (cleared - om.TIMING.sample_ps(release)) / period))
     return model
 
 

@@ -404,6 +404,30 @@ class Timing:
             load += 1
         return load
 
+    def ring_reset(self, line, length):
+        """Edges of a ring reset driven at line for length ring cycles."""
+        return RingReset(self, line, length)
+
+
+class RingReset:
+    """A ring reset as the core sees it. low is the first ring edge that
+    samples ring_rst_n low and high the first that samples it high. The core
+    makes no copy at the core edges (lines) from held_first to held_last, and
+    possibly none one edge either side, as synchronizers may resolve a cycle
+    late. The release counts as a ring event at line release, the first core
+    edge after ring edge high - 1, three ring cycles before the flip that loads
+    the defaults, which the core copies in line flip_load."""
+
+    def __init__(self, timing, line, length):
+        self.line = line
+        self.length = length
+        self.low = timing.ring_edge_after(timing.drive_ps(line))
+        self.high = self.low + length
+        self.held_first = timing.line_after(timing.ring_edge_ps(self.low + 1)) + 6
+        self.held_last = timing.line_after(timing.ring_edge_ps(self.high + 1)) + 4
+        self.release = timing.line_after(timing.ring_edge_ps(self.high - 1))
+        self.flip_load = timing.load_of_edge(self.high + 2)
+
 
 TIMING = None
 CONFIG_DELAY = CONFIG_GUARD = PROBE_LOAD = PROBE_GUARD = PROBE_LENGTH = RESET_SNAPSHOT_LENGTH = None
@@ -492,6 +516,7 @@ class Otdr:
             self.ring.write(address, data)
         self.boundary_delay = boundary_delay
         self.holding_changes = []
+        self.holding_alternatives = []
         self.ready_low = []
         self.words = []
         self.frames = []
@@ -562,18 +587,36 @@ class Otdr:
     # ------------------------------------------------------------------
 
     def ring_event(self, cycle, kind, address, data, markers, boundary):
+        # A ring reset changes nothing in the core until its release flip,
+        # so markers inside it use the values from before it.
         if kind == 1:
             self.ring.write(address, data)
+            start = cycle
         else:
             self.ring = Config(DEFAULT_CONFIG)
-        near = [m for m in markers if cycle <= m < cycle + CONFIG_GUARD and m not in self.reset_drops]
+            start = TIMING.ring_reset(cycle, data).release
+        near = [m for m in markers if start <= m < start + CONFIG_GUARD and m not in self.reset_drops]
         delay = CONFIG_DELAY
         if near:
             if not boundary:
                 raise AmbiguousStimulus("marker %d within %d cycles of ring event %d"
-                                        % (near[0], CONFIG_GUARD, cycle))
+                                        % (near[0], CONFIG_GUARD, start))
             delay = self.boundary_delay
-        self.holding_changes.append((cycle + delay, Config(self.ring.values)))
+        self.holding_changes.append((start + delay, Config(self.ring.values)))
+
+    def release_copy(self, release, ring_resets):
+        """Configuration copied in the first cycle out of a core reset whose
+        first high sample is at release. Where the core sees the ring in reset
+        at that copy's edge it keeps its defaults, otherwise it takes the ring
+        registers, which hold the values from before a ring reset until its
+        flip. Near the edges of that window either can occur."""
+        copy = release + 2
+        for reset in ring_resets:
+            if reset.held_first <= copy <= reset.held_last:
+                self.holding_changes.append((release, Config(DEFAULT_CONFIG)))
+            elif reset.held_first - 1 <= copy and release < reset.release + CONFIG_GUARD:
+                self.holding_alternatives.append((release, reset.release + CONFIG_GUARD,
+                                                  Config(DEFAULT_CONFIG)))
 
     def stream_done(self, start):
         """Cycle by which 512 words have left when the stream can start at start."""
@@ -710,6 +753,11 @@ class Otdr:
     def marker(self, cycle, ref, rx):
         config = self.holding(cycle)
         gap_ok = self.last_sample is None or cycle - self.last_sample >= MIN_GAP
+        if gap_ok and cycle >= self.cfg_valid_from:
+            for low, high, other in self.holding_alternatives:
+                if low <= cycle < high and other.values != config.values:
+                    raise AmbiguousStimulus("marker %d may use the configuration copied at the core reset's "
+                                            "release or the defaults" % cycle)
         if not config.enable or not gap_ok or cycle < self.cfg_valid_from:
             self.counters["frames_dropped"] += 1
             self.frames.append(("dropped", cycle))
@@ -767,6 +815,8 @@ class Otdr:
         snapshot_resets = []
         ring_events = {}
         probes = []
+        writes = []
+        ring_resets = []
         for c, kind, a, b in events:
             if kind == 2:
                 resets[c] = b
@@ -774,20 +824,39 @@ class Otdr:
                     snapshot_resets.append(c)
             elif kind in (1, 3):
                 ring_events.setdefault(c, []).append((kind, a, b))
+                if kind == 1:
+                    writes.append(c)
+                else:
+                    ring_resets.append(TIMING.ring_reset(c, b))
             elif kind == 5:
                 probes.append((c, a, b))
 
+        # A write that meets a ring reset may be lost, and the ring carries the
+        # testbench's read after the release. A probe's packets would be lost
+        # inside the reset or meet that read.
+        for reset in ring_resets:
+            for w in writes:
+                if reset.line - CONFIG_GUARD <= w < reset.release + TIMING.cycles(2):
+                    raise AmbiguousStimulus("ring write at %d meets the ring reset at %d" % (w, reset.line))
+            for c, _, _ in probes:
+                if reset.line <= c < reset.release + TIMING.cycles(16):
+                    raise AmbiguousStimulus("probe at %d meets the ring reset at %d" % (c, reset.line))
+
         # Strobes from the reset's first cycle to two cycles after it are never
         # taken. Markers from 2 to 7 cycles after it meet CFG_VALID = 0 and drop,
-        # whatever the configuration.
+        # whatever the configuration. A marker 8 cycles after it meets CFG_VALID
+        # = 1, as ring_event refuses one that a write or a ring release reaches.
         self.reset_drops = set()
         for c, length in resets.items():
             release = c + length
             for m in markers:
                 if release + RESET_TAIL <= m < release + CFG_VALID_DELAY:
                     self.reset_drops.add(m)
+                elif m == release + CFG_VALID_DELAY:
+                    continue
                 elif c - 4 <= m < release + RESET_TAIL + RESET_GUARD:
                     raise AmbiguousStimulus("marker %d near the core reset at %d" % (m, c))
+            self.release_copy(release, ring_resets)
 
         ring_cycles = sorted(set(c for c, kind, _, _ in events if kind in (1, 3, 5)))
         for c, _, _ in probes:

@@ -67,6 +67,7 @@ module ring_node (
   logic                   in_valid;
   logic [7:0]             in_data;
   logic                   ring_rst_last;
+  logic                   ring_release;
   logic [1:0]             byte_count;
   logic                   packet_exec;
   logic                   packet_write;
@@ -94,7 +95,11 @@ module ring_node (
   logic                   toggle_seen;
   logic                   toggle_change;
   logic                   rst_last;
+  logic                   ring_held;
+  logic                   ring_held_last;
+  logic                   held_end;
   logic                   copy_request;
+  logic                   count_restart;
   logic                   req_core;
   logic                   snap_ack;
   logic [STATUS_BITS-1:0] snapshot;
@@ -205,16 +210,21 @@ module ring_node (
     end
   end
 
-  // Configuration registers
+  // Configuration registers. They keep their values through a ring reset and
+  // take the defaults in its first cycle out, with the toggle flip, so that
+  // they never change in a ring cycle that does not flip the toggle. They have
+  // no power-on value until the ring first leaves reset.
+  assign ring_release = ring_rst_last & ~ring_rst;
+
   always_ff @(posedge ring_gclk) begin
-    if (ring_rst) begin
+    if (ring_release) begin
       reg_control      <= RESET_CONTROL;
       reg_frame_blocks <= RESET_FRAME_BLOCKS;
       reg_set_frames   <= RESET_SET_FRAMES;
       reg_inv_shift    <= RESET_INV_SHIFT;
       reg_nec_step     <= RESET_NEC_STEP;
     end
-    else if (reg_write) begin
+    else if (reg_write && !ring_rst) begin
       case (packet_addr)
         ADDR_CONTROL:      reg_control      <= in_data[2:0];
         ADDR_FRAME_BLOCKS: reg_frame_blocks <= in_data;
@@ -227,11 +237,15 @@ module ring_node (
   end
 
   // Update toggle, also flipped once as the ring leaves reset so that the
-  // core takes the defaults
+  // core takes the defaults. The reset clears it from its second cycle on,
+  // for a known power-on value, once ring_rst_last has told the core to
+  // ignore that change.
   always_ff @(posedge ring_gclk) begin
     if (ring_rst) begin
       ring_rst_last <= 1'b1;
-      cfg_toggle    <= 1'b0;
+      if (ring_rst_last) begin
+        cfg_toggle <= 1'b0;
+      end
     end
     else begin
       ring_rst_last <= 1'b0;
@@ -273,6 +287,12 @@ module ring_node (
     .q   (toggle_core)
   );
 
+  sync_bit u_sync_ring_reset (
+    .clk (clk),
+    .d   (ring_rst_last),
+    .q   (ring_held)
+  );
+
   sync_bit u_sync_req (
     .clk (clk),
     .d   (snap_req),
@@ -287,7 +307,7 @@ module ring_node (
 
   // Core clock gate
   assign toggle_change = toggle_core ^ toggle_seen;
-  assign core_work     = rst | toggle_change | ~cfg_valid | req_core | snap_ack;
+  assign core_work     = rst | toggle_change | held_end | ~cfg_valid | req_core | snap_ack;
 
   clock_gate u_core_gate (
     .clk     (clk),
@@ -296,9 +316,23 @@ module ring_node (
     .gclk    (core_gclk)
   );
 
+  // Ring reset seen by the core. ring_rst_last rises a ring cycle after the
+  // last write that the ring takes and a ring cycle before the toggle clear,
+  // and falls with the defaults and the release flip. The core copies again
+  // where it stops seeing the reset, since the flip may arrive before that.
+  always_ff @(posedge clk) begin
+    ring_held_last <= ring_held;
+  end
+
+  assign held_end = ring_held_last & ~ring_held;
+
   // Holding register. The first cycle out of reset copies the ring values
-  // through rst_last, whatever the toggle does on the release edge.
-  assign copy_request = toggle_change | rst_last;
+  // through rst_last, whatever the toggle does on the release edge. Nothing is
+  // copied while the ring is seen in reset: its registers are undefined after
+  // power-on until the release, and its toggle is cleared there without a
+  // write.
+  assign copy_request  = (toggle_change | rst_last | held_end) & ~ring_held;
+  assign count_restart = copy_request | rst_last;
 
   always_ff @(posedge core_gclk) begin
     rst_last    <= rst;
@@ -333,7 +367,7 @@ module ring_node (
       cfg_valid    <= 1'b0;
     end
     else if (!cfg_valid) begin
-      if (copy_request) begin
+      if (count_restart) begin
         stable_count <= 3'd0;
       end
       else if (stable_count == 3'd5) begin

@@ -63,8 +63,8 @@ reason    = "synthesis rebuilds the carry-save compressor trees, so the split of
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.cfg_toggle", "u_ring_node.snap_req", "u_ring_node.snap_ack"]
-reason = "update toggle and snapshot request and acknowledge, each into a two-flop synchronizer"
+from   = ["u_ring_node.cfg_toggle", "u_ring_node.snap_req", "u_ring_node.snap_ack", "u_ring_node.ring_rst_last"]
+reason = "update toggle, snapshot request and acknowledge, and the ring's reset flag that masks the configuration copy, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -83,7 +83,7 @@ reason = "ring reset input, synchronized by two plain flops"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.reg_control", "u_ring_node.reg_frame_blocks", "u_ring_node.reg_set_frames", "u_ring_node.reg_inv_shift", "u_ring_node.reg_nec_step"]
-reason = "configuration held still from the write that flips the update toggle; the holding register loads only on a change of the synchronized toggle"
+reason = "configuration that changes only at a ring edge that flips the update toggle, held through a ring reset; the holding register loads on a change of the synchronized toggle, or in the core's first cycle out of reset, and a ring edge that meets that load flips the toggle, whose change loads again and restarts the CFG_VALID count before CFG_VALID is set; no load while the synchronized ring reset is seen"
 
 [[crossing]]
 scheme = "qualified"

@@ -239,6 +239,62 @@ class FrameRules(unittest.TestCase):
         self.assertEqual(model.counters["slips"], 4)
 
 
+class RingResets(unittest.TestCase):
+    # A ring reset of 700 ring cycles from line 200, with FRAME_BLOCKS 17
+    # written before it and frames of 32 blocks of samples
+    LENGTH = 700
+    SAMPLES = 32 * 32
+
+    def setUp(self):
+        om.set_period(1.0)
+        self.reset = om.TIMING.ring_reset(200, self.LENGTH)
+
+    def run_events(self, starts, events, config=((0x01, 17),)):
+        lines = port_lines(14000)
+        for start in starts:
+            add_frame(lines, start, self.SAMPLES)
+        model = om.Otdr(config)
+        model.run([tuple(line) for line in lines], sorted(events), drain=3000)
+        return model
+
+    def test_frame_inside_keeps_values(self):
+        model = self.run_events([200 + om.CONFIG_GUARD + 10], [(200, 3, 0, self.LENGTH)])
+        self.assertEqual(model.counters["frames_done"], 1)
+        self.assertEqual(model.counters["acc_writes"], 17 * 1024)
+
+    def test_marker_at_release_is_refused(self):
+        with self.assertRaises(om.AmbiguousStimulus):
+            self.run_events([self.reset.release + 4], [(200, 3, 0, self.LENGTH)])
+
+    def test_core_release_inside_keeps_defaults(self):
+        release = 1064
+        self.assertTrue(self.reset.held_first <= release + 2 <= self.reset.held_last)
+        model = self.run_events([release + om.CFG_VALID_DELAY],
+                                [(200, 3, 0, self.LENGTH), (release - 64, 2, 0, 64)])
+        self.assertEqual(model.counters["frames_done"], 1)
+        self.assertEqual(model.counters["acc_writes"], 32 * 1024)
+
+    def test_core_release_at_edge_of_view_is_refused(self):
+        release = self.reset.held_first - 3
+        with self.assertRaises(om.AmbiguousStimulus):
+            self.run_events([release + om.CFG_VALID_DELAY],
+                            [(200, 3, 0, self.LENGTH), (release - 64, 2, 0, 64)])
+
+    def test_write_in_ring_reset_is_refused(self):
+        with self.assertRaises(om.AmbiguousStimulus):
+            self.run_events([], [(200, 3, 0, self.LENGTH), (self.reset.release - 100, 1, 0x03, 2)])
+
+    def test_probe_in_ring_reset_is_refused(self):
+        with self.assertRaises(om.AmbiguousStimulus):
+            self.run_events([], [(200, 3, 0, self.LENGTH), (3000, 5, 0x01, 0x01)])
+
+    def test_write_in_flight_at_core_release_is_refused(self):
+        release = 1064
+        with self.assertRaises(om.AmbiguousStimulus):
+            self.run_events([release + om.CFG_VALID_DELAY],
+                            [(release - 64, 2, 0, 64), (release - 20, 1, 0x03, 2)])
+
+
 def case_period(info):
     """Timing of the clock edges that a case was made for."""
     if info[13:15] != [om.RING_PERIOD_PS, om.RING_PHASE_PS]:

@@ -1,5 +1,5 @@
 // ============================================================================
-// cfg_copy_tb.sv    Configuration copy at the core reset release
+// cfg_copy_tb.sv    Configuration copy across core and ring resets
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -17,9 +17,16 @@ module cfg_copy_tb;
   // second core edge after that one.
   localparam int TOGGLE_EDGES = 12;
 
-  localparam logic [7:0] ADDR_CONTROL  = 8'h00;
-  localparam logic [7:0] ADDR_SNAPSHOT = 8'h08;
-  localparam logic [7:0] ADDR_FLAGS    = 8'h20;
+  // The ring reset cases drive ring_rst as the ring's reset synchronizer
+  // does, just after ring edges a+1 and e_r+1. The core release edge, the
+  // last one to sample rst high, is e+1.
+  localparam real RESET_DELAY = 0.1;
+
+  localparam logic [7:0] ADDR_CONTROL      = 8'h00;
+  localparam logic [7:0] ADDR_FRAME_BLOCKS = 8'h01;
+  localparam logic [7:0] ADDR_NEC_STEP     = 8'h04;
+  localparam logic [7:0] ADDR_SNAPSHOT     = 8'h08;
+  localparam logic [7:0] ADDR_FLAGS        = 8'h20;
 
   logic        clk      = 1'b0;
   logic        ring_clk = 1'b0;
@@ -80,6 +87,28 @@ module cfg_copy_tb;
     errors = errors + 1;
     $display("cfg_copy_tb: %s (at %0t)", what, $time);
   endtask
+
+  // ==========================================================================
+  // Configuration registers change only with a toggle flip
+  // ==========================================================================
+
+  string       watch_case = "";
+  bit          watch_on = 1'b0;
+  bit          ring_history = 1'b0;
+  logic [24:0] ring_registers;
+
+  assign ring_registers = {dut.reg_control, dut.reg_frame_blocks, dut.reg_set_frames, dut.reg_inv_shift,
+                           dut.reg_nec_step};
+
+  // The first ring edge has no earlier sample to compare with
+  always @(posedge ring_clk) begin
+    ring_history <= 1'b1;
+  end
+
+  // Reported at the ring edge after the change
+  assert property (@(posedge ring_clk) ring_history && $changed(ring_registers) |-> $changed(dut.cfg_toggle))
+    else fail($sformatf("%sconfiguration registers changed to %h at the last ring edge without a toggle flip",
+                        watch_on ? {watch_case, ": "} : "", ring_registers));
 
   // ==========================================================================
   // Ring packets, driven on the falling ring edge
@@ -211,6 +240,107 @@ module cfg_copy_tb;
   endtask
 
   // ==========================================================================
+  // Ring reset around the core
+  // ==========================================================================
+
+  // Core edge count, and the core edge just after ring edge a+2 of the
+  // last ring reset
+  int   core_edge = 0;
+  int   ring_reset_edge;
+  logic ring_rst_seen;
+
+  always @(posedge clk) begin
+    core_edge = core_edge + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst === 1'b1 && ring_rst_seen !== 1'b1) begin
+      ring_reset_edge = core_edge + 1;
+    end
+    ring_rst_seen = ring_rst;
+  end
+
+  // Core edges at which CFG_VALID last rose and fell
+  int   valid_rise;
+  int   valid_fall;
+  logic valid_last;
+
+  always @(negedge clk) begin
+    if (cfg_valid === 1'b1 && valid_last !== 1'b1) begin
+      valid_rise = core_edge;
+    end
+    if (cfg_valid !== 1'b1 && valid_last === 1'b1) begin
+      valid_fall = core_edge;
+    end
+    valid_last = cfg_valid;
+  end
+
+  // Holding register against the one or two values allowed at the time,
+  // reported once a case
+  config_t allowed [2];
+  bit      watch_reported;
+
+  always @(negedge clk) begin
+    if (watch_on && !watch_reported && core_config() !== allowed[0] && core_config() !== allowed[1]) begin
+      if (allowed[0] === allowed[1]) begin
+        fail($sformatf("%s: core holds %s, not %s", watch_case, show(core_config()), show(allowed[0])));
+      end
+      else begin
+        fail($sformatf("%s: core holds %s, neither %s nor %s", watch_case, show(core_config()), show(allowed[0]),
+                       show(allowed[1])));
+      end
+      watch_reported = 1'b1;
+    end
+  end
+
+  task automatic watch(input string when, input config_t first, input config_t second);
+    if (when != watch_case) begin
+      watch_reported = 1'b0;
+    end
+    watch_case = when;
+    allowed[0] = first;
+    allowed[1] = second;
+    watch_on   = 1'b1;
+  endtask
+
+  // One more write of NEC_STEP when the toggle stands at the other value
+  task automatic set_toggle(input logic value);
+    if (dut.cfg_toggle !== value) begin
+      ring_write(ADDR_NEC_STEP, ring_config[4]);
+      ring_idle(2);
+      core_wait(10);
+    end
+    if (dut.cfg_toggle !== value) begin
+      fail($sformatf("toggle stands at %b, not %b", dut.cfg_toggle, value));
+    end
+  endtask
+
+  // Ring reset from just after the next ring edge, which is a+1
+  task automatic ring_reset_from_edge(input int cycles);
+    @(posedge ring_clk);
+    #(RESET_DELAY);
+    ring_rst = 1'b1;
+    repeat (cycles) @(posedge ring_clk);
+    #(RESET_DELAY);
+    ring_rst = 1'b0;
+  endtask
+
+  function automatic string edge_name(input int offset);
+    return $sformatf("e%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  // CFG_VALID set at e+8 and held since
+  task automatic check_valid(input int release_edge, input string when);
+    if (valid_rise != release_edge + 7) begin
+      fail($sformatf("%s: CFG_VALID set at core edge %s, not e+8", when,
+                     edge_name(valid_rise - release_edge + 1)));
+    end
+    if (cfg_valid !== 1'b1 || valid_fall > valid_rise) begin
+      fail($sformatf("%s: CFG_VALID fell after it was set", when));
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -221,6 +351,12 @@ module cfg_copy_tb;
     logic [7:0] flags;
     realtime    release_time;
     string      when;
+    config_t    written;
+    config_t    expected;
+    int         release_edge;
+    int         fall_before;
+    int         kept_count;
+    int         defaults_count;
 
     errors        = 0;
     out_index     = 0;
@@ -308,6 +444,140 @@ module cfg_copy_tb;
     core_wait(20);
     check_placement(0, release_time, "ring reset flip on the release edge");
     check_config("ring reset flip on the release edge");
+
+    // Ring reset of minimum length at the core release, with ring edge a+2
+    // from 15 core edges before e to 15 after it
+    setup = '{8'h06, 8'd24, 8'd3, 8'd1, 8'd5};
+    for (int toggle = 0; toggle < 2; toggle++) begin
+      kept_count     = 0;
+      defaults_count = 0;
+      for (int offset = -15; offset <= 15; offset++) begin
+        when = $sformatf("toggle %0d, ring edge a+2 at core edge %s", toggle, edge_name(offset));
+        watch_on = 1'b0;
+        configure(setup);
+        set_toggle(toggle[0]);
+        watch(when, setup, DEFAULTS);
+
+        @(negedge clk);
+        rst = 1'b1;
+        core_wait(70);
+        @(posedge ring_clk);
+        fork
+          begin
+            @(posedge ring_clk);
+            ring_reset_from_edge(4);
+          end
+          begin
+            repeat (32 - offset) @(posedge clk);
+            @(negedge clk);
+            rst          = 1'b0;
+            release_edge = core_edge;
+            @(negedge clk);
+            core_seen = core_config();
+          end
+        join
+
+        ring_config = DEFAULTS;
+        @(posedge ring_clk);
+        core_wait(10);
+        if (ring_reset_edge - release_edge + 1 != offset) begin
+          fail($sformatf("%s: ring edge a+2 placed at core edge %s", when,
+                         edge_name(ring_reset_edge - release_edge + 1)));
+        end
+        if (core_seen === setup) begin
+          kept_count++;
+        end
+        else if (core_seen === DEFAULTS) begin
+          defaults_count++;
+        end
+        check_valid(release_edge, when);
+        check_config({when, ", after the ring release"});
+      end
+      $display("cfg_copy_tb: toggle %0d, ring reset at the core release, first copy old %0d times, defaults %0d times",
+               toggle, kept_count, defaults_count);
+      if (kept_count == 0 || defaults_count == 0) begin
+        fail($sformatf("toggle %0d: ring reset sweep at the core release missed an outcome", toggle));
+      end
+    end
+
+    // Long ring reset with the core running
+    for (int toggle = 0; toggle < 2; toggle++) begin
+      when = $sformatf("toggle %0d, long ring reset", toggle);
+      watch_on = 1'b0;
+      configure(setup);
+      set_toggle(toggle[0]);
+      watch(when, setup, setup);
+      fall_before = valid_fall;
+      ring_reset_from_edge(700);
+      @(posedge ring_clk);
+      watch(when, setup, DEFAULTS);
+      ring_config = DEFAULTS;
+      core_wait(10);
+      check_config({when, ", after the release"});
+      if (cfg_valid !== 1'b1 || valid_fall != fall_before) begin
+        fail($sformatf("%s: CFG_VALID fell", when));
+      end
+    end
+
+    // Core reset inside a ring reset
+    for (int toggle = 0; toggle < 2; toggle++) begin
+      when = $sformatf("toggle %0d, core reset inside a ring reset", toggle);
+      watch_on = 1'b0;
+      configure(setup);
+      set_toggle(toggle[0]);
+      watch(when, setup, setup);
+      fork
+        ring_reset_from_edge(20);
+        begin
+          repeat (4) @(posedge ring_clk);
+          @(negedge clk);
+          watch(when, setup, DEFAULTS);
+          rst = 1'b1;
+          core_wait(2);
+          watch(when, DEFAULTS, DEFAULTS);
+          core_wait(64);
+          rst          = 1'b0;
+          release_edge = core_edge;
+        end
+      join
+      ring_config = DEFAULTS;
+      @(posedge ring_clk);
+      core_wait(10);
+      check_valid(release_edge, when);
+      check_config({when, ", after the ring release"});
+    end
+
+    // Ring reset from each ring cycle of a FRAME_BLOCKS write. The ring
+    // stores the write from start 3 on, at edge a+1 in start 3.
+    for (int toggle = 0; toggle < 2; toggle++) begin
+      for (int start = 0; start < 6; start++) begin
+        when = $sformatf("toggle %0d, ring reset from ring cycle %0d of a write", toggle, start);
+        watch_on = 1'b0;
+        configure(setup);
+        set_toggle(toggle[0]);
+        written    = setup;
+        written[1] = 8'd21;
+        watch(when, setup, written);
+        fork
+          ring_write(ADDR_FRAME_BLOCKS, written[1]);
+          begin
+            repeat (start + 1) @(negedge ring_clk);
+            ring_reset_from_edge(20);
+          end
+        join
+        expected = (start >= 3) ? written : setup;
+        if (core_config() !== expected) begin
+          fail($sformatf("%s: core holds %s at the end of the ring reset, not %s", when, show(core_config()),
+                         show(expected)));
+        end
+        @(posedge ring_clk);
+        watch(when, expected, DEFAULTS);
+        ring_config = DEFAULTS;
+        core_wait(10);
+        check_config({when, ", after the ring release"});
+      end
+    end
+    watch_on = 1'b0;
 
     if (errors == 0) begin
       $display("UNIT PASS cfg_copy");

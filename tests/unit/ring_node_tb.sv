@@ -90,6 +90,26 @@ module ring_node_tb;
   endtask
 
   // ==========================================================================
+  // Configuration registers change only with a toggle flip
+  // ==========================================================================
+
+  bit          ring_history = 1'b0;
+  logic [24:0] ring_registers;
+
+  assign ring_registers = {dut.reg_control, dut.reg_frame_blocks, dut.reg_set_frames, dut.reg_inv_shift,
+                           dut.reg_nec_step};
+
+  // The first ring edge has no earlier sample to compare with
+  always @(posedge ring_clk) begin
+    ring_history <= 1'b1;
+  end
+
+  // Reported at the ring edge after the change
+  assert property (@(posedge ring_clk) ring_history && $changed(ring_registers) |-> $changed(dut.cfg_toggle))
+    else fail($sformatf("configuration registers changed to %h at the last ring edge without a toggle flip",
+                        ring_registers));
+
+  // ==========================================================================
   // Reference model of the node, fed with every byte at the port
   // ==========================================================================
 

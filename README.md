@@ -2,10 +2,11 @@
 
 Carpolite-OTDR is the correlating fault locator of a coherent line terminal's
 DSP. It correlates the backscatter of the live transmit signal with the
-transmit waveform over 512 range bins of 0.4 m, sums the correlation
-magnitude over frames and streams the sums out, so that breaks and bad splices
-are found while traffic runs. It is one hard macro, `otdr`, on ASAP7 with ten
-SRAM macros, placed twice in the DSP top, once for each line port.
+transmit waveform over 512 range bins (0.4 m at 1.0 GHz), sums the
+correlation magnitude over frames and streams the sums out, so that breaks
+and bad splices are found while traffic runs. It is one hard macro, `otdr`,
+on ASAP7 with ten SRAM macros, placed twice in the DSP top, once for each
+line port.
 
 Release 2.0 is one macro, built at 833 ps and signed off for both speed
 grades of the DSP: the 1.2 GHz grade and the 1.0 GHz grade of the original
