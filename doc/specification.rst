@@ -3205,9 +3205,10 @@ already on each port's path (its input buffer and the hold buffers) differ
 by 0.5 to 4 ps of hold from one size to the next: on ``ref_q[3]``,
 resizing the input buffer from BUFx2 to BUFx5 moved it from +9.5/+3.4 to
 +7.4/+5.2 ps of setup and hold in the flow. Each port's buffers are
-resized among BUFx2, BUFx3, BUFx4, BUFx4f, BUFx5 and BUFx6f, one at a
-time, keeping the size that raises the port's margin most, up to four
-rounds. The margin is the worse of hold less 0.2 ps less the 2.4 ps
+resized among BUFx2, BUFx3, BUFx4, BUFx4f, BUFx5 and BUFx6f, and a simple
+gate on its path (the AND of ``ref_valid``'s synchronous reset) among the
+SLVT sizes of its function, one cell at a time, keeping the size that
+raises the port's margin most, up to four rounds. The margin is the worse of hold less 0.2 ps less the 2.4 ps
 target, setup less 6 ps less the 5.0 ps target, and the flow's own setup
 less 1 ps, so that the stage's own check stays clear. The offsets follow
 the tree. With ICGx2 bank gates sign-off read hold 2.3 to 2.9 ps below

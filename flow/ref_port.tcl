@@ -138,7 +138,7 @@ proc ref_port_window {estimate} {
     set resized [ref_port_tune]
   }
 
-  puts "ref_port: $swapped cells swapped to SLVT, $added $::env(REF_HOLD_CELL) added, $resized buffers resized"
+  puts "ref_port: $swapped cells swapped to SLVT, $added $::env(REF_HOLD_CELL) added, $resized cells resized"
   foreach port [get_ports $::env(REF_PORTS)] {
     set hold  [ref_port_slack $port min]
     set setup [ref_port_slack $port max]
@@ -181,7 +181,11 @@ proc ref_port_untuned {} {
 # input buffer and the buffers above) are resized among the SLVT buffers of
 # REF_TUNE_CELLS, one at a time, keeping the size that raises the port's
 # margin most, for up to REF_TUNE_ROUNDS rounds. The sizes differ by 0.5 to
-# 4 ps of hold. Only buffers are resized, so the port's logic is unchanged.
+# 4 ps of hold. A simple gate on the path, such as the AND of ref_valid's
+# synchronous reset, is resized among the SLVT sizes of its own function as
+# well, since its delay sits in that port's window and the buffers alone can
+# leave the port short of setup. Cells are only resized, so the port's logic
+# is unchanged.
 proc ref_port_tune {} {
   set db [ord::get_db]
   set masters {}
@@ -194,19 +198,31 @@ proc ref_port_tune {} {
   }
   set resized 0
   foreach port [get_ports $::env(REF_PORTS)] {
-    set buffers {}
+    set cells {}
+    set choices {}
     foreach inst [ref_port_cells [get_name $port]] {
       if {[lsearch -exact $masters [$inst getMaster]] >= 0} {
-        lappend buffers $inst
+        lappend cells $inst
+        lappend choices $masters
+      } elseif {[regexp {^(AND2|AND3|OR2|NAND2|NOR2)x[0-9]+_ASAP7_75t_SL$} [[$inst getMaster] getName] -> family]} {
+        set sizes {}
+        foreach size {1 2 3 4 5 6} {
+          set master [$db findMaster ${family}x${size}_ASAP7_75t_SL]
+          if {$master ne "NULL"} {
+            lappend sizes $master
+          }
+        }
+        lappend cells $inst
+        lappend choices $sizes
       }
     }
     set best [ref_port_margin $port]
     set start $best
     for {set round 1} {$round <= $::env(REF_TUNE_ROUNDS)} {incr round} {
       set move {}
-      foreach inst $buffers {
+      foreach inst $cells candidates $choices {
         set own [$inst getMaster]
-        foreach master $masters {
+        foreach master $candidates {
           if {$master eq $own} {
             continue
           }
