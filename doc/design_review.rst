@@ -534,8 +534,9 @@ finding in release 2.1, and say where it still misses.
        follow the clock tree, so the step aims at the offsets measured on
        the tree it builds, ICGx3 bank gates (Spec 12.3).
      - sign-off's slack items and the ECO stage's clock report; run
-       signoff-14 read the port at +7.4 ps hold and +8.6 ps setup (closed
-       macro), every other end at +12.9 ps hold
+       signoff-15 read the port at +6.0 ps hold and +5.4 ps setup (closed
+       macro, ``ref_valid`` after the step's gate sizing, run recover-03),
+       every other end at +12.9 ps hold
    * - P3
      - The SRAMs leak 1.289 mW of the recovered macro's 1.356 mW, which
        leaves 67 uW for every standard cell, while the new gates and taps

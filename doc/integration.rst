@@ -917,18 +917,22 @@ each output leaves from a flop.
 10 Release 2.1 candidate
 ========================
 
-Release 2.1 is release 2.0 with less power at the same footprint
-(Carpolite-OTDR Specification, section 12). It is recorded by run
-signoff-14 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit 77ce70e, SIGNOFF PASS in all four configurations) and not yet
-released: the sections above describe release 2.0, the product, and this
-section lists what the top sees differently in release 2.1's candidate.
-Its views were written by ``make handoff`` in the clone of run signoff-14,
-from its recovered database and the sign-off extraction.
+Release 2.1 is release 2.0 with less power at the same footprint, and
+with the ring node mended for the ring reset (Carpolite-OTDR
+Specification, section 12). It is recorded by run signoff-15 (``make
+signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 9f247e0,
+SIGNOFF PASS in all four configurations) and not yet released: the
+sections above describe release 2.0, the product, and this section lists
+what the top sees differently in release 2.1's candidate. Its views were
+written by ``make handoff`` in the clone of run signoff-15, from its
+recovered database and the sign-off extraction.
 
-Nothing at the ports changes: the ports, their registers and the cycles
-seen at them are release 2.0's (Carpolite-OTDR Interface document), the
-port budgets are the same, and the results are bit for bit the model's.
+The ports, their registers and the cycles seen at them are release 2.0's,
+but for the configuration under a ring reset: the core keeps the values
+written before it until its release, and a core reset next to it no longer
+restarts CFG_VALID or tears the copy (Carpolite-OTDR Interface document,
+sections 7.3 and 7.4, and section 1 above). The port budgets are the same,
+and the results are bit for bit the model's.
 The outline, the ten macros' places and the 119 pins are release 2.0's
 (the floorplan check, against release 2.0's floorplan), and the abstract LEF equals release 2.0's: ``make footprint-changes`` wrote
 the list of changes against release 1.0 unchanged, 15 M9 strap shapes
@@ -937,7 +941,7 @@ the list of changes against release 1.0 unchanged, 15 M9 strap shapes
 The Liberty views and the standalone constraints are new, since the
 netlist, the clock tree and the extraction are, so a top timed with
 release 2.0's views must be timed again at SS and FF, hold included.
-The views of run signoff-14 passed the 37 checks of section 3.4, and
+The views of run signoff-15 passed the 37 checks of section 3.4, and
 ``make check-views-bad`` caught 16 of 16 damaged views. The standalone
 constraints take the register nearest the mean from the grade's sign-off
 record, so their hold budgets match sign-off's within 1 ps.
@@ -964,35 +968,37 @@ functional mode, over the testbench's workload, as in section 6.3.
      - 59.4
    * - Standard cells
      - 35.0
-     - 32.6
+     - 31.2
      - 29.2
-     - 27.2
+     - 26.0
    * - Total
      - 108.3
-     - 103.6
+     - 102.1
      - 90.5
-     - 86.6
+     - 85.4
    * - Leakage, included above
      - 1.356
-     - 1.389
+     - 1.359
      - 1.356
-     - 1.389
+     - 1.359
 
 10.2 Clock insertion delay
 --------------------------
 
 The top balances to the mean clock arrival at the macro's registers
-(section 3.5). In the views of run signoff-14, from the bare clock pins,
-``clk`` arrives at 213.9 ps mean at SS (197.5 early, 230.4 late), 165.8 ps
-at TT and 140.1 ps at FF, 4.7, 3.1 and 1.6 ps earlier than release 2.0's
-218.6, 168.9 and 141.7 ps; ``ring_clk`` arrives at 104.0, 81.1 and
-68.9 ps, 6.5, 6.0 and 5.8 ps earlier than 2.0's. The top's tree must be balanced to these figures again.
+(section 3.5). In the views of run signoff-15, from the bare clock pins,
+``clk`` arrives at 228.3 ps mean at SS (210.7 early, 245.9 late), 179.1 ps
+at TT and 152.9 ps at FF, 9.7, 10.2 and 11.2 ps later than release 2.0's
+218.6, 168.9 and 141.7 ps; ``ring_clk`` arrives at 84.8, 66.1 and
+56.3 ps, 25.7, 21.0 and 18.4 ps earlier than 2.0's 110.5, 87.1 and
+74.7 ps. The top's tree must be balanced to these figures again.
 
 10.3 Static drop
 ----------------
 
 Sign-off's drop on the recovered database at 833 ps is 1.199% on VDD and
-1.218% on VSS (release 2.0: 1.366% and 0.883%), at 1,000 ps 1.004% and 1.016%. The own check
-with the SRAMs at their specified power reads 1.38% on VDD and 1.53% on VSS (2.0: 1.00% and
-0.83%). Sign-off's worst VSS point lies at an SRAM clock tap
-(``sram_clock_tap_18``, at (2.862, 66.96) um); the grid's via stacks are two cuts across in release 2.1.
+1.104% on VSS (release 2.0: 1.366% and 0.883%), at 1,000 ps 1.003% and
+0.921%. The own check with the SRAMs at their specified power reads 1.03%
+on VDD and 1.46% on VSS (2.0: 1.00% and 0.83%). Sign-off's worst VSS point
+lies at an SRAM clock tap (``sram_clock_tap_16``, at (106.92, 83.7) um);
+the grid's via stacks are two cuts across in release 2.1.

@@ -2243,9 +2243,10 @@ restructures logic for 833 ps and adds a lane stage (section 11.3). The
 fix changes the configuration after a reset, and the stage moves every
 lane write, ACC_WRITES and ACC_SAT one cycle later after the samples. Each
 change is listed below with the report, review finding or failing test
-that calls for it. Release 2.1 changes no port, register or cycle seen at
-the ports. It clocks the SRAM ports and the register banks that load
-rarely through clock gates of their own, for power (section 12).
+that calls for it. Release 2.1 clocks the SRAM ports and the register
+banks that load rarely through clock gates of their own, for power, which
+changes no port, register or cycle seen at the ports (section 12), and
+mends the ring node's configuration copy under a ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -2382,6 +2383,20 @@ rarely through clock gates of their own, for power (section 12).
        unknown after reset and in two scan chains. The canceller and
        input-stage unit testbenches check that the sample outputs hold
        between samples.
+   * - 2.1
+     - Ring reset: the configuration registers keep their values through
+       the reset and take the defaults with the release flip, the toggle
+       is cleared from the reset's second cycle, and the core makes no
+       copy while the synchronized ``ring_rst_last`` is high and copies
+       where it falls (section 6, Interface, sections 7.3 and 7.4). Called
+       for by design review P6, whose two cases fail on the ring node of
+       release 2.0.
+     - ``ring_node`` gains ``ring_release``, ``u_sync_ring_reset``,
+       ``ring_held``, ``held_end`` and ``count_restart``. The model takes a
+       ring reset's defaults at its release. ``+case=reset_ring`` and
+       ``+case=reset_both`` gain the two scenarios of P6, and the ring-node
+       and configuration-copy unit testbenches assert that the registers
+       change only at a toggle flip.
 
 11 The 1.2 GHz speed grade
 ==========================
@@ -3088,8 +3103,10 @@ when they are rebuilt, while their other checks stand.
 12 Release 2.1
 ==============
 
-Release 2.1 is release 2.0 with less power: the same function, ports,
-outline, pins, macro placement and abstract, built again from RTL. Both
+Release 2.1 is release 2.0 with less power: the same ports, outline,
+pins, macro placement and abstract, built again from RTL, and the same
+function but for the ring node's configuration copy under a ring reset,
+which is mended (section 6). Both
 grades are judged by the same four configurations and locked limits as
 release 2.0. Release 2.0 stays buildable from its own commit (4717a34).
 
@@ -3144,11 +3161,18 @@ position, the 64 entries of the reference-bin FIFO, five banks of the
 canceller, each entry of the input stage's pairing FIFO with its settings
 and sample outputs, three registers of the range sum and the sequencer's
 status counters and pass state. A gate takes the reset only where its
-bank has one. The result stream stays on its unit gate, and the ring node
-is not changed. Synthesis of the RTL gives 62,151 cells against 68,877 for
-release 2.0, with the same 16,882 registers, and 217 clock gates against
-21. Section 10 lists the changes with the tests that see them. Operand
-isolation in the FFT was not made in this release.
+bank has one. The result stream stays on its unit gate. Synthesis of that
+RTL gave 62,151 cells against 68,877 for release 2.0, with the same 16,882
+registers, and 217 clock gates against 21. Section 10 lists the changes
+with the tests that see them. Operand isolation in the FFT was not made in
+this release.
+
+The ring node's configuration copy is mended for the ring reset (section
+6). The configuration registers lose their reset, and the ring's reset
+flag crosses into the core through a third synchronizer. The synthesis
+log counts 62,058 cells with 16,885 registers, against 62,119 and 16,882
+before the mend, and every later stage builds a new layout (run
+recover-03).
 
 12.3 Layout flow
 ----------------
@@ -3276,3 +3300,16 @@ and +8.6 ps of setup at SS (recovered +9.7 ps); every other end keeps
 skew 20.1 ps, both spreads 77.7 ps and the unshared part 204.4 ps, all
 under release 2.0's. Its closed database's DEF equals that of trial ck5
 (run recover-02) byte for byte.
+Run signoff-15 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of commit 9f247e0, with the ring node mended for the ring reset and the
+window step's gate sizing of section 12.3) gave SIGNOFF PASS in all four
+configurations, with every own check and the floorplan check passing. The
+mend gave a new layout (run recover-03). At 833 ps the recovered macro's
+power is 102.14 mW (closed 102.25 mW), its setup +5.4 ps at SS on both
+databases (``ref_valid``), and the reference port keeps +6.0 ps of hold at
+FF (recovered +5.9 ps); every other end keeps +12.9 ps of hold. At 1.0 GHz
+the recovered macro takes 85.39 mW. The clock mean at SS in the ECO
+stage's report is 248.4 ps and the unshared part 222.6 ps, over release
+2.0's 238.0 and 214.6 ps; skew (26.8 ps) and both spreads (80.1 ps) are
+under release 2.0's. Its closed database's DEF equals that of trial mend2
+(run recover-03) byte for byte.

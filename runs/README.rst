@@ -69,6 +69,10 @@ ck5         slack       +8.6      0.0       +7.4      0         n/a    n/a      
 ck5         Vt slack    +9.7      0.0       +7.3      0         n/a    n/a         `recover-02.rst <recover-02.rst>`_
 signoff-14  sign-off    +8.6      0.0       +7.4      0         0      14,982      `signoff-14.rst <signoff-14.rst>`_
 signoff-14  Vt ECO      +9.7      0.0       +7.3      0         0      14,982      `signoff-14.rst <signoff-14.rst>`_
+mend1       slack       +3.7      0.0       +5.9      0         n/a    n/a         `recover-03.rst <recover-03.rst>`_
+mend2       slack       +5.4      0.0       +6.0      0         n/a    n/a         `recover-03.rst <recover-03.rst>`_
+signoff-15  sign-off    +5.4      0.0       +6.0      0         0      14,830      `signoff-15.rst <signoff-15.rst>`_
+signoff-15  Vt ECO      +5.4      0.0       +5.9      0         0      14,830      `signoff-15.rst <signoff-15.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no

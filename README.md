@@ -84,18 +84,28 @@ window-01 byte for byte.
 ## Release 2.1, recorded, not yet released
 
 Release 2.1 is release 2.0 with less power, at the same footprint: the
-same function, ports, outline, pins and macro placement, built again from
-RTL (specification, section 12). Run signoff-14, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 77ce70e, gave SIGNOFF
-PASS in all four configurations, every step of `make signoff` passing,
-and recorded its figures in runs/signoff.csv
-([runs/signoff-14.rst](runs/signoff-14.rst)). Every target of release 2.1
-is met there. No run under the release bars has been made, so release 2.1
-is not declared and release 2.0 stays the product. The sources after
-commit 76dde3d are release 2.1's.
+same ports, outline, pins and macro placement, built again from RTL
+(specification, section 12), and with the ring node's configuration copy
+mended for the ring reset (Interface document, sections 7.3 and 7.4). Run
+signoff-15, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+commit 9f247e0, gave SIGNOFF PASS in all four configurations, every step
+of `make signoff` passing, and recorded its figures in runs/signoff.csv
+([runs/signoff-15.rst](runs/signoff-15.rst)). On that layout the clock
+mean and the unshared part of a register pair miss release 2.1's target,
+and no run under the release bars has been made, so release 2.1 is not
+declared and release 2.0 stays the product. The sources after commit
+76dde3d are release 2.1's.
 
-![Routed layout of the otdr macro, release 2.1 candidate recovered, run signoff-14](runs/signoff-14/layout.png)
+![Routed layout of the otdr macro, release 2.1 candidate recovered, run signoff-15](runs/signoff-15/layout.png)
 
+- The ring node's configuration registers change only at a ring edge
+  that flips the update toggle: they keep their values through a ring
+  reset and take the defaults with the flip at its release, and the core
+  makes no copy while it sees the ring in reset. Release 2.0 copied the
+  defaults as a ring reset took effect when the toggle stood at 1, and
+  could tear the copy after a core reset when it stood at 0 (design
+  review P6). The cases `reset_ring` and `reset_both` and the ring-node
+  unit tests fail on release 2.0's ring node and pass on this one.
 - Each SRAM port is clocked through a gate of its own in its wrapper, and
   register banks that load once a sample, a word or a block (block former,
   reference-bin FIFO, canceller, input stage, range sum, sequencer) through
@@ -112,81 +122,98 @@ commit 76dde3d are release 2.1's.
   stage stops if it does not (run route-01).
 - The reference port's window step ends by resizing the port's SLVT
   buffers, whose sizes differ by 0.5 to 4 ps of hold, where a whole buffer
-  moves 7 ps, sets the window again on the repaired routes, and aims at
-  the offsets between the flow's reading and sign-off's that this tree
-  shows (runs recover-01 and recover-02).
+  moves 7 ps, and a simple gate on a port's path among the sizes of its
+  function (run recover-03), sets the window again on the repaired routes,
+  and aims at the offsets between the flow's reading and sign-off's
+  measured on the ICGx3 tree (runs recover-01 and recover-02).
 - The floorplan check holds outline, macros and the 119 pins to release
   2.0's floorplan.
 
-Each figure below is from run signoff-14 (release 2.1) or signoff-10 and
+Each figure below is from run signoff-15 (release 2.1) or signoff-10 and
 power-01 (release 2.0); the clock figures from the ECO stage's clock report.
 
-| Target (specification, section 12)                       | 2.0 (signoff-10)            | 2.1 (signoff-14)                | Target                 |
+| Target (specification, section 12)                       | 2.0 (signoff-10)            | 2.1 (signoff-15)                | Target                 |
 |----------------------------------------------------------|-----------------------------|---------------------------------|------------------------|
-| Power on the workload at TT, 833 ps, recovered           | 108.3 mW                    | 103.58 mW                       | at most 104.0 mW, met  |
-| Power at 1.0 GHz, recovered                              | 90.5 mW                     | 86.59 mW                     | reported               |
-| Setup at SS at 833 ps, closed / recovered                | +8.7 / +9.6 ps              | +8.6 / +9.7 ps                  | at least +5.0 ps, met  |
-| Hold at FF, every end but the reference port's 17        | +12.9 ps                    | +12.9 / +12.2 ps                | at least +5.0 ps, met  |
-| Reference port: hold at FF, setup at SS (833 ps)         | +2.4, +8.7 ps               | +7.4, +8.6 ps (recovered +7.3, +9.7) | at least +2.4, +5.0 ps, met |
+| Power on the workload at TT, 833 ps, recovered           | 108.3 mW                    | 102.14 mW                       | at most 104.0 mW, met  |
+| Power at 1.0 GHz, recovered                              | 90.5 mW                     | 85.39 mW                     | reported               |
+| Setup at SS at 833 ps, closed / recovered                | +8.7 / +9.6 ps              | +5.4 / +5.4 ps                  | at least +5.0 ps, met  |
+| Hold at FF, every end but the reference port's 17        | +12.9 ps                    | +12.9 / +12.9 ps                | at least +5.0 ps, met  |
+| Reference port: hold at FF, setup at SS (833 ps)         | +2.4, +8.7 ps               | +6.0, +5.4 ps (recovered +5.9, +5.4) | at least +2.4, +5.0 ps, met |
 | Global-route overflow before detailed routing            | 39 tracks                   | 0                               | 0, met                 |
-| Clock mean, skew, both spreads, unshared part (SS, ECO)  | 238.0, 36.2, 81.8, 214.6 ps | 228.5, 20.1, 77.7, 204.4 ps     | none worse, met        |
-| Hold spread at the reference port at FF                  | 22.0 ps                     | 20.5 ps                         | reported               |
-| TT leakage, closed / recovered (standard cells apart from the SRAMs' 1.289 mW) | 1.405 / 1.356 mW (0.116 / 0.067) | 1.454 / 1.389 mW (0.165 / 0.100) | reported |
+| Clock mean, skew, both spreads, unshared part (SS, ECO)  | 238.0, 36.2, 81.8, 214.6 ps | 248.4, 26.8, 80.1, 222.6 ps     | none worse; mean and unshared part missed |
+| Hold spread at the reference port at FF                  | 22.0 ps                     | 25.0 ps                         | reported               |
+| TT leakage, closed / recovered (standard cells apart from the SRAMs' 1.289 mW) | 1.405 / 1.356 mW (0.116 / 0.067) | 1.366 / 1.359 mW (0.077 / 0.070) | reported |
 | Drop as sign-off counts it, Vt mix, every other limit    | pass                        | pass (SIGNOFF PASS, four configurations) | pass, met      |
 
 | Comparison with release 2.0 (833 ps, closed macro unless named) | 2.0                    | 2.1                    |
 |------------------------------------------------------------------|------------------------|------------------------|
-| Power by class: SRAM Liberty, flops, combinational, tree, gates   | 36.10, 20.10, 8.43, 6.68, 0.31 mW (power-01) | 33.75, 17.77, 8.28, 6.88, 0.41 mW |
+| Power by class: SRAM Liberty, flops, combinational, tree, gates   | 36.10, 20.10, 8.43, 6.68, 0.31 mW (power-01) | 33.75, 17.17, 7.51, 6.22, 0.40 mW |
 | Specified SRAM power added by sign-off                            | 37.20 mW               | 37.20 mW               |
-| Power at 1,000 ps, closed / recovered                             | 91.0 / 90.5 mW         | 87.19 / 86.59 mW   |
-| Synthesized cells, placed cells, flops                            | 68,867, 78,401, 16,882 | 62,109, 71,856, 16,882 |
+| Power at 1,000 ps, closed / recovered                             | 91.0 / 90.5 mW         | 85.48 / 85.39 mW |
+| Synthesized cells, placed cells, flops                            | 68,867, 78,401, 16,882 | 62,048, 70,526, 16,885 |
 | Clock gates in the RTL                                            | 21                     | 217                    |
-| Standard-cell area, wire length                                   | 12,277 um2, 368,119 um | 11,799 um2, 341,678 um |
+| Standard-cell area, wire length                                   | 12,277 um2, 368,119 um | 11,647 um2, 330,102 um |
 | Global-route overflow, router violations                          | 39, 0                  | 0, 0                   |
-| Setup at SS, closed / recovered                                   | +8.7 / +9.6 ps         | +8.6 / +9.7 ps         |
-| Hold at FF, closed / recovered                                    | +2.4 / +2.7 ps         | +7.4 / +7.3 ps         |
-| Drop as sign-off counts it (worst rail)                           | 1.366% (VDD)           | 1.218% (VSS); VDD 1.199% |
-| Own drop at the specified SRAM power, VDD / VSS                   | 1.00% / 0.83%          | 1.38% / 1.53%          |
-| Vt mix, recovered (closed): SLVT / RVT                            | 5.2% / 91.8% (9.5% / 80.0%) | 6.6% / 90.6% (12.7% / 77.4%) |
-| SRAM clock lead at FF, least                                      | 45.5 ps                | 46.0 ps                |
+| Setup at SS, closed / recovered                                   | +8.7 / +9.6 ps         | +5.4 / +5.4 ps         |
+| Hold at FF, closed / recovered                                    | +2.4 / +2.7 ps         | +6.0 / +5.9 ps         |
+| Drop as sign-off counts it (worst rail)                           | 1.366% (VDD)           | 1.199% (VDD); VSS 1.104% |
+| Own drop at the specified SRAM power, VDD / VSS                   | 1.00% / 0.83%          | 1.03% / 1.46%          |
+| Vt mix, recovered (closed): SLVT / RVT                            | 5.2% / 91.8% (9.5% / 80.0%) | 3.8% / 90.2% (4.4% / 84.2%) |
+| SRAM clock lead at FF, least                                      | 45.5 ps                | 40.1 ps                |
 
-Closed in release 2.1 (run signoff-14): every target of the table above;
-the clock mean at 228.5 ps (release 2.0: 238.0 ps) with the ICGx3 bank
-gates, the third attempt at it (run recover-02); the reference port at
-+7.4 ps of hold and +8.6 ps of setup (release 2.0: +2.4 and +8.7); global
-routing with no overflow; the own checks and nine planted faults in each
-configuration; `make handoff` from the recovered database (37 view checks passed, 16 of 16 bad views caught, the abstract equal to release 2.0's by `make footprint-changes`); the floorplan check against release 2.0's
-floorplan. The power at 1.0 GHz, recovered, is 86.59 mW (release 2.0:
-90.5 mW).
+Closed in release 2.1 (run signoff-15): the ring node's mend, with both
+new cases and the unit tests; the power at 102.14 mW recovered (1.86 mW
+under the target); setup at +5.4 ps and the reference port at +5.9 ps of
+hold (release 2.0: +2.4 ps); global routing with no overflow; skew and
+both spreads under release 2.0's; the own checks and nine planted faults
+in each configuration; `make handoff` from the recovered database (37 view checks passed, 16 of 16 bad views caught, the abstract equal to release 2.0's by `make footprint-changes`); the floorplan check against release
+2.0's floorplan. The power at 1.0 GHz, recovered, is 85.39 mW (release
+2.0: 90.5 mW).
 
 Open in release 2.1:
 
+- The clock mean (248.4 ps) and the unshared part of a register pair
+  (222.6 ps) miss "none worse than release 2.0" (238.0 and 214.6 ps) by
+  10.4 and 8.0 ps. The mend renamed every cell of synthesis, and the new
+  placement gave a tree one level deeper in part, with its root buffer
+  legalized 10 um off the clock pin's row (run recover-03). Run signoff-14
+  met the target with the same flow on release 2.1's RTL before the mend.
+  No change to the tree was made for this layout, which draws 0.66 mW
+  less tree power than signoff-14's.
 - No release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
   clone of the release commit, and the release table's row, are still to
   come.
+- The margins are thin: setup +5.4 ps at SS against the 5.0 ps target
+  (`ref_valid`, after the window step's gate sizing), and the received-bin
+  SRAM's write clock leads the registers by 40.1 ps at FF against the
+  40 ps rule.
+- `reset_both` now ends with the core reset of its added part, so its
+  final status counts only that part, and no longer checks the counters of
+  its earlier frames (ACC_WRITES, FRAMES_DONE, SETS_DONE and the dropped
+  first-cycle marker after both resets). `+test=resets` checks the
+  counters after both resets taken together with a first-cycle access.
 - Mutants: 29 of 30 and 19 of 20 (the target is 30 of 30). Survivor 15
   (`frame_start` stuck at 1 in the input stage) is seen only by
-  assertions and the input-stage unit testbench, and survivor 102 (a FIFO
+  assertions and the input-stage unit testbench, and survivor 101 (a FIFO
   entry gate's enable with `push` stuck at 1) writes a free entry, which
   no port shows, and only the FIFO unit testbench catches. The SRAM port
   gates, the range sum's `old_word` and write-word gates and the
   sequencer's counter gate can be held open with no test seeing it, since
   their inputs do not change between loads or a closed counter adds zero.
-- Operand isolation in the FFT was not made: the FFT takes 9.89 mW of the
-  closed macro at 833 ps (flops 6.67, combinational 3.21 mW), against
+- Operand isolation in the FFT was not made: the FFT takes 9.37 mW of the
+  closed macro at 833 ps (flops 6.35, combinational 3.02 mW), against
   9.8 mW in release 2.0 (run power-01), and how much of its combinational
   power is toggling in the butterflies' pass-through half was not
   measured.
-- The ICGx3 bank gates cost the tree 0.82 mW over the ICGx2 gates of run
-  signoff-13 (6.88 against 6.06 mW), which leaves the recovered macro
-  0.42 mW under the 104.0 mW target.
-- The own drop check reads 1.53% on VSS (release 2.0: 0.83%): the via
+- The own drop check reads 1.46% on VSS (release 2.0: 0.83%): the via
   stacks are narrower, and the clock root buffer and the SRAM taps sit on
-  rails fed from fewer stacks. Sign-off's drop is 1.22% (2.0: 1.37%).
+  rails fed from fewer stacks. Sign-off's drop is 1.20% (2.0: 1.37%).
 - The flow's reading of the reference port's window is offset from
-  sign-off's by an amount that follows the clock tree: the window step's
-  offsets were measured on this tree (runs recover-01 and recover-02), and
-  a change to the tree needs them measured again.
+  sign-off's by an amount that follows the clock tree. On this tree
+  sign-off read setup 4.8 to 7.1 ps below the flow and hold 0.2 ps below
+  to 0.8 ps above it (run recover-03), close to the window step's
+  assumption of 6 and 0.2 ps, and a change to the tree needs them
+  measured again.
 
 ## Release 2.0
 
@@ -304,6 +331,19 @@ Open:
 - The free spares' own pins would count as untestable in a stuck-at fault
   figure, which the project does not have.
 
+Release 2.0 and the earlier releases keep a fault of the ring node: a
+ring reset sets the configuration registers to their defaults and clears
+the update toggle as it takes effect. With the toggle at 1 the core copies
+the defaults at once, so frames that start while the ring is in reset use
+them, and a ring reset that takes effect up to about 6 core cycles after a
+core reset ends restarts the CFG_VALID count, so markers up to about 14
+cycles after the core's release are dropped. With the toggle at 0 the
+registers change with no flip, and the copy after a core reset can then be
+torn until the ring leaves reset. A top that carries release 2.0 keeps the
+assertion of `ring_rst_n` at least 3 ring cycles away from the release of
+`rst_n` (Integration Notes, section 1). The sources after commit 5e6cb59
+mend it.
+
 Releases 1.0 to 1.2, the earlier 1.0 GHz products, keep the
 configuration-copy fault (the host writes the configuration again after
 each core reset, Interface, section 6.1) and sign-off's VDD drop of 2.069%
@@ -325,8 +365,9 @@ From release 2.0 on, its sources are the tree's own.
 on the same machine, on a clean clone of 2f88a4e (release 2.1's RTL) in
 27.8 minutes beside a sign-off run and two layout trials, and on a clean
 clone of 3cb35da in 33.7 minutes beside run signoff-13, and on a clean
-clone of 77ce70e (release 2.1's candidate) in 35.2 minutes beside run
-signoff-14. The Makefile targets are listed below.
+clone of 77ce70e in 35.2 minutes beside run signoff-14, and on a clean
+clone of 9f247e0 (release 2.1's candidate with the mended ring node) in
+28.7 minutes beside run signoff-15. The Makefile targets are listed below.
 
 | Target                 | Does                                                                                                     |
 |------------------------|----------------------------------------------------------------------------------------------------------|
