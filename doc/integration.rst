@@ -620,8 +620,9 @@ use, and so does a write that the ring stores during the reset (Interface
 document, section 6.1). The host need not write the configuration again
 after a core reset. A ring reset alone keeps the configuration in use while
 it lasts, and the defaults apply from its end. A core reset that ends while
-the ring is in reset leaves the core on its own defaults, which equal the
-ring's (Interface document, sections 7.3 and 7.4). Releases 1.0 to 1.2 keep
+the core sees the ring in reset leaves the core on its own defaults, and one
+that ends earlier keeps the values written before the ring reset until the
+ring's release (Interface document, sections 7.3 and 7.4). Releases 1.0 to 1.2 keep
 a fault here. They miss the copy when the ring stores a write in the core
 cycle that ends at the core reset's release, and the core then runs on its
 defaults while a read-back shows the written values. A top that still

@@ -641,7 +641,7 @@ set as section 6.1 gives, with that flip counted as a write.
 Until that flip the configuration in use depends on the copy in the core's
 first cycle out of reset (section 6.1). If the core sees the ring in reset at
 that copy's edge (section 7.3), it makes no copy and keeps its reset
-defaults, which equal the ring's. Otherwise the copy takes the ring
+defaults, which equal the ring's defaults. Otherwise the copy takes the ring
 registers as they stand, which are the values written before the ring reset
 until the ring loads the defaults, and frames use them until the flip's
 copy. Near the boundary either outcome can occur, and neither is a mix. If
