@@ -38,8 +38,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to $toggle_request
 # toggle, and the holding register loads on the toggle change at the second
 # core edge after the synchronizer's first stage samples it. The data leave
 # the ring with the toggle, so any bound below two core periods is safe for
-# that load. The load in the core's first cycle out of reset can meet a ring
-# edge at any phase, and the toggle change of that edge loads again and
+# that load. The registers take their defaults at the ring edge where
+# ring_rst_last falls, and the holding register loads where the synchronized
+# copy of ring_rst_last falls, 2 to 4 core edges later, as it does on a
+# toggle change. The load in the core's first cycle out of reset can meet a
+# ring edge at any phase, and the toggle change of that edge loads again and
 # restarts the CFG_VALID count 2 to 4 core edges later. One core period
 # keeps a full period in hand for the first load and settles the data before
 # the second.

@@ -2788,10 +2788,13 @@ summarized below.
    * - Configuration registers to the holding register
      - The load on a toggle change comes at the second core edge after the
        first stage samples the toggle, and the data leave the ring with the
-       toggle, so any bound under two periods is safe for it. The load in
-       the core's first cycle out of reset can meet a ring edge at any
-       phase, and that edge's toggle change loads again 2 to 4 core edges
-       later, so one period settles the data before the second load.
+       toggle, so any bound under two periods is safe for it. The load
+       where the synchronized ``ring_rst_last`` falls comes 2 to 4 core
+       edges after the ring edge where it fell and the registers took their
+       defaults, so the same bound is safe for it. The load in the core's
+       first cycle out of reset can meet a ring edge at any phase, and that
+       edge's toggle change loads again 2 to 4 core edges later, so one
+       period settles the data before the second load.
    * - Snapshot acknowledge into ``ring_clk``
      - A twelfth of the ring period changes none of the handshake's ring
        cycles.

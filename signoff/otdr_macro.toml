@@ -83,7 +83,7 @@ reason = "ring reset input, synchronized by two plain flops"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.reg_control", "u_ring_node.reg_frame_blocks", "u_ring_node.reg_set_frames", "u_ring_node.reg_inv_shift", "u_ring_node.reg_nec_step"]
-reason = "configuration that changes only at a ring edge that flips the update toggle, held through a ring reset; the holding register loads on a change of the synchronized toggle, or in the core's first cycle out of reset, and a ring edge that meets that load flips the toggle, whose change loads again and restarts the CFG_VALID count before CFG_VALID is set; no load while the synchronized ring reset is seen"
+reason = "configuration that changes only at a ring edge that flips the update toggle, held through a ring reset; the holding register loads on a change of the synchronized toggle, in the core's first cycle out of reset, or where the synchronized ring reset falls; a ring edge that meets the first-cycle load flips the toggle, whose change loads again and restarts the CFG_VALID count before CFG_VALID is set; the registers take their defaults at the ring edge where ring_rst_last falls, and the load on the fall of its synchronized copy comes 2 to 4 core edges later, as a toggle change's load does; no load while the synchronized ring reset is seen"
 
 [[crossing]]
 scheme = "qualified"
