@@ -185,7 +185,8 @@ puts "cts: root buffer [$root_cell getName] placed at [micron_point $root_x $roo
 # path was 22 um longer than the shortest (run recover-04). The branch
 # buffer goes to the median x and median y of the root buffer and the
 # subtrees that it drives, from which every subtree has a shortest Manhattan
-# path from the root. The subtrees are balanced once the tree is timed.
+# path from the root. The subtree clocked last is sized once the tree is
+# timed.
 set points [list [$root_cell getLocation]]
 foreach inst [net_loads $trunk_net] {
   lappend points [$inst getLocation]
@@ -204,10 +205,11 @@ puts "cts: first branch [$branch_cell getName] moved from $branch_from to [micro
 # The gate is reached through a buffer of its own placed at the tree buffer
 # that it taps. Hung on the tree net directly, the wire to the SRAM loaded
 # balanced nets, which raised the mean register arrival at SS by 29 ps and
-# the skew from 16 to 37 ps. The lane and received-bin taps all land on one
-# trunk net, so they are small: eighteen BUFx16f taps there raised the mean
-# at SS by 18 ps over BUFx8 taps. Only a root tap, which drives a wire across
-# the die, is a BUFx16f.
+# the skew from 16 to 37 ps. The lane taps land on the first branch's net
+# and are moved to a trunk buffer of their own below. They drive wires of
+# up to 160 um to the lane SRAMs and are BUFx16f, as a root tap is: with
+# BUFx8 taps the farthest lane's SRAM led by 38.5 ps at FF (run
+# recover-04).
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -270,8 +272,9 @@ dict for {name pins} $sram_nets {
   # takes a long wire. The range-sum SRAM stands farthest from the root and
   # led by only 38.5 ps at FF when tapped two levels up, so it taps the root
   # net. Its tap's long wire costs less than the two levels skipped. The
-  # bin buffer's gates tap the root net too, since from the first branch,
-  # 43 um west of their SRAM, they led by 33.6 ps at FF (run recover-04).
+  # bin buffer's gates tap the root net too. The first branch, at the
+  # median, stands 32 um from them, out of reach, and tapped two levels up
+  # they led by 33.6 ps at FF (run recover-04).
   set to_root 0
   foreach pattern $::env(CTS_SRAM_ROOT_TAPS) {
     set to_root [expr {$to_root || [string match $pattern [$inst getName]]}]
@@ -347,6 +350,34 @@ foreach net [lsort -unique $tapped_nets] {
   }
 }
 
+# SRAM trunk
+#
+# The taps that land on the first branch's net are moved to a trunk buffer
+# of their own beside it, fed from the root net, so that their load stays
+# off the registers' tree. On the first branch they put 16 tap inputs on
+# the net that carries the east subtree's 97 um wire, and with the branch
+# at the median the farthest lane SRAM led by 36.3 ps at FF (run recover-04).
+# The first branch keeps the root buffer's size, for that long wire.
+set trunk_taps {}
+foreach inst [net_loads [output_net $branch_cell]] {
+  if {[string match sram_clock_tap_* [$inst getName]]} {
+    lappend trunk_taps $inst
+  }
+}
+if {[llength $trunk_taps]} {
+  set trunk     [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] sram_clock_trunk]
+  set trunk_net [odb::dbNet_create $block sram_clock_trunk_out]
+  [$trunk findITerm A] connect [[$branch_cell findITerm A] getNet]
+  [$trunk findITerm Y] connect $trunk_net
+  $trunk setLocation {*}[$branch_cell getLocation]
+  $trunk setPlacementStatus PLACED
+  foreach tap $trunk_taps {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $trunk_net
+  }
+  puts "cts: [llength $trunk_taps] taps of the first branch moved to sram_clock_trunk"
+}
+
 # The M1 and M2 rails are fed by the M9 straps' via stacks, from both sides
 # except at the core's edges, where a rail ends beyond the last strap of a
 # net. The root buffer of clk draws the most current of any cell, and placed
@@ -397,11 +428,12 @@ estimate_parasitics -placement
 
 # Subtrees at the first branch
 #
-# From the first branch at the median, the west subtree's registers were
-# clocked 23.8 ps before the east subtree's on average at SS (run
-# recover-04). The top buffer of every subtree but the latest is sized,
-# among the tree's buffers, to the size that brings the mean arrival of its
-# registers nearest the latest subtree's. Every eighth register is timed.
+# The subtree whose registers are clocked last sets the clock mean and the
+# unshared part of a register pair. Its top buffer drives the longest wires
+# below the first branch, and it is sized to the root buffer: as the tree
+# builder's BUFx12, it kept the east subtree's registers 7.4 ps later at SS
+# (run recover-04). The subtrees' mean arrivals are timed on every eighth
+# register.
 set subtree_pins [dict create]
 set register_count 0
 foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
@@ -451,28 +483,14 @@ proc subtree_means {subtree_pins} {
 }
 
 set means [subtree_means $subtree_pins]
-puts "cts: subtree means at SS before balancing: $means"
-lassign [lindex $means end] late_name late_mean
-foreach entry [lrange $means 0 end-1] {
-  lassign $entry name mean
-  set cell [$block findInst $name]
-  if {![string match BUF* [[$cell getMaster] getName]]} {
-    continue
-  }
-  set best [list [[$cell getMaster] getName] [expr {abs($late_mean - $mean)}]]
-  foreach master $::env(CTS_BUFFERS) {
-    $cell swapMaster [$db findMaster $master]
-    estimate_parasitics -placement
-    set mean [lindex [subtree_means [dict create $name [dict get $subtree_pins $name]]] 0 1]
-    if {abs($late_mean - $mean) < [lindex $best 1]} {
-      set best [list $master [expr {abs($late_mean - $mean)}]]
-    }
-  }
-  $cell swapMaster [$db findMaster [lindex $best 0]]
-  puts "cts: subtree $name sized to [lindex $best 0], [format %.1f [lindex $best 1]] ps from the latest subtree's mean"
+puts "cts: subtree means at SS: $means"
+set late_cell [$block findInst [lindex $means end 0]]
+if {[string match BUF* [[$late_cell getMaster] getName]]} {
+  puts "cts: latest subtree's buffer [$late_cell getName] sized from [[$late_cell getMaster] getName] to $::env(CTS_ROOT_BUFFER)"
+  $late_cell swapMaster [$db findMaster $::env(CTS_ROOT_BUFFER)]
 }
 estimate_parasitics -placement
-puts "cts: subtree means at SS after balancing: [subtree_means $subtree_pins]"
+puts "cts: subtree means at SS after sizing: [subtree_means $subtree_pins]"
 detailed_placement
 estimate_parasitics -placement
 
