@@ -117,86 +117,6 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
-# ----------------------------------------------------------------------------
-# Root and first branch of clk
-# ----------------------------------------------------------------------------
-
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  return $loads
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc median {values} {
-  set values [lsort -integer $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-proc micron_point {x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  format "(%.1f, %.1f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-}
-
-# The clock port's driver is the top's weak cell, so the root buffer is
-# placed on the pin's row, CTS_ROOT_INSET um inside the core. The tree
-# builder had placed it 10 um above that row and 15 um in, and the first
-# branch came 10.8 ps later at SS than with the buffer beside the pin
-# (run recover-04).
-set core  [$block getCoreArea]
-set dbu   [$block getDbUnitsPerMicron]
-set inset [expr {round($::env(CTS_ROOT_INSET) * $dbu)}]
-set trunk_net [[$block findBTerm clk] getNet]
-set trunk_cells {}
-while {[llength [set loads [net_loads $trunk_net]]] == 1} {
-  lappend trunk_cells [lindex $loads 0]
-  set trunk_net [output_net [lindex $loads 0]]
-}
-if {[llength $trunk_cells] < 2} {
-  flow_fail "the trunk of clk has no root buffer ahead of its first branch"
-}
-set root_cell   [lindex $trunk_cells 0]
-set branch_cell [lindex $trunk_cells end]
-set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-set width   [[$root_cell getMaster] getWidth]
-set height  [[$root_cell getMaster] getHeight]
-set root_x  [expr {([$pin_box xMin] + [$pin_box xMax] - $width) / 2}]
-set root_y  [expr {([$pin_box yMin] + [$pin_box yMax] - $height) / 2}]
-set root_x  [expr {min(max($root_x, [$core xMin] + $inset), [$core xMax] - $inset - $width)}]
-set root_y  [expr {min(max($root_y, [$core yMin] + $inset), [$core yMax] - $inset - $height)}]
-$root_cell setLocation $root_x $root_y
-puts "cts: root buffer [$root_cell getName] placed at [micron_point $root_x $root_y] beside the clk pin"
-
-# The tree builder placed the first branch of clk 92 um east of the root
-# buffer and 11 um above the east subtree's buffer, so that the trunk ran
-# past the west subtree and came back 63 um to it, and the east subtree's
-# path was 22 um longer than the shortest (run recover-04). The branch
-# buffer goes to the median x and median y of the root buffer and the
-# subtrees that it drives, from which every subtree has a shortest Manhattan
-# path from the root. The subtree clocked last is sized once the tree is
-# timed.
-set points [list [$root_cell getLocation]]
-foreach inst [net_loads $trunk_net] {
-  lappend points [$inst getLocation]
-}
-set branch_x [median [lmap point $points {lindex $point 0}]]
-set branch_y [median [lmap point $points {lindex $point 1}]]
-set branch_from [micron_point {*}[$branch_cell getLocation]]
-$branch_cell setLocation $branch_x $branch_y
-puts "cts: first branch [$branch_cell getName] moved from $branch_from to [micron_point $branch_x $branch_y]"
-
 # Each SRAM port is clocked by its own gate, moved beside its pin, sized up
 # and clocked some levels higher in the main tree than its unit's gate. The
 # SRAM's clock so leads its unit's flops by those levels and the depth of the
@@ -205,11 +125,10 @@ puts "cts: first branch [$branch_cell getName] moved from $branch_from to [micro
 # The gate is reached through a buffer of its own placed at the tree buffer
 # that it taps. Hung on the tree net directly, the wire to the SRAM loaded
 # balanced nets, which raised the mean register arrival at SS by 29 ps and
-# the skew from 16 to 37 ps. The lane taps land on the first branch's net
-# and are moved to a trunk buffer of their own below. They drive wires of
-# up to 160 um to the lane SRAMs and are BUFx16f, as a root tap is: with
-# BUFx8 taps the farthest lane's SRAM led by 38.5 ps at FF (run
-# recover-04).
+# the skew from 16 to 37 ps. The lane and received-bin taps all land on one
+# trunk net, so they are small: eighteen BUFx16f taps there raised the mean
+# at SS by 18 ps over BUFx8 taps. Only a root tap, which drives a wire across
+# the die, is a BUFx16f.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -271,10 +190,7 @@ dict for {name pins} $sram_nets {
   # gate that hangs deep in the tree so still gives an early tap, and none
   # takes a long wire. The range-sum SRAM stands farthest from the root and
   # led by only 38.5 ps at FF when tapped two levels up, so it taps the root
-  # net. Its tap's long wire costs less than the two levels skipped. The
-  # bin buffer's gates tap the root net too. The first branch, at the
-  # median, stands 32 um from them, out of reach, and tapped two levels up
-  # they led by 33.6 ps at FF (run recover-04).
+  # net. Its tap's long wire costs less than the two levels skipped.
   set to_root 0
   foreach pattern $::env(CTS_SRAM_ROOT_TAPS) {
     set to_root [expr {$to_root || [string match $pattern [$inst getName]]}]
@@ -350,34 +266,6 @@ foreach net [lsort -unique $tapped_nets] {
   }
 }
 
-# SRAM trunk
-#
-# The taps that land on the first branch's net are moved to a trunk buffer
-# of their own beside it, fed from the root net, so that their load stays
-# off the registers' tree. On the first branch they put 16 tap inputs on
-# the net that carries the east subtree's 97 um wire, and with the branch
-# at the median the farthest lane SRAM led by 36.3 ps at FF (run recover-04).
-# The first branch keeps the root buffer's size, for that long wire.
-set trunk_taps {}
-foreach inst [net_loads [output_net $branch_cell]] {
-  if {[string match sram_clock_tap_* [$inst getName]]} {
-    lappend trunk_taps $inst
-  }
-}
-if {[llength $trunk_taps]} {
-  set trunk     [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] sram_clock_trunk]
-  set trunk_net [odb::dbNet_create $block sram_clock_trunk_out]
-  [$trunk findITerm A] connect [[$branch_cell findITerm A] getNet]
-  [$trunk findITerm Y] connect $trunk_net
-  $trunk setLocation {*}[$branch_cell getLocation]
-  $trunk setPlacementStatus PLACED
-  foreach tap $trunk_taps {
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $trunk_net
-  }
-  puts "cts: [llength $trunk_taps] taps of the first branch moved to sram_clock_trunk"
-}
-
 # The M1 and M2 rails are fed by the M9 straps' via stacks, from both sides
 # except at the core's edges, where a rail ends beyond the last strap of a
 # net. The root buffer of clk draws the most current of any cell, and placed
@@ -424,74 +312,6 @@ estimate_parasitics -placement
 # known only now.
 set ::clock_tree_built 1
 flow_read_constraints
-estimate_parasitics -placement
-
-# Subtrees at the first branch
-#
-# The subtree whose registers are clocked last sets the clock mean and the
-# unshared part of a register pair. Its top buffer drives the longest wires
-# below the first branch, and it is sized to the root buffer: as the tree
-# builder's BUFx12, it kept the east subtree's registers 7.4 ps later at SS
-# (run recover-04). The subtrees' mean arrivals are timed on every eighth
-# register.
-set subtree_pins [dict create]
-set register_count 0
-foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
-  set inst [$block findInst [get_name [get_property $pin instance]]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[incr register_count] % 8} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set child ""
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || $driver eq $branch_cell} {
-      break
-    }
-    set child $driver
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    set net [$input getNet]
-  }
-  if {$driver eq $branch_cell && $child ne ""} {
-    dict lappend subtree_pins [$child getName] $pin
-  }
-}
-
-proc subtree_means {subtree_pins} {
-  set means {}
-  dict for {name pins} $subtree_pins {
-    set total 0.0
-    foreach pin $pins {
-      with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
-      regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-      set total [expr {$total + ($early + $late) / 2.0}]
-    }
-    lappend means [list $name [expr {$total / [llength $pins]}]]
-  }
-  lsort -real -index 1 $means
-}
-
-set means [subtree_means $subtree_pins]
-puts "cts: subtree means at SS: $means"
-set late_cell [$block findInst [lindex $means end 0]]
-if {[string match BUF* [[$late_cell getMaster] getName]]} {
-  puts "cts: latest subtree's buffer [$late_cell getName] sized from [[$late_cell getMaster] getName] to $::env(CTS_ROOT_BUFFER)"
-  $late_cell swapMaster [$db findMaster $::env(CTS_ROOT_BUFFER)]
-}
-estimate_parasitics -placement
-puts "cts: subtree means at SS after sizing: [subtree_means $subtree_pins]"
-detailed_placement
 estimate_parasitics -placement
 
 # The SRAM branch's lead on the mean of the flops, at each corner. Every
