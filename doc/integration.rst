@@ -920,12 +920,12 @@ each output leaves from a flop.
 
 Release 2.1 is release 2.0 with less power at the same footprint, and
 with the ring node mended for the ring reset (Carpolite-OTDR
-Specification, section 12). It is recorded by run signoff-15 (``make
-signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 9f247e0,
+Specification, section 12). It is recorded by run signoff-17 (``make
+signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit bfbe732,
 SIGNOFF PASS in all four configurations) and not yet released: the
 sections above describe release 2.0, the product, and this section lists
 what the top sees differently in release 2.1's candidate. Its views were
-written by ``make handoff`` in the clone of run signoff-15, from its
+written by ``make handoff`` in the clone of run signoff-17, from its
 recovered database and the sign-off extraction.
 
 The ports, their registers and the cycles seen at them are release 2.0's,
@@ -942,8 +942,9 @@ the list of changes against release 1.0 unchanged, 15 M9 strap shapes
 The Liberty views and the standalone constraints are new, since the
 netlist, the clock tree and the extraction are, so a top timed with
 release 2.0's views must be timed again at SS and FF, hold included.
-The views of run signoff-15 passed the 37 checks of section 3.4, and
-``make check-views-bad`` caught 16 of 16 damaged views. The standalone
+The views of run signoff-17 passed the 37 checks of section 3.4, and
+their LEF, netlist and Liberty views equal run signoff-15's, whose
+damaged copies ``make check-views-bad`` caught 16 of 16. The standalone
 constraints take the register nearest the mean from the grade's sign-off
 record, so their hold budgets match sign-off's within 1 ps.
 
@@ -987,7 +988,7 @@ functional mode, over the testbench's workload, as in section 6.3.
 --------------------------
 
 The top balances to the mean clock arrival at the macro's registers
-(section 3.5). In the views of run signoff-15, from the bare clock pins,
+(section 3.5). In the views of run signoff-17, from the bare clock pins,
 ``clk`` arrives at 228.3 ps mean at SS (210.7 early, 245.9 late), 179.1 ps
 at TT and 152.9 ps at FF, 9.7, 10.2 and 11.2 ps later than release 2.0's
 218.6, 168.9 and 141.7 ps; ``ring_clk`` arrives at 84.8, 66.1 and

@@ -3316,3 +3316,17 @@ stage's report is 248.4 ps and the unshared part 222.6 ps, over release
 2.0's 238.0 and 214.6 ps; skew (26.8 ps) and both spreads (80.1 ps) are
 under release 2.0's. Its closed database's DEF equals that of trial mend2
 (run recover-03) byte for byte.
+
+Run recover-04 changed the top of the tree for the clock mean: the root
+buffer on the clock pin's row, the first branch at the median of the root
+and its subtrees, the latest subtree's top buffer sized to BUFx16f and the
+lane SRAM taps on a trunk buffer of their own. Its record run, signoff-16
+(commit a2663d8), read a clock mean of 230.7 ps and an unshared part of
+209.1 ps and passed sign-off of the closed macro, but the lane 4 SRAM led
+by 38.5 ps at FF and the own drop check read 2.21% on VSS, so the change
+was taken back. Run signoff-17 (``make signoff SIGNOFF_FLAGS=--record``
+from a clean clone of commit bfbe732, the flow of run signoff-15) rebuilt
+signoff-15's closed DEF byte for byte and gave SIGNOFF PASS in all four
+configurations, with every own check and the floorplan check passing, and
+the figures of run signoff-15. The clock mean and the unshared part stay
+over release 2.0's and are listed as pending.

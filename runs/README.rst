@@ -76,6 +76,8 @@ signoff-15  Vt ECO      +5.4      0.0       +5.9      0         0      14,830   
 b9          slack       +18.2     0.0       +6.9      0         n/a    n/a         `recover-04.rst <recover-04.rst>`_
 b10         slack       +14.9     0.0       +3.9      0         n/a    n/a         `recover-04.rst <recover-04.rst>`_
 signoff-16  sign-off    +18.2     0.0       +6.9      0         0      14,862      `signoff-16.rst <signoff-16.rst>`_
+signoff-17  sign-off    +5.4      0.0       +6.0      0         0      14,830      `signoff-17.rst <signoff-17.rst>`_
+signoff-17  Vt ECO      +5.4      0.0       +5.9      0         0      14,830      `signoff-17.rst <signoff-17.rst>`_
 ==========  ==========  ========  ========  ========  ========  =====  ==========  ================================
 
 Up to flow-02 the overflow is the placer's final density overflow and no

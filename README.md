@@ -87,16 +87,17 @@ Release 2.1 is release 2.0 with less power, at the same footprint: the
 same ports, outline, pins and macro placement, built again from RTL
 (specification, section 12), and with the ring node's configuration copy
 mended for the ring reset (Interface document, sections 7.3 and 7.4). Run
-signoff-15, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-commit 9f247e0, gave SIGNOFF PASS in all four configurations, every step
+signoff-17, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+commit bfbe732, gave SIGNOFF PASS in all four configurations, every step
 of `make signoff` passing, and recorded its figures in runs/signoff.csv
-([runs/signoff-15.rst](runs/signoff-15.rst)). On that layout the clock
+([runs/signoff-17.rst](runs/signoff-17.rst)). On that layout the clock
 mean and the unshared part of a register pair miss release 2.1's target,
-and no run under the release bars has been made, so release 2.1 is not
-declared and release 2.0 stays the product. The sources after commit
-76dde3d are release 2.1's.
+after three attempts on the tree (run recover-04), and stand in
+signoff/pending. No run under the release bars has been made, so release
+2.1 is not declared and release 2.0 stays the product. The sources after
+commit 76dde3d are release 2.1's.
 
-![Routed layout of the otdr macro, release 2.1 candidate recovered, run signoff-15](runs/signoff-15/layout.png)
+![Routed layout of the otdr macro, release 2.1 candidate recovered, run signoff-17](runs/signoff-17/layout.png)
 
 - The ring node's configuration registers change only at a ring edge
   that flips the update toggle: they keep their values through a ring
@@ -129,10 +130,10 @@ declared and release 2.0 stays the product. The sources after commit
 - The floorplan check holds outline, macros and the 119 pins to release
   2.0's floorplan.
 
-Each figure below is from run signoff-15 (release 2.1) or signoff-10 and
+Each figure below is from run signoff-17 (release 2.1) or signoff-10 and
 power-01 (release 2.0); the clock figures from the ECO stage's clock report.
 
-| Target (specification, section 12)                       | 2.0 (signoff-10)            | 2.1 (signoff-15)                | Target                 |
+| Target (specification, section 12)                       | 2.0 (signoff-10)            | 2.1 (signoff-17)                | Target                 |
 |----------------------------------------------------------|-----------------------------|---------------------------------|------------------------|
 | Power on the workload at TT, 833 ps, recovered           | 108.3 mW                    | 102.14 mW                       | at most 104.0 mW, met  |
 | Power at 1.0 GHz, recovered                              | 90.5 mW                     | 85.39 mW                     | reported               |
@@ -140,7 +141,7 @@ power-01 (release 2.0); the clock figures from the ECO stage's clock report.
 | Hold at FF, every end but the reference port's 17        | +12.9 ps                    | +12.9 / +12.9 ps                | at least +5.0 ps, met  |
 | Reference port: hold at FF, setup at SS (833 ps)         | +2.4, +8.7 ps               | +6.0, +5.4 ps (recovered +5.9, +5.4) | at least +2.4, +5.0 ps, met |
 | Global-route overflow before detailed routing            | 39 tracks                   | 0                               | 0, met                 |
-| Clock mean, skew, both spreads, unshared part (SS, ECO)  | 238.0, 36.2, 81.8, 214.6 ps | 248.4, 26.8, 80.1, 222.6 ps     | none worse; mean and unshared part missed |
+| Clock mean, skew, both spreads, unshared part (SS, ECO)  | 238.0, 36.2, 81.8, 214.6 ps | 248.4, 26.8, 80.1, 222.6 ps     | none worse; mean and unshared part missed, pending |
 | Hold spread at the reference port at FF                  | 22.0 ps                     | 25.0 ps                         | reported               |
 | TT leakage, closed / recovered (standard cells apart from the SRAMs' 1.289 mW) | 1.405 / 1.356 mW (0.116 / 0.067) | 1.366 / 1.359 mW (0.077 / 0.070) | reported |
 | Drop as sign-off counts it, Vt mix, every other limit    | pass                        | pass (SIGNOFF PASS, four configurations) | pass, met      |
@@ -161,12 +162,12 @@ power-01 (release 2.0); the clock figures from the ECO stage's clock report.
 | Vt mix, recovered (closed): SLVT / RVT                            | 5.2% / 91.8% (9.5% / 80.0%) | 3.8% / 90.2% (4.4% / 84.2%) |
 | SRAM clock lead at FF, least                                      | 45.5 ps                | 40.1 ps                |
 
-Closed in release 2.1 (run signoff-15): the ring node's mend, with both
+Closed in release 2.1 (run signoff-17): the ring node's mend, with both
 new cases and the unit tests; the power at 102.14 mW recovered (1.86 mW
 under the target); setup at +5.4 ps and the reference port at +5.9 ps of
 hold (release 2.0: +2.4 ps); global routing with no overflow; skew and
 both spreads under release 2.0's; the own checks and nine planted faults
-in each configuration; `make handoff` from the recovered database (37 view checks passed, 16 of 16 bad views caught, the abstract equal to release 2.0's by `make footprint-changes`); the floorplan check against release
+in each configuration; `make handoff` from the recovered database (37 view checks passed; its LEF, netlist and Liberty views equal run signoff-15's, whose bad copies were caught 16 of 16 and whose abstract equals release 2.0's by `make footprint-changes`); the floorplan check against release
 2.0's floorplan. The power at 1.0 GHz, recovered, is 85.39 mW (release
 2.0: 90.5 mW).
 
@@ -174,12 +175,23 @@ Open in release 2.1:
 
 - The clock mean (248.4 ps) and the unshared part of a register pair
   (222.6 ps) miss "none worse than release 2.0" (238.0 and 214.6 ps) by
-  10.4 and 8.0 ps. The mend renamed every cell of synthesis, and the new
-  placement gave a tree one level deeper in part, with its root buffer
-  legalized 10 um off the clock pin's row (run recover-03). Run signoff-14
-  met the target with the same flow on release 2.1's RTL before the mend.
-  No change to the tree was made for this layout, which draws 0.66 mW
-  less tree power than signoff-14's.
+  10.4 and 8.0 ps, and stand in signoff/pending. On the mended ring node's
+  placement the tree builder puts the first branch of `clk` 92 um east of
+  the root buffer, past the west subtree (run recover-04). Three attempts
+  on the tree's top (the first branch at the median of the root and its
+  subtrees, the latest subtree's top buffer sized, the lane SRAM taps on a
+  trunk of their own) reached 230.7 and 209.1 ps, but the lane 4 SRAM then
+  led the registers by 38.5 ps at FF, under the 40 ps rule, and the own
+  drop check read 2.21% on VSS (run signoff-16), so the flow of run
+  signoff-15 stands. A tree that meets both needs the lane taps placed
+  toward the lanes without loading the registers' tree, and its strong
+  cells spread apart.
+- The general hold repair of every layout stage keeps off every input net
+  of the reference port's cells, scan inputs included. On one trial placement it
+  stopped the ECO stage (RSZ-3017 before the scan input of
+  `u_core_reset.sync_n`), and on another it left a scan path from a
+  reference-port register at +3.9 ps of hold (run recover-04). Neither
+  shows on the recorded layout.
 - No release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
   clone of the release commit, and the release table's row, are still to
   come.
@@ -367,7 +379,8 @@ on the same machine, on a clean clone of 2f88a4e (release 2.1's RTL) in
 clone of 3cb35da in 33.7 minutes beside run signoff-13, and on a clean
 clone of 77ce70e in 35.2 minutes beside run signoff-14, and on a clean
 clone of 9f247e0 (release 2.1's candidate with the mended ring node) in
-28.7 minutes beside run signoff-15. The Makefile targets are listed below.
+28.7 minutes beside run signoff-15, and on a clean clone of bfbe732 in
+32.4 minutes beside run signoff-17. The Makefile targets are listed below.
 
 | Target                 | Does                                                                                                     |
 |------------------------|----------------------------------------------------------------------------------------------------------|
